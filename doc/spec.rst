@@ -1,0 +1,542 @@
+jojoba-dsc specification
+========================
+
+jojoba-dsc converts the sector of focal laws streamed by the beamformer into a
+512 x 384 raster image of 8-bit pixels. In a separately powered domain it gates
+each law, projects the gated peaks to depth and merges them into one C-scan line
+per encoder step. The block runs on the DDR2 controller's half-rate clock
+(``clk``, 115 MHz, 8.695 ns) in IHP SG13G2, holds 13 single-port SRAM macros and
+is hardened in two levels.
+
+Everything seen at the ports and registers is specified in the interface
+document (ports, stream rules, ring frame, register map and the outcome where
+requests meet). This document describes how the block is built: levels, units,
+pipeline, memories, clocks, resets, power and floorplan.
+
+Levels
+------
+
+================ ============ ===================== ================ ===============
+Level            Module       Supply                SRAM macros      Planned cells
+================ ============ ===================== ================ ===============
+top              jojoba_dsc   VDD (always on)       8 store, 2 grid  27,000
+partition        cscan        VDD_CS (switched)     1 table, 2 line  4,000
+================ ============ ===================== ================ ===============
+
+The partition is a hardened block on the south edge of the top. It has its own
+power grid and no always-on instance inside. Every partition output is clamped
+in the top.
+
+Unit list
+---------
+
+================== ================= ====================================================
+Instance           Module            Function
+================== ================= ====================================================
+u_ingest           ingest            peak hold, point packing, sector framing
+u_wbuf             write_buffer      eight-word write buffer of the sector store
+u_store            sector_store      eight 512x64 banks, half states, read capture
+u_vcoord           vcoord            two 512x64 grid banks, vertical interpolation
+u_hcoord           hcoord            horizontal interpolation, edge tests, first window
+u_skid             coord_skid        skid buffer in front of the coordinate register
+u_issue            issue             coordinate register, fit check, passes, stall
+u_window           window            law-slot rotation and window register
+u_lane[i]          lane              neighbour select and bilinear interpolation
+u_assemble         group_assemble    merge of passes into groups
+u_ofifo            out_fifo          12-entry output FIFO with bypass
+u_writer           pixel_writer      beat packing and the pixel stream slice
+u_ring             ring_node         ring shift path and request toggle (ring_clk)
+u_regs             reg_file          control and status registers, access routing
+u_pwr              power_seq         power-good synchroniser, isolation, partition reset
+u_clamp            cs_clamps         clamps on every partition output
+u_csout            cscan_out         always-on C-scan stream slice and beat counter
+u_cscan            cscan             C-scan engine (partition)
+================== ================= ====================================================
+
+SRAMs, clock gates, synchronisers and clamps are instantiated only through the
+wrappers ``sram_512x64``, ``sram_64x64``, ``clock_gate``, ``sync_2ff``,
+``reset_sync`` and ``clamp_and`` / ``clamp_or``. Every SRAM wrapper ties the BIST
+inputs inactive, the bit mask to all ones and ``A_DLY`` to 1, and holds the
+macro as instance ``u_macro``.
+
+Sizes
+-----
+
+============================ ========== ===========================================
+Quantity                     Value      Derivation
+============================ ========== ===========================================
+image                        512 x 384  display format
+grid                         33 x 25    one node every 16 pixels, plus the far edge
+laws per sector              1 to 64    ``LAW_COUNT``
+points per law               256        display depth
+samples per law              256 x DECIM ``DECIM`` 1 to 16, so at most 4,096
+words per law                32         eight 8-bit points a word
+words per sector             2,048      64 x 32, one half of the store
+store bank depth             512        two halves x 16 law groups x 16 word pairs
+``LANES``                    8          see Cell count
+output beat                  8 pixels   64 bits
+beats per image              24,576     512 x 384 / 8
+output FIFO                  12 groups  in flight from S1 to S7 plus the bypass
+write buffer                 8 words    forced write at 4, so 4 words of margin
+============================ ========== ===========================================
+
+Imaging path
+------------
+
+Ingest
+~~~~~~
+
+The ingest unit accepts one sample a cycle. A sector is ``LAW_COUNT`` laws of
+256 x ``DECIM`` samples. Display point ``p`` of a law is the peak of samples
+``p * DECIM`` to ``p * DECIM + DECIM - 1``, shifted right by ``GAIN_SHIFT`` and
+saturated to 255. Point ``p`` goes to bits ``8 * (p mod 8) + 7`` down to
+``8 * (p mod 8)`` of word ``p div 8``.
+
+Framing follows ``s_beam_tuser`` and ``s_beam_tlast``:
+
+* After reset, and after the last law of a sector, samples are discarded until a
+  sample with ``s_beam_tuser`` high arrives. Such a sample always starts law 0 of
+  a new sector. If a sector is filling, that half restarts from law 0.
+* A law ends with its ``s_beam_tlast``. A law whose ``tlast`` comes before sample
+  256 x ``DECIM`` - 1 is padded with zero points. The point in which ``tlast``
+  falls takes the peak of the samples it received. ``s_beam_tready`` is low while
+  the padding words are written into the write buffer.
+* A law whose sample 256 x ``DECIM`` - 1 carries no ``tlast`` ends there. Its
+  surplus samples are accepted and discarded up to and including its ``tlast``.
+* When the sector's start sample arrives and no half is empty, ``s_beam_tready``
+  stays low until a half is empty.
+
+Each case sets a sticky status bit (see the interface document).
+
+Every sample that belongs to a law (index below 256 x ``DECIM``) is forwarded
+to the partition, registered, with its law number and first and last flags. The
+last flag marks the law's final forwarded sample: its ``tlast`` sample, or
+sample 256 x ``DECIM`` - 1 of a law that is cut.
+
+Sector store
+~~~~~~~~~~~~
+
+The store is eight RM_IHPSG13_1P_512x64_c2_bm_bist macros. Word ``w`` of law
+``l`` lives in bank ``b = (l mod 4) + 4 * (w mod 2)`` at address
+``{half, l div 4, w div 2}`` (1 + 4 + 4 bits). Banks 0 to 3 form channel A (even
+words) and banks 4 to 7 channel B (odd words).
+
+Each half is empty, filling, ready or being read. The ingest fills an empty
+half. A half becomes ready only when the last word of law ``LAW_COUNT - 1`` has
+been written into its macro, not when the ingest accepted it, so a pass can
+never read a word that still waits in the write buffer. The coordinate
+generator takes the oldest ready half when it starts an image. The half returns
+to empty when the image's last pass leaves the issue register.
+
+The write buffer holds eight words with their bank, address and half. In each
+cycle it writes at most one word: the oldest word whose bank is not read in that
+cycle. When it holds four or more words, it raises ``wb_stall``. In the cycle
+after ``wb_stall`` is high no pass is issued and the oldest word is written
+regardless of reads. Two words with one address always share a bank, so they
+are written in order. The ingest stops with ``s_beam_tready`` low while the
+buffer is full.
+
+Every macro output ``A_DOUT`` is captured by flops placed at its pins and goes
+nowhere else. The store's and grid's macros are clocked about 1 ns ahead of the
+flops (see Clocks).
+
+Coordinate generator
+~~~~~~~~~~~~~~~~~~~~
+
+A grid node is a 64-bit word. Bits 15:0 hold the sample position ``S`` and bits
+31:16 the law position ``L``, both signed with 6 fraction bits. Bit 32 is the
+outside flag. Node ``(r, c)`` (row 0 to 24, column 0 to 32) has the ring index
+``n = 33 r + c``. Even rows lie in grid bank 0 and odd rows in grid bank 1, at
+address ``33 (r div 2) + c``, so the two rows around a pixel are read in one
+cycle.
+
+The vertical stage works on one pixel row ``y`` at a time, with node row
+``r = y div 16`` and weight ``ky = y mod 16``. For each node column it reads
+both rows and forms, for ``L`` and ``S`` alike,
+
+``V = 16 N(r, c) + ky (N(r + 1, c) - N(r, c))``
+
+which is exact in 22 bits with 10 fraction bits. A column's outside flag is the
+OR of both nodes' flags. For cell ``c`` it sends the pair ``V(c), V(c + 1)``
+(about 100 bits) through the passage beside the notch to the lane region, under
+credit flow control with four credits.
+
+The horizontal stage forms, for pixel ``x`` with ``kx = x mod 16``,
+
+``H = 16 V(c) + kx (V(c + 1) - V(c))`` and ``P = H >>> 8`` (floor)
+
+which gives each lane's law and sample positions with 6 fraction bits. A pixel
+is outside when either column flag is set, when either position is negative,
+when its law integer exceeds ``LAW_COUNT - 1`` or when its sample integer
+exceeds 255. A law integer equal to ``LAW_COUNT - 1`` or a sample integer equal
+to 255 keeps its integer and has its fraction forced to 0.
+
+The horizontal stage also finds the first pass's window (below). It never
+stalls. A skid buffer as deep as the horizontal stage sits in front of the
+coordinate register, and a registered almost-full stops new cells into the
+horizontal stage, so the issue stall never reaches back to the grid.
+
+Groups and passes
+~~~~~~~~~~~~~~~~~
+
+A group is ``LANES`` horizontally adjacent pixels of one row. ``LANES`` divides
+16, so a group never straddles a grid cell. The window of a pass is three laws
+``lb`` to ``lb + 2`` and 16 points ``8 w0`` to ``8 w0 + 15``. A lane fits when it
+is inside, its law integer lies in ``lb`` to ``lb + 1`` and its sample integer in
+``8 w0`` to ``8 w0 + 14``.
+
+* The first pass takes ``lb`` as the lowest law integer of the inside lanes and
+  ``w0`` as the lowest sample integer among the lanes at that law, divided by 8.
+* Each later pass takes ``lb`` and ``w0`` from the lowest-numbered lane still
+  left.
+
+Both rules issue at least one lane, so a group needs at most ``LANES`` passes. A
+group whose lanes are all outside takes one pass that reads nothing. While a
+group has lanes left, the coordinate register holds it for another cycle. The
+check and the stall complete in one cycle, and the stall reaches only the
+coordinate register, the skid buffer and the issue register.
+
+Nothing below the issue stage stalls. The issue stage sends a pass only while
+the output FIFO has a free entry for every group in flight, and not in the
+cycle after ``wb_stall``.
+
+Pipeline
+~~~~~~~~
+
+===== ===== =================================================================
+Stage Cycle Work
+===== ===== =================================================================
+S0    0     coordinate register: per-lane positions, first window, frame address
+S1    1     issue register: fit mask, pass, bank addresses drive the six macros
+S2    2     SRAM access, ``A_DOUT`` captured at the macro pins
+S3    3     law-slot rotation at each channel's east end, window register
+S4    4     each lane selects its four neighbours and fractions
+S5    5     interpolation along the sample axis
+S6    6     interpolation along the law axis, rounding, group assembly
+S7    7     output FIFO write, bypassed when the FIFO is empty
+S8    8     ``m_pix_tvalid`` with the beat and its frame address
+===== ===== =================================================================
+
+A group issued in one pass, with no forced write and no back-pressure, leaves 8
+cycles after its coordinate register, one inside the specification's limit of
+9. A group with ``k`` extra passes leaves after ``8 + k`` cycles.
+
+Lanes
+~~~~~
+
+A lane at law position ``li + fl / 64`` and sample position ``si + fs / 64``
+takes the four points ``P00 = (li, si)``, ``P01 = (li, si + 1)``,
+``P10 = (li + 1, si)`` and ``P11 = (li + 1, si + 1)``. Where a fraction is 0
+the neighbour on that axis is not used, and the lane takes the base point in
+its place. The pixel is
+
+``((P00 (64 - fs) + P01 fs) (64 - fl) + (P10 (64 - fs) + P11 fs) fl + 2048) >> 12``
+
+An outside lane gives the background value 0.
+
+Pixel writer
+~~~~~~~~~~~~
+
+Pixel ``x`` of a beat lies in bits ``8 (x mod 8) + 7`` down to ``8 (x mod 8)``.
+With four lanes the writer pairs two groups into one beat. The frame address is
+``64 y + x div 8`` and travels beside the data through passes and
+back-pressure.
+
+C-scan engine
+-------------
+
+The partition keeps gates A and B. Each has a start and a width in samples and
+covers sample indices ``start`` to ``start + width - 1`` of every law. Gate
+settings are taken at each law's first sample. Within a gate the engine keeps
+the peak amplitude and the index of its first occurrence, starting from
+amplitude 0 at index ``start``, so a gate that sees no larger sample reports
+amplitude 0 at its start.
+
+At the end of a law the engine reads the law's table entry (cosine ``k`` in
+unsigned Q1.15, wedge delay ``d`` in samples) and computes for each gate
+
+``depth = (max(index - d, 0) x k) >> 15``
+
+The wedge delay is removed before projection, because the gate measures time
+of flight from the law's first sample and only the samples after the wedge are
+travelled in the part.
+
+The result is merged into the accumulating line entry of that law. The first
+result of a law in a line replaces the entry. A later one replaces a gate's
+amplitude and depth only where its amplitude is strictly larger. Each line has a
+valid vector of 64 flops, cleared when the line starts, and an entry that no law
+wrote streams out as amplitude 0 and depth 0xFFFF.
+
+The law-end work is a sequential pipeline of about ten cycles (table read,
+two multiplies, line read, merge, line write), well inside the 256 cycles of the
+shortest law.
+
+A law belongs to the line that is accumulating when its last sample is
+accepted at ``s_beam``. The sample stream and ``enc_step`` reach the engine with
+equal delay. When a step arrives, the engine completes the law-end work already
+started, then swaps the lines. The finished line streams out as 64 beats. A step
+that arrives while the previous line is still streaming does not swap and
+raises the overrun pulse, and the next step closes both steps' laws.
+
+Register port
+~~~~~~~~~~~~~
+
+The top reaches the gate registers and the table through a ``clk`` register
+port. A table access waits for a cycle in which the law-end work does not use
+the table macro.
+
+Ring and registers
+------------------
+
+The ring node sits in the top in the ``ring_clk`` domain, so the ring works with
+VDD_CS off. A write or read crosses to ``clk`` as a request toggle through a
+two-flop synchroniser while the frame stays held, and the acknowledge returns
+the same way with the held read data.
+
+The request toggle, the held frame and the held response are reset by ``rst_n``
+through a ``ring_clk`` reset synchroniser. ``ring_rst_n`` is synchronised to
+``ring_clk`` on both edges and clears only the shift path, synchronously, while
+``ring_upd`` is ignored. A ring reset alone therefore never creates, repeats or
+cuts a transfer, and an asynchronous ring reset edge can never meet a capture of
+the shift path into the held frame. A core reset clears both ends of the
+handshake together.
+
+Clocks
+------
+
+======== ========== ========================== =====================================
+Clock    Port       Period                     Notes
+======== ========== ========================== =====================================
+clk      clk        8.695 ns (50 ns in shift)  core, from the DDR2 controller
+ring_clk ring_clk   50 ns                      asynchronous to ``clk``
+======== ========== ========================== =====================================
+
+The partition's clock is gated in the top by ``pg_sync`` (or ``test_mode``)
+through a ``clock_gate`` wrapper. The store and grid macros sit on a branch of
+the tree that arrives about 1 ns before the flops. This pays the macros' input
+hold (0.85 ns on address, 1.05 ns on data at the slow corner) and gives the read
+path that time back, because the macros' clock-to-output at the slow corner is
+6.31 to 6.73 ns (7.07 ns derated) and leaves only about 1.1 ns for the wire to
+the capture flop and the skew.
+
+Crossings
+---------
+
+======================================= ========================= =================
+From                                    To                        Scheme
+======================================= ========================= =================
+``rst_n``                               ``clk`` and ``ring_clk``  reset
+``ring_rst_n``, ``cs_pwr_good``         their clocks              synchroniser
+ring request toggle, ack toggle         two-flop synchronisers    synchroniser
+core reset state, isolated state        ``ring_clk``              synchroniser
+held frame, held response               core and ring registers   qualified
+======================================= ========================= =================
+
+Every crossing and asynchronous input is bounded to 8 ns. In ``test_mode`` the
+reset synchronisers pass their inputs straight through.
+
+Resets
+------
+
+========== =============== =================================================== ====================
+Reset      Clears          Released                                            Minimum length
+========== =============== =================================================== ====================
+rst_n      core, ring      two ``clk`` edges; two ``ring_clk`` edges           3 ``ring_clk`` periods
+           handshake,
+           partition
+ring_rst_n ring shift path two ``ring_clk`` edges after it rises               3 ``ring_clk`` periods
+cs_rst_n   partition       with ``rst_n`` and ``pg_sync``                       from ``rst_n``
+========== =============== =================================================== ====================
+
+``rst_n`` must last three ``ring_clk`` periods (150 ns, 18 ``clk`` cycles) so
+that the ring side always sees it. This covers every pipeline and handshake
+that it clears, because all of them are reset asynchronously and the longest
+synchroniser is two stages. ``ring_rst_n`` must be low for three ``ring_clk``
+edges to pass its two-flop synchroniser.
+
+Power sequencing
+----------------
+
+``cs_pwr_good`` is synchronised to ``clk`` on both edges into ``pg_sync``. The
+clamp enables, the partition's reset, the partition's clock gate and the C-scan
+slice's line completion all follow ``pg_sync``, so the slice's inputs change
+only at ``clk`` edges. So that an unknown from a domain that has just lost its
+supply cannot reach an always-on flop in the two synchroniser cycles, the
+clamps also close at once on the raw ``cs_pwr_good``, and the slice holds each
+beat for two cycles and discards it if ``pg_sync`` fell meanwhile. The beat
+counter counts only beats that leave at ``m_cs``, so a line always ends after 64
+beats.
+
+Power-down: write ``CS_CTRL.isolate``, wait for ``STATUS.cs_isolated``, remove
+VDD_CS. Power-up: VDD_CS, ``cs_pwr_good``, partition reset release, ring reload
+of the gate registers and the table, then clear ``isolate``.
+
+If ``cs_pwr_good`` falls while the clamps are open, the clamps close, hardware
+sets ``isolate``, ``STATUS.power_lost`` is set, and the slice finishes the open
+line with zero beats up to ``m_cs_tlast``.
+
+Scan
+----
+
+Scan flops are ``sg13g2_sdfrbpq_1`` and clock gates ``sg13g2_slgcp_1`` with the
+test enable on ``scan_en``. Chains hold flops of one clock and one power domain,
+500 at most. Chain 0 holds the ``ring_clk`` flops, chains 1 to 19 the top's
+``clk`` flops, and chains 20 to 23 the partition's flops on the partition's own
+``scan_in[3:0]`` and ``scan_out[3:0]``, whose outputs pass the clamps. No chain
+ends on a synchroniser's first stage. In ``test_mode`` the reset synchronisers
+pass ``rst_n`` and ``ring_rst_n`` straight through, the clamps are open, the
+partition's clock gate is on and ``cs_rst_n`` follows ``rst_n`` alone.
+
+Unit interfaces
+---------------
+
+All signals below are in the ``clk`` domain unless noted. ``cfg_*`` come from
+``u_regs``. A pulse is high for one cycle.
+
+Ingest and store
+~~~~~~~~~~~~~~~~
+
+================== ======== ===== =======================================================
+Signal             From     Width Meaning
+================== ======== ===== =======================================================
+wb_push            ingest   1     push a word into the write buffer
+wb_word            ingest   64    eight points
+wb_bank            ingest   3     bank ``(l mod 4) + 4 (w mod 2)``
+wb_addr            ingest   9     ``{half, l div 4, w div 2}``
+wb_room            store    1     registered: the buffer can take a push in this cycle
+fill_half          store    1     the empty half that the next sector fills
+fill_ok            store    1     a half is empty, so a sector may start
+fill_start         ingest   1     pulse: a sector starts (or restarts) in ``fill_half``
+fill_done          ingest   1     pulse: law ``LAW_COUNT - 1`` of the filling half is pushed
+================== ======== ===== =======================================================
+
+The store marks the filling half ready once ``fill_done`` has come and no word
+of that half remains in the write buffer.
+
+Image start and release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ======== ===== =======================================================
+Signal             From     Width Meaning
+================== ======== ===== =======================================================
+rd_ready           store    1     a half is ready
+rd_ready_half      store    1     the oldest ready half
+rd_take            vcoord   1     pulse: an image starts on ``rd_ready_half``
+rd_release         issue    1     pulse: the image's last pass has left the issue register
+rd_release_half    issue    1     its half
+================== ======== ===== =======================================================
+
+Store reads
+~~~~~~~~~~~
+
+================== ======== ======== ====================================================
+Signal             From     Width    Meaning
+================== ======== ======== ====================================================
+rd_bank_en         issue    8        registered S1: read bank ``b`` in this cycle
+rd_bank_addr       issue    8 x 9    registered S1: address of each bank
+wb_stall           store    1        registered: no pass may enter S1 at the end of this cycle
+rd_data            store    8 x 64   captured ``A_DOUT`` of each bank, valid in S3
+================== ======== ======== ====================================================
+
+``rd_data[b]`` keeps its value when bank ``b`` is not read.
+
+Vertical to horizontal stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ======== ===== =======================================================
+Signal             From     Width Meaning
+================== ======== ===== =======================================================
+cell_valid         vcoord   1     a cell record is sent in this cycle
+cell_y             vcoord   9     pixel row
+cell_c             vcoord   5     cell column (pixels ``16 c`` to ``16 c + 15``)
+cell_l0, cell_s0   vcoord   22    ``V`` of column ``c`` (10 fraction bits)
+cell_o0            vcoord   1     outside flag of column ``c``
+cell_l1, cell_s1   vcoord   22    ``V`` of column ``c + 1``
+cell_o1            vcoord   1     outside flag of column ``c + 1``
+cell_half          vcoord   1     store half of the image
+cell_last          vcoord   1     last cell of the image
+cell_credit        hcoord   1     pulse: one cell left the receiving FIFO
+================== ======== ===== =======================================================
+
+The sender starts with four credits and sends only while it holds one. Either
+side may add register stages to these signals, because the credit loop absorbs
+any delay.
+
+Grid and register port
+~~~~~~~~~~~~~~~~~~~~~~
+
+================== ======== ===== =======================================================
+Signal             From     Width Meaning
+================== ======== ===== =======================================================
+grid_req           regs     1     pulse: access node ``grid_addr``
+grid_write         regs     1     write when 1, read when 0
+grid_addr          regs     10    ring node index ``33 r + c``
+grid_wdata         regs     64    node word
+grid_ack           vcoord   1     pulse: the access is done
+grid_rdata         vcoord   64    read data, valid with ``grid_ack``
+================== ======== ===== =======================================================
+
+The partition's register port (``cs_reg_*``) has the same form, with a 7-bit
+address: 0 to 63 the table, 64 gate A, 65 gate B.
+
+Sample stream to the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ======== ===== =======================================================
+Signal             From     Width Meaning
+================== ======== ===== =======================================================
+smp_valid          ingest   1     a sample of a law
+smp_data           ingest   16    the sample
+smp_law            ingest   6     law number
+smp_first          ingest   1     sample 0 of the law
+smp_last           ingest   1     the law's last forwarded sample
+================== ======== ===== =======================================================
+
+``smp_*`` are registered one cycle after the handshake at ``s_beam``. The top
+registers them once more (``cs_smp_*``) and registers ``enc_step`` twice
+(``cs_step``), so both reach the partition with equal delay.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+================== ===== ===== ==========================================================
+Port               Dir   Width Meaning
+================== ===== ===== ==========================================================
+clk                in    1     gated core clock
+rst_n              in    1     ``cs_rst_n``
+test_mode          in    1     test mode
+scan_en            in    1     scan shift enable
+scan_in            in    4     chain inputs
+scan_out           out   4     chain outputs
+cs_smp_valid       in    1     sample stream as above
+cs_smp_data        in    16
+cs_smp_law         in    6
+cs_smp_first       in    1
+cs_smp_last        in    1
+cs_step            in    1     encoder step
+cs_isolate         in    1     ``CS_CTRL.isolate``
+cs_tready          in    1     the slice takes a beat in this cycle
+cs_reg_req         in    1     register port request pulse
+cs_reg_write       in    1
+cs_reg_addr        in    7
+cs_reg_wdata       in    64
+cso_reg_ack        out   1     register port acknowledge pulse
+cso_reg_rdata      out   64
+cso_tvalid         out   1     line beat valid
+cso_tdata          out   64    line entry
+cso_tuser          out   16    line number
+cso_idle           out   1     no line streams and no step is pending (OR clamp)
+cso_overrun        out   1     pulse: a step arrived while a line was streaming
+================== ===== ===== ==========================================================
+
+A beat passes when ``cso_tvalid`` and ``cs_tready`` are both high. ``cs_tready``
+is a registered signal of the slice. Beat ``l`` of a line is law ``l``, so the
+slice makes ``m_cs_tlast`` from its own count. ``cso_reg_*`` open on ``pg_sync``
+alone, ``cso_tvalid``, ``cso_tdata``, ``cso_tuser`` and ``cso_overrun`` on
+``!isolated & pg_sync``, and ``cso_idle`` (forced to 1) on ``pg_sync`` alone.
+``test_mode`` opens every clamp.
+
+Cell count
+----------
+
+To be filled at the first synthesis.
