@@ -103,7 +103,8 @@ A sector is ``LAW_COUNT`` laws, each of 256 x ``DECIM`` samples, the first with
 
 * Samples before the first ``tuser`` after reset, and samples between a
   sector's last law and the next ``tuser``, are accepted and discarded and set
-  ``STATUS.frame_error``.
+  ``STATUS.frame_error``. Between sectors ``s_beam_tready`` is low while no
+  half is empty, because the next sample may start a sector.
 * A ``tuser`` sample always starts law 0 of a new sector. If it comes while a
   sector is filling, that sector restarts and ``STATUS.frame_error`` is set.
 * A ``tlast`` before the law's last sample ends the law early. The point that
@@ -160,10 +161,14 @@ every law whose last sample was accepted in cycle ``s`` or earlier. The line
 then streams, ``m_cs_tuser`` giving its line number: 0 for the first line after
 the partition's reset, one more for each line.
 
-A step that arrives while the previous line is still streaming sets
-``STATUS.cs_overrun`` and does not close the line, and the next step closes
-both steps' laws. For a step within 8 cycles of the last beat's handshake at
-``m_cs``, either outcome may occur.
+A step that arrives while the previous line is still streaming, or while an
+earlier step still waits for law-end work, sets ``STATUS.cs_overrun`` and does
+not close the line, and the next step closes both steps' laws. The engine
+judges a step against its own stream, and the always-on slice can hold up to
+four beats, so at ``m_cs`` the rule reads as follows. A step before the
+handshake of beat 59 of the streaming line is always an overrun. A step 8 or
+more cycles after the handshake of beat 63 never is. Between the two, either
+outcome may occur.
 
 While ``CS_CTRL.isolate`` is 1 steps are ignored and laws still accumulate. A
 step is taken again from the cycle after ``isolate`` is cleared.

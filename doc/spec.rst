@@ -172,7 +172,8 @@ exceeds 255. A law integer equal to ``LAW_COUNT - 1`` or a sample integer equal
 to 255 keeps its integer and has its fraction forced to 0.
 
 The horizontal stage also finds the first pass's window (below). It never
-stalls. A skid buffer as deep as the horizontal stage sits in front of the
+stalls. A skid buffer of six entries, as deep as the horizontal stage and its
+three register stages with margin, sits in front of the
 coordinate register, and a registered almost-full stops new cells into the
 horizontal stage, so the issue stall never reaches back to the grid.
 
@@ -238,7 +239,8 @@ Pixel writer
 ~~~~~~~~~~~~
 
 Pixel ``x`` of a beat lies in bits ``8 (x mod 8) + 7`` down to ``8 (x mod 8)``.
-With four lanes the writer pairs two groups into one beat. The frame address is
+With four lanes the group assembly pairs two groups into one beat before the
+output FIFO, so the FIFO and its credits always count beats. The frame address is
 ``64 y + x div 8`` and travels beside the data through passes and
 back-pressure.
 
@@ -404,7 +406,7 @@ wb_word            ingest   64    eight points
 wb_bank            ingest   3     bank ``(l mod 4) + 4 (w mod 2)``
 wb_addr            ingest   9     ``{half, l div 4, w div 2}``
 wb_room            store    1     registered: the buffer can take a push in this cycle
-fill_half          store    1     the empty half that the next sector fills
+fill_half          store    1     the filling half while one fills, else an empty half
 fill_ok            store    1     a half is empty, so a sector may start
 fill_start         ingest   1     pulse: a sector starts (or restarts) in ``fill_half``
 fill_done          ingest   1     pulse: law ``LAW_COUNT - 1`` of the filling half is pushed

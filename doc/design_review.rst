@@ -1,0 +1,266 @@
+Design review record
+====================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below gives the failing case that was found, its
+severity, the change made to the design or the reason for none, and the test
+or run that covers it. Bench runs are named by their ``+test=`` argument (see
+the verification plan). Rows whose cover is still open are listed in
+``signoff/pending`` or ``tb/pending``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - Apex 8 px above the top centre with points spanning 100 px: for the
+       group at x 248 to 255 of row 0 the lowest law and the lowest word come
+       from different lanes, no lane fits, and the pass repeats forever.
+     - serious
+     - The first pass takes its word from the lanes at the lowest law. Each
+       later pass takes the law and word of the lowest-numbered lane left, so
+       every pass issues a lane and a group needs at most ``LANES`` passes.
+     - bench ``dr01``; assertion in ``issue`` that every pass of a group with
+       inside lanes issues a lane. At the exact geometry of the case the old
+       rule still fits lane 0 (sample 28.85, window 16 to 30), so the unit
+       bench of ``issue`` also runs the group with its sample positions
+       doubled, where the old rule's fit mask is empty.
+   * - DR-02
+     - A two-pass group holds the coordinate register while a pipelined
+       generator presents two more groups, and one of them is lost.
+     - serious
+     - A skid buffer as deep as the horizontal stage sits in front of the
+       coordinate register, and a registered almost-full stops new cells.
+     - every run checks every group of every image; ``backpressure`` adds
+       forced writes and random back-pressure
+   * - DR-03
+     - With ``LAW_COUNT`` 48, beats 48 to 63 carry power-up contents, and with
+       short steps laws carry results from two steps earlier.
+     - serious
+     - A 64-flop valid vector per line, cleared when the line starts. An
+       unwritten entry streams as amplitude 0 and depth 0xFFFF.
+     - bench ``short_steps``
+   * - DR-04
+     - At ``DECIM`` 1 a sector takes 16,384 cycles and an image about 24,700,
+       so the ingest waits a third of the time.
+     - minor
+     - The sustained workload runs at ``DECIM`` 2, whose sector is longer
+       than an image.
+     - bench ``workload``
+   * - DR-05
+     - A group with two or more extra passes leaves after more than 9 cycles.
+     - minor
+     - The limit of 9 cycles applies to groups issued in one pass with no
+       forced write and no back-pressure, which take 8 cycles.
+     - latency test (``make latency``)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-06
+     - At boot or after power-up ``isolate`` is still 1, the partition's clock
+       gate followed ``isolate``, and every reload write is lost.
+     - serious
+     - The partition's clock gate follows ``pg_sync`` (or ``test_mode``) and
+       the register port's read data opens on ``pg_sync`` alone.
+     - bench ``isolate`` (power cycle and reload); domain-off simulation
+   * - DR-07
+     - ``cs_pwr_good`` and VDD_CS fall together, the synchroniser keeps the
+       clamps open for two cycles, and an unknown reaches ``m_cs_tvalid``.
+     - serious
+     - The clamps also close at once on the raw ``cs_pwr_good``, hardware
+       sets ``isolate``, and the slice discards beats captured in the two
+       synchroniser cycles.
+     - domain-off simulation of the final netlist (pending until layout);
+       bench ``isolate`` at RTL
+   * - DR-08
+     - After a completed write both toggles are 1, ``ring_rst_n`` alone resets
+       the request toggle, and the core executes a write to address 0.
+     - serious
+     - The request toggle and the held frame are reset by ``rst_n`` through a
+       ``ring_clk`` reset synchroniser. ``ring_rst_n`` clears only the shift
+       path.
+     - bench ``resets`` (each reset in each cycle of a transfer)
+   * - DR-09
+     - ``m_cs_tready`` is low at beat 29 when ``isolate`` is written, the
+       clamps close, and the next line joins the open packet.
+     - serious
+     - ``isolate`` is a request that lets the line finish first. A power loss
+       is finished by the always-on beat counter with zero beats.
+     - bench ``isolate`` with the stream checker on every stream
+   * - DR-10
+     - A 0 shifted through the ``pg_sync`` flop pulses the partition's reset
+       and clears its chains mid-shift.
+     - serious
+     - In ``test_mode`` the partition's reset follows ``rst_n`` alone.
+     - scan shift simulation through every chain (pending until scan
+       insertion)
+   * - DR-11
+     - ``rst_n`` falls between the request toggle and its arrival, and the
+       ring later reports done for a lost write.
+     - minor
+     - A sticky ``lost`` bit in the response, and a minimum ``rst_n`` of three
+       ``ring_clk`` periods.
+     - bench ``resets``
+   * - DR-12
+     - Law 63 needs law 64 and point 255 needs word 32, whose address fields
+       wrap, and pixels blend another law's data.
+     - minor
+     - Each pixel is tested against ``LAW_COUNT - 1`` and 255. An integer at
+       the edge keeps its value and its fraction is forced to 0.
+     - bench ``short_steps`` (pixels on the last law and point)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-13
+     - A 90 um channel carries about 377 nets at its east end against 213
+       tracks a layer.
+     - serious
+     - 150 um channels, even words in channel A and odd words in channel B,
+       so 384 bits leave the store, and a 75 um gap between columns.
+     - first global route's congestion report and picture in ``runs/``
+   * - DR-14
+     - About 250 bits of per-lane coordinates pass a 69 um gap beside the
+       notch together with the clock trunk.
+     - serious
+     - The horizontal stage sits in the lane region, so about 100 bits cross,
+       through a 166 um passage.
+     - first global route's congestion report
+   * - DR-15
+     - About 0.36 mm2 of cells in a 0.51 mm2 lane region is over 80% after the
+       tree and repair.
+     - serious
+     - The partition is lower and the lane region runs from y 470 to 1,176.
+     - utilization per region after placement (``make check-floorplan``)
+   * - DR-16
+     - The placer counts the partition at its outline, so the planned core
+       gave 57.5%.
+     - serious
+     - Each level is sized at 52% over its own core, the top counting the
+       partition at its outline.
+     - floorplan check in CI
+   * - DR-17
+     - The drop limits were split without the factor of 1.25, so 2% at the
+       workload becomes 2.5% at 1.25 times its power.
+     - serious
+     - 1.2% at the top and 0.4% in the partition, 2% at 1.25 times the power.
+     - ``signoff`` ir at both levels and the IR maps (pending until routing)
+   * - DR-18
+     - The 784.48 um macros did not fit 784 um columns.
+     - minor
+     - Regions recomputed from the macros' exact sizes.
+     - ``signoff`` macros and the floorplan check
+   * - DR-19
+     - Address and data have 0.85 and 1.05 ns of hold at the slow corner, so
+       about 1,800 macro inputs would need padding.
+     - minor
+     - The store and grid macros are clocked about 1 ns ahead of the flops.
+     - timing reports at both corners after the clock tree (pending)
+   * - DR-20
+     - The 64x64 access is 5.04 to 5.46 ns (5.73 ns derated).
+     - minor
+     - Table and line outputs go straight to flops.
+     - the partition's timing reports
+   * - DR-21
+     - The four 16-bit fields fill the 64-bit line entry, leaving no room for
+       a valid bit.
+     - minor
+     - The valid vectors of DR-03 are flops.
+     - as DR-03
+   * - DR-22
+     - The stall had to hold the generator pipeline and grid reads 1 to 2 mm
+       away.
+     - minor
+     - As DR-02 and DR-14, the stall stays inside the lane region.
+     - placed timing report of the stall path
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-23
+     - Peak at index 1,000, wedge delay 200, cosine 0.5: adding the wedge gives
+       700, while the part is travelled only after the wedge, so the depth is
+       400. Model and RTL written from the same formula agree on the error.
+     - serious
+     - Depth is ``(max(index - wedge, 0) x cosine) >> 15``.
+     - bench ``depth`` with depths worked out by hand
+   * - DR-24
+     - An encoder step during law-end work swaps the lines between the read
+       and the write, so the old position's peak is merged into the new line.
+     - serious
+     - A law belongs to the line accumulating when its last sample is
+       accepted. A step waits for the law-end work in progress, then swaps.
+     - bench ``short_steps`` (step in the cycle of a law's last sample and
+       during law-end work)
+   * - DR-25
+     - A zoomed grid keeps reading laws 61 to 63 while the other half fills.
+       Its last words wait in the write buffer, the half is marked ready, and
+       the next image shows stale points.
+     - serious
+     - A half is ready only when the last word of its last law has been
+       written into the macro.
+     - bench ``backpressure`` (zoomed grid)
+   * - DR-26
+     - ``ring_rst_n`` falls just before a ``ring_clk`` edge while ``ring_upd``
+       captures the frame, and a write keeps its command with corrupted
+       address or data bits.
+     - serious
+     - ``ring_rst_n`` is synchronised on both edges, clears the shift path
+       synchronously and blocks ``ring_upd`` while it is active.
+     - bench ``resets`` (ring reset in each cycle of a transfer); crossings
+       check
+   * - DR-27
+     - ``rst_n`` is pulsed during law 20 and the beamformer continues the
+       sector, so the rest of law 20 would become law 0 and every later
+       sector would be shifted.
+     - serious
+     - After reset and after a sector's last law, samples are discarded until
+       ``tuser``. ``tuser`` always starts law 0, and an overlong law's surplus
+       is discarded through its ``tlast``.
+     - bench ``malformed``
+   * - DR-28
+     - ``cs_pwr_good`` falls close to a ``clk`` edge while beat 30 enters the
+       slice, and its valid, data and counter flops resolve differently, so
+       the line ends after 63 beats.
+     - serious
+     - ``cs_pwr_good`` is synchronised on both edges. The slice holds each
+       beat for two cycles and discards it if power-good fell meanwhile, and
+       its counter counts only beats that leave, so a line always has 64
+       beats.
+     - bench ``isolate``; domain-off simulation (pending until layout)
