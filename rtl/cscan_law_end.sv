@@ -1,0 +1,198 @@
+// C-scan law-end work
+
+module cscan_law_end (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sample_last,
+  input  logic [5:0]  sample_law,
+
+  input  logic [15:0] gate_a_peak,
+  input  logic [11:0] gate_a_index,
+  input  logic [15:0] gate_b_peak,
+  input  logic [11:0] gate_b_index,
+
+  output logic        table_read,
+  output logic [5:0]  law,
+  input  logic        table_ready,
+  input  logic [31:0] table_entry,
+
+  output logic        line_read,
+  output logic        line_write,
+  output logic [63:0] line_wdata,
+  input  logic [63:0] line_data,
+  input  logic        line_entry_valid,
+
+  output logic        start,
+  output logic        busy
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    TABLE,
+    MULTIPLY,
+    WRITE
+  } phase_t;
+
+  phase_t      phase;
+  logic [3:0]  step_count;
+
+  logic        last_check;
+  logic [5:0]  law_check;
+  logic        law_done;
+  logic        accept_end;
+
+  logic [15:0] amplitude_a;
+  logic [11:0] index_a;
+  logic [15:0] amplitude_b;
+  logic [11:0] index_b;
+
+  logic [15:0] cosine;
+  logic [15:0] wedge;
+  logic [11:0] travel_a;
+  logic [11:0] travel_b;
+  logic        take_a;
+  logic        take_b;
+
+  logic [15:0] product_a_high;
+  logic [11:0] product_a_low;
+  logic [15:0] product_b_high;
+  logic [11:0] product_b_low;
+  logic [16:0] sum_a;
+  logic [16:0] sum_b;
+  logic [15:0] depth_a;
+  logic [15:0] depth_b;
+
+  // Follow the gate pipeline to the law end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_check <= 1'b0;
+      law_check  <= 6'd0;
+    end else begin
+      last_check <= sample_last;
+      law_check  <= sample_law;
+    end
+  end
+
+  // Law ends are at least 32 cycles apart, so this guard never drops one
+  assign accept_end = last_check & (phase == IDLE) & ~law_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      law_done <= 1'b0;
+      law      <= 6'd0;
+    end else begin
+      law_done <= accept_end;
+      if (accept_end) begin
+        law <= law_check;
+      end
+    end
+  end
+
+  assign start = law_done;
+  assign busy  = phase != IDLE;
+
+  // Step through the phases
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase      <= IDLE;
+      step_count <= 4'd0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (law_done) begin
+            phase <= TABLE;
+          end
+        end
+        TABLE: begin
+          if (table_ready) begin
+            phase      <= MULTIPLY;
+            step_count <= 4'd0;
+          end
+        end
+        MULTIPLY: begin
+          step_count <= step_count + 4'd1;
+          if (step_count == 4'd11) begin
+            phase <= WRITE;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Capture the gate results
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude_a <= 16'd0;
+      index_a     <= 12'd0;
+      amplitude_b <= 16'd0;
+      index_b     <= 12'd0;
+    end else if (start) begin
+      amplitude_a <= gate_a_peak;
+      index_a     <= gate_a_index;
+      amplitude_b <= gate_b_peak;
+      index_b     <= gate_b_index;
+    end
+  end
+
+  // Read the table and the accumulating entry
+  assign table_read = start;
+  assign line_read  = start;
+
+  // Remove the wedge delay
+  assign wedge    = table_entry[31:16];
+  assign travel_a = (wedge > {4'd0, index_a}) ? 12'd0 : index_a - wedge[11:0];
+  assign travel_b = (wedge > {4'd0, index_b}) ? 12'd0 : index_b - wedge[11:0];
+
+  // Decide the merge per gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine <= 16'd0;
+      take_a <= 1'b0;
+      take_b <= 1'b0;
+    end else if ((phase == TABLE) & table_ready) begin
+      cosine <= table_entry[15:0];
+      take_a <= ~line_entry_valid | (amplitude_a > line_data[63:48]);
+      take_b <= ~line_entry_valid | (amplitude_b > line_data[31:16]);
+    end
+  end
+
+  // Multiply by the cosine, one bit a cycle
+  assign sum_a = {1'b0, product_a_high} + (product_a_low[0] ? {1'b0, cosine} : 17'd0);
+  assign sum_b = {1'b0, product_b_high} + (product_b_low[0] ? {1'b0, cosine} : 17'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_a_high <= 16'd0;
+      product_a_low  <= 12'd0;
+      product_b_high <= 16'd0;
+      product_b_low  <= 12'd0;
+    end else if ((phase == TABLE) & table_ready) begin
+      product_a_high <= 16'd0;
+      product_a_low  <= travel_a;
+      product_b_high <= 16'd0;
+      product_b_low  <= travel_b;
+    end else if (phase == MULTIPLY) begin
+      product_a_high <= sum_a[16:1];
+      product_a_low  <= {sum_a[0], product_a_low[11:1]};
+      product_b_high <= sum_b[16:1];
+      product_b_low  <= {sum_b[0], product_b_low[11:1]};
+    end
+  end
+
+  // Keep bits 27 to 15 of the product
+  assign depth_a = {3'd0, product_a_high[15:3]};
+  assign depth_b = {3'd0, product_b_high[15:3]};
+
+  // Merge into the entry
+  assign line_write = phase == WRITE;
+
+  assign line_wdata[63:48] = take_a ? amplitude_a : line_data[63:48];
+  assign line_wdata[47:32] = take_a ? depth_a : line_data[47:32];
+  assign line_wdata[31:16] = take_b ? amplitude_b : line_data[31:16];
+  assign line_wdata[15:0]  = take_b ? depth_b : line_data[15:0];
+
+endmodule
