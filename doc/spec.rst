@@ -30,28 +30,29 @@ in the top.
 Unit list
 ---------
 
-================== ================= ====================================================
-Instance           Module            Function
-================== ================= ====================================================
-u_ingest           ingest            peak hold, point packing, sector framing
-u_wbuf             write_buffer      eight-word write buffer of the sector store
-u_store            sector_store      eight 512x64 banks, half states, read capture
-u_vcoord           vcoord            two 512x64 grid banks, vertical interpolation
-u_hcoord           hcoord            horizontal interpolation, edge tests, first window
-u_skid             coord_skid        skid buffer in front of the coordinate register
-u_issue            issue             coordinate register, fit check, passes, stall
-u_window           window            law-slot rotation and window register
-u_lane[i]          lane              neighbour select and bilinear interpolation
-u_assemble         group_assemble    merge of passes into groups
-u_ofifo            out_fifo          12-entry output FIFO with bypass
-u_writer           pixel_writer      beat packing and the pixel stream slice
-u_ring             ring_node         ring shift path and request toggle (ring_clk)
-u_regs             reg_file          control and status registers, access routing
-u_pwr              power_seq         power-good synchroniser, isolation, partition reset
-u_clamp            cs_clamps         clamps on every partition output
-u_csout            cscan_out         always-on C-scan stream slice and beat counter
-u_cscan            cscan             C-scan engine (partition)
-================== ================= ====================================================
+========================= ================= ============================================
+Instance                  Module            Function
+========================= ================= ============================================
+u_ingest                  ingest            peak hold, point packing, sector framing
+u_store                   sector_store      eight 512x64 banks, half states, read capture
+u_store.u_wbuf            write_buffer      eight-word write buffer
+u_vcoord                  vcoord            two 512x64 grid banks, vertical interpolation
+u_imaging                 imaging_core      the lane region, below
+u_imaging.u_hcoord        hcoord            horizontal interpolation, edge tests, first window
+u_imaging.u_skid          coord_skid        skid buffer in front of the coordinate register
+u_imaging.u_issue         issue             coordinate register, fit check, passes, stall
+u_imaging.u_window        window            law-slot rotation and window register
+u_imaging.u_lane[i]       lane              neighbour select and bilinear interpolation
+u_imaging.u_assemble      group_assemble    merge of passes into groups, pairing at 4 lanes
+u_imaging.u_ofifo         out_fifo          12-entry output FIFO with bypass
+u_imaging.u_writer        pixel_writer      the pixel stream slice
+u_ring                    ring_node         ring shift path and request toggle (``ring_clk``)
+u_regs                    reg_file          control and status registers, access routing
+u_pwr                     power_seq         power-good synchroniser, isolation, partition reset and clock gate
+u_clamp                   cs_clamps         clamps on every partition output
+u_csout                   cscan_out         always-on C-scan stream slice and beat counter
+u_cscan                   cscan             C-scan engine (partition)
+========================= ================= ============================================
 
 SRAMs, clock gates, synchronisers and clamps are instantiated only through the
 wrappers ``sram_512x64``, ``sram_64x64``, ``clock_gate``, ``sync_2ff``,
@@ -302,6 +303,15 @@ through a ``ring_clk`` reset synchroniser. ``ring_rst_n`` is synchronised to
 cuts a transfer, and an asynchronous ring reset edge can never meet a capture of
 the shift path into the held frame. A core reset clears both ends of the
 handshake together.
+
+The ring side takes the core's reset state from its own ``rst_n`` reset
+synchroniser, so a frame is executed from the third ``ring_clk`` edge after
+``rst_n`` rises, when the core has already left reset. The ``ring_rst_n``
+synchroniser has no reset of its own, because a reset from ``rst_n`` would
+hide a ring reset given together with it. The two ``lost`` flops survive
+``rst_n`` and are cleared by the synchronised ``ring_rst_n`` or by their
+report, so both resets together report no lost request. Apply both resets at
+power-up.
 
 Clocks
 ------

@@ -1,7 +1,7 @@
 // Sectorial scan converter top
 
 module jojoba_dsc #(
-    parameter int LANES = 8
+    parameter int LANES = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,0 +1,53 @@
+# C-scan partition
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = cscan
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+export FLOW_ROOT = $(ROOT)
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(ROOT)/constraints/cscan.sdc
+export SYNTH_SCRIPT = $(ROOT)/flow/common/synth.tcl
+export ABC_AREA = 1
+export CLOCK_GATE = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS = 8
+# Leave only sg13g2_dfrbpq_1, whose scan twin sg13g2_sdfrbpq_1 takes its place at the floorplan
+export SYNTH_FLOP_DONT_USE = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dll*
+
+# Macros and corners
+export ADDITIONAL_LEFS = $(SRAM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+# Read both macros so that every wrapper elaborates
+export ADDITIONAL_TYP_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+export PARTITION_LEFS =
+export PARTITION_SLOW_LIBS =
+export PARTITION_FAST_LIBS =
+
+# Floorplan
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = 52
+export DIE_WIDTH = 1100
+export CORE_MARGIN = 2
+export MACRO_HALO = 6
+
+# Power grid
+export SUPPLY_NETS = VDD_CS VSS
+
+# Scan
+export SCAN_FLOP = sg13g2_sdfrbpq_1
+export SCAN_CHAINS = clk:0-3
+export SCAN_CHAIN_LENGTH = 500
+
+# Views for the top, by corner and its Liberty name
+export VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# Placement, spreading the cells to their utilization with some margin
+export PLACE_DENSITY = 0.60
