@@ -141,13 +141,41 @@ proc read_constraints {files} {
 }
 
 # Fail on an endpoint that no constraint reaches
+# check_setup also lists a pin that only an asynchronous port reaches, although
+# its set_max_delay bounds it, so such a pin is accepted when a path delay
+# constraint ends on it.
 proc check_constrained {mode} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock
   set report [split [string trim [sta::redirect_string_end]] "\n"]
-  if {[llength $report]} {
-    puts [join [lrange $report 0 40] "\n"]
-    error "mode $mode has unconstrained endpoints or unclocked registers"
+  set open {}
+  set bounded 0
+  foreach line $report {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      set pins [get_ports -quiet $name]
+    }
+    set path_delay 0
+    if {[llength $pins]} {
+      foreach path [find_timing_paths -to $pins -path_delay max] {
+        if {[$path is_path_delay]} {
+          set path_delay 1
+        }
+      }
+    }
+    if {$path_delay} {
+      incr bounded
+    } else {
+      lappend open $name
+    }
   }
-  puts "constraints: mode $mode reaches every endpoint"
+  if {[llength $open]} {
+    puts [join [lrange $report 0 40] "\n"]
+    error "mode $mode has [llength $open] unconstrained endpoints or unclocked registers"
+  }
+  puts "constraints: mode $mode reaches every endpoint ($bounded bounded by set_max_delay alone)"
 }

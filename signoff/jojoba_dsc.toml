@@ -1,0 +1,133 @@
+include = "signoff/jojoba_dsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/jojoba_dsc/1_2_yosys.v"
+odb = "build/jojoba_dsc/final.odb"
+gds = "build/jojoba_dsc/final.gds"
+
+# Modes
+[[mode]]
+name = "func_cs_on"
+sdc = ["constraints/jojoba_dsc/func_cs_on.sdc", "constraints/jojoba_dsc/clocks.sdc", "constraints/jojoba_dsc/boundary.sdc",
+       "constraints/jojoba_dsc/beam.sdc", "constraints/jojoba_dsc/pixel.sdc", "constraints/jojoba_dsc/cscan_stream.sdc",
+       "constraints/jojoba_dsc/ring.sdc", "constraints/jojoba_dsc/scan.sdc", "constraints/jojoba_dsc/asynchronous.sdc"]
+
+[[mode]]
+name = "func_cs_off"
+sdc = ["constraints/jojoba_dsc/func_cs_off.sdc", "constraints/jojoba_dsc/clocks.sdc", "constraints/jojoba_dsc/boundary.sdc",
+       "constraints/jojoba_dsc/beam.sdc", "constraints/jojoba_dsc/pixel.sdc", "constraints/jojoba_dsc/cscan_stream.sdc",
+       "constraints/jojoba_dsc/ring.sdc", "constraints/jojoba_dsc/scan.sdc", "constraints/jojoba_dsc/asynchronous.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/jojoba_dsc/scan_shift.sdc", "constraints/jojoba_dsc/clocks.sdc", "constraints/jojoba_dsc/boundary.sdc",
+       "constraints/jojoba_dsc/beam.sdc", "constraints/jojoba_dsc/pixel.sdc", "constraints/jojoba_dsc/cscan_stream.sdc",
+       "constraints/jojoba_dsc/ring.sdc", "constraints/jojoba_dsc/scan.sdc", "constraints/jojoba_dsc/asynchronous.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/jojoba_dsc/scan_capture.sdc", "constraints/jojoba_dsc/clocks.sdc", "constraints/jojoba_dsc/boundary.sdc",
+       "constraints/jojoba_dsc/beam.sdc", "constraints/jojoba_dsc/pixel.sdc", "constraints/jojoba_dsc/cscan_stream.sdc",
+       "constraints/jojoba_dsc/ring.sdc", "constraints/jojoba_dsc/scan.sdc", "constraints/jojoba_dsc/asynchronous.sdc"]
+
+# Port budgets in the modes that the specification leaves open
+# The scan ports take 40% of the period outside shift, as they take 20 ns of 50 while shifting.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func_cs_on", "func_cs_off", "scan_capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# The functional ports keep their budgets while the chains shift.
+[[timing.port]]
+name = ["s_beam_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["m_pix_*", "m_cs_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["enc_step"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["ring_sd*", "ring_upd"]
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "cscan"
+lef = "build/cscan/views/cscan.lef"
+gds = "build/cscan/final.gds"
+lib = { slow = "build/cscan/views/cscan_slow_1p08V_125C.lib", typical = "build/cscan/views/cscan_typ_1p20V_25C.lib", fast = "build/cscan/views/cscan_fast_1p32V_m40C.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are stitched after synthesis, so functional comparison holds scan_en low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func_cs_on", "func_cs_off"]
+reason = "rst_n is asserted at once and released through a two-flop reset synchroniser of clk and another of ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "in test_mode the reset synchronisers pass rst_n straight through, and the tester moves it only while the clocks stand"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+reason = "ring_rst_n is synchronised to ring_clk on both edges and then clears the shift path synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cs_pwr_good"]
+to = ["u_pwr.u_pg_sync.*"]
+reason = "power-good is synchronised to clk on both edges into pg_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+reason = "the raw power-good also closes the clamps at once, so no unknown from a dying domain reaches an always-on flop, and the C-scan slice discards beats captured within two cycles of the fall"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle*"]
+reason = "the ring request toggle enters clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_toggle*", "u_regs.cs_isolated*"]
+reason = "the acknowledge toggle and the isolated state enter ring_clk through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write*", "u_ring.req_addr*", "u_ring.req_wdata*"]
+reason = "the held frame stays unchanged from the request toggle until its acknowledge, and the core captures it on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata*"]
+reason = "the held response stays unchanged from the acknowledge toggle until the next request, and the ring captures it on the synchronised toggle"
