@@ -79,7 +79,16 @@
     ],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=apex_top",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=regmap",
+      "+test=isolate",
+      "+test=malformed",
+      "+test=short_steps",
+      "+test=depth",
+      "+test=dr01"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,7 +63,16 @@
     "data": [],
     "instance": "dut.u_cscan",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=apex_top",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=regmap",
+      "+test=isolate",
+      "+test=malformed",
+      "+test=short_steps",
+      "+test=depth",
+      "+test=dr01"
     ]
   },
   "spec": "doc/spec.rst",

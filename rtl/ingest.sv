@@ -314,7 +314,11 @@ module ingest (
 
   always_comb begin
     pack_next = (byte_index == 3'd0) ? 64'd0 : {8'd0, pack};
-    pack_next[8*byte_index +: 8] = pack_byte;
+    for (int index = 0; index < 8; index++) begin
+      if (byte_index == 3'(index)) begin
+        pack_next[8*index +: 8] = pack_byte;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

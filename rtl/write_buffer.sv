@@ -131,7 +131,7 @@ module write_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (stall_seen) begin
+    if (rst_n && stall_seen) begin
       assert (rd_bank_en == '0);
     end
   end

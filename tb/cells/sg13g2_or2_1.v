@@ -1,0 +1,10 @@
+// Two-input OR cell model
+module sg13g2_or2_1 (
+  output wire X,
+  input wire A,
+  input wire B
+);
+
+  assign X = A | B;
+
+endmodule
