@@ -15,7 +15,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # One of the own stages, run in the ORFS environment of a level
 stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth-cscan place-cscan synth-top place-top images ci-flow check-floorplan check-floorplan-fails
+.PHONY: synth-cscan place-cscan synth-top place-top groute-top images ci-flow check-floorplan check-floorplan-fails
 .DELETE_ON_ERROR:
 
 # Synthesis by ORFS, started afresh since ORFS does not track the configuration
@@ -32,6 +32,9 @@ build/%/3_pdn.odb: build/%/2_floorplan.odb flow/common/pdn.tcl flow/%/pdn.tcl
 
 build/%/3_place.odb: build/%/3_pdn.odb flow/common/place.tcl flow/common/scan.tcl
 	$(call stage,$*,place)
+
+build/%/4_groute.odb: build/%/3_place.odb flow/common/groute.tcl flow/common/routing.tcl
+	$(call stage,$*,groute)
 
 # Placed timing in each mode of the sign-off configuration
 modes_cscan = func_cs_on scan_shift scan_capture
@@ -53,12 +56,22 @@ synth-top: build/jojoba_dsc/1_2_yosys.v
 place-top: build/jojoba_dsc/3_place.odb build/jojoba_dsc/timing.txt
 
 build/jojoba_dsc/2_floorplan.odb: build/cscan/views/cscan.lef
+build/jojoba_dsc/3_place.odb: flow/jojoba_dsc/regions.tcl
 
-# Pictures of the placed levels
+# Global route of the top, judged by its congestion before detailed routing
+groute-top: build/jojoba_dsc/4_groute.odb
+
+# Pictures of the placed levels and the top's routing congestion, cut to 32 colours to stay small
 runs/%_placed.png: build/%/3_place.odb flow/common/image.tcl
-	RESULTS_DIR=$(BUILD)/$* IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/common/image.tcl
+	RESULTS_DIR=$(BUILD)/$* IMAGE=$(BUILD)/$*/placed.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/common/image.tcl
+	magick $(BUILD)/$*/placed.png -colors 32 PNG8:$@
 
-images: runs/cscan_placed.png runs/jojoba_dsc_placed.png
+runs/%_congestion.png: build/%/4_groute.odb flow/common/congestion_image.tcl
+	RESULTS_DIR=$(BUILD)/$* IMAGE=$(BUILD)/$*/congestion.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init \
+	  flow/common/congestion_image.tcl
+	magick $(BUILD)/$*/congestion.png -colors 32 PNG8:$@
+
+images: runs/cscan_placed.png runs/jojoba_dsc_placed.png runs/jojoba_dsc_congestion.png
 
 # Floorplan and scan targets
 check-floorplan: place-cscan place-top
@@ -71,3 +84,20 @@ check-floorplan-fails: place-cscan
 	grep -q "which failed as expected" build/cscan/check_floorplan_case.txt
 
 ci-flow: check-floorplan check-floorplan-fails
+
+# Own checks on the RTL
+.PHONY: latency unit ci
+
+# Groups without contention within 9 cycles, and the check fails at a limit of 7
+latency:
+	tests/latency/run.sh
+
+# Unit benches of each block
+unit:
+	BUILD_DIR=$(BUILD)/unit/imaging tests/unit/imaging_core_benches.sh
+	BUILD_DIR=$(BUILD)/unit/store tests/unit/sector_store_benches.sh
+	BUILD_DIR=$(BUILD)/unit/cscan tests/unit/cscan_units.sh
+
+# Test command: signoff on the sources, own checks, and the flow through placement
+ci:
+	scripts/ci.sh
