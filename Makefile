@@ -15,6 +15,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # One of the own stages, run in the ORFS environment of a level
 stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 
+.SECONDARY:
+
 .PHONY: synth-cscan place-cscan synth-top place-top groute-top images ci-flow check-floorplan check-floorplan-fails
 .DELETE_ON_ERROR:
 

@@ -52,15 +52,18 @@ Ordinary operation
      - At ``DECIM`` 1 a sector takes 16,384 cycles and an image about 24,700,
        so the ingest waits a third of the time.
      - minor
-     - The sustained workload runs at ``DECIM`` 2, whose sector is longer
-       than an image.
-     - bench ``workload``
+     - The sustained workload runs at a ``DECIM`` whose sector is longer
+       than an image: 2 at eight lanes, and 4 at the four lanes that the
+       first synthesis chose, where an image takes about 49,400 cycles.
+     - bench ``workload`` (the ingest takes a sample in 99.98% of the
+       image's cycles)
    * - DR-05
      - A group with two or more extra passes leaves after more than 9 cycles.
      - minor
      - The limit of 9 cycles applies to groups issued in one pass with no
        forced write and no back-pressure, which take 8 cycles.
-     - latency test (``make latency``)
+     - latency test (``make latency``): 8 cycles, and 9 for the first group
+       of a beat that four lanes pair
 
 Limits, errors and mode changes
 -------------------------------

@@ -154,6 +154,8 @@ a law's first result replaces the entry. A later result of the same law
 replaces a gate's amplitude and depth only when its amplitude is strictly
 larger.
 
+While ``m_cs_tready`` stays high, a line leaves in 64 consecutive cycles.
+
 A law belongs to the line that is accumulating in the cycle in which its last
 sample is accepted at ``s_beam`` (its ``tlast`` sample, or its sample
 256 x ``DECIM`` - 1 if cut). An ``enc_step`` in cycle ``s`` closes the line for

@@ -64,17 +64,23 @@ workload     64 laws, 90 degree sector, apex 224 px above the top centre, radii 
              ``ring_clk`` at 50 ns; prints ``FIGURE lanes`` and ``FIGURE
              image_cycles`` and the ingest's share of cycles
 apex_top     apex on the top edge, where groups need many extra passes          DR-02
-backpressure a zoomed grid that keeps the window on laws 61 to 63 or 62 to 64;  DR-02, DR-12
-             one image with ``m_pix_tready`` high while a sector streams, so
-             ingest words wait for forced writes and law 63 is written last;
-             two images under random ``m_pix_tready`` with their beat rate;
-             random ``m_cs_tready`` throughout
+backpressure a grid zoomed in two bands, laws 62 to 63 above pixel row 192 and  DR-02, DR-12,
+             61 to 62 below row 208, points from 254 on the top row down to 0;  DR-25
+             images 0 and 1 with ``m_pix_tready`` high, each while a sector
+             streams within one band, must lose the same cycles to forced
+             writes (within 48); images 1 and 2 begin by reading the last words
+             of a sector that ended while the image before them read those
+             banks; two images under random ``m_pix_tready`` with their beat
+             rate, the last beat of each held for 3 cycles; random
+             ``m_cs_tready`` throughout
 dr01         apex 8 px above the top centre, radii 0 to 100 px: the group at x  DR-01
              248 to 255 of row 0 must finish
 resets       ``rst_n`` alone, ``ring_rst_n`` alone and both, each at 150 ns, in DR-08, DR-11
              mid-traffic at a random point; each reset at 16 points of a ring
              transfer; a frame updated during ``rst_n``; the first frame at the
-             third ring edge after release; registers and node 0 kept
+             third ring edge after release; registers and node 0 kept;
+             ``rst_n`` in each of the 6 cycles after a law's last sample, after
+             which the next line holds no entry
 regmap       reset values, every register read back, a sample of grid nodes and
              table entries, reserved addresses, W1C and read-only bits,
              no-operation frames, ``ring_clk`` at 50 ns
@@ -87,16 +93,17 @@ malformed    samples before the first ``tuser``, short laws (one sample too),   
              cut laws, a cut last law ended by the next ``tuser``, a restart in
              mid-law, both halves busy, ``rst_n`` in mid-sector while the
              beamformer goes on with the old sector
-short_steps  LAW_COUNT 48 and 1 with pixels on the last law and the last point, DR-03, DR-12
-             steps every few laws, a step in the cycle of a law's last sample,
-             steps 1 to 10 cycles later, overruns in mid-line and just before
-             the handshake of beat 59
+short_steps  a line before any law, with every entry unwritten; LAW_COUNT 48    DR-03, DR-12
+             and 1 with pixels on the last law and the last point, steps every
+             few laws, a step in the cycle of a law's last sample, steps 1 to
+             10 cycles later, overruns in mid-line and just before the
+             handshake of beat 59
 depth        depths worked by hand and typed into the bench (peak at index      DR-03
              1000, wedge 200, cosine 0.5 gives 400; an index below the wedge
              gives 0; cosine 1.0), and the merge of two results of a law
 ============ ================================================================== ================
 
-All ten runs together take about 10 s of processor time on the RTL.
+All ten runs together take about 12 s of processor time on the RTL.
 
 Figures
 -------
@@ -108,7 +115,8 @@ Figure                            Value         Note
 ``image_cycles`` (workload)       49,361        24,680 at eight lanes, goal 25,300
 model passes (workload)           49,355        203 beyond one a group at 4 lanes
 ingest share during the image     99.98%        DECIM 4
-forced-write stalls               1,376         50,528 cycles for 49,152 passes
+forced-write cycles               1,540         either band, 50,692 cycles for 49,152
+                                                passes (backpressure)
 beat rate (backpressure)          100%          beats per cycle with ``m_pix_tready``
 ================================= ============= =====================================
 
@@ -155,12 +163,122 @@ The bench settles these points, which the documents leave open:
   ``frame_error``, since no sector is filling.
 * After a power loss in mid-line up to four real beats may still leave (the
   always-on slice holds four), then only zero beats.
+* A pass reads the banks of the three laws of its window and no others, so an
+  ingest word on the fourth law's banks never waits for a forced write. Two
+  bands whose windows each leave one law in four to the ingest therefore cost
+  a streaming sector the same forced writes. The backpressure run compares two
+  such bands instead of predicting each stall, because the documents do not
+  fix the delay from a sample to its word's push.
+
+Mutants
+-------
+
+The signoff command draws 30 mutants over all modules and 20 in control logic
+at each level, and a mutant is caught when a run fails or hangs. The partition
+is tested through this bench as ``dut.u_cscan``. The bar is 85% of the first
+draw and 70% of the second at both levels.
+
+=========== ============= ============= ================================
+Level       All modules   Control       Run
+=========== ============= ============= ================================
+jojoba_dsc  25 of 30      20 of 20      4.6 min with ``-j 4``
+cscan       25 of 30      20 of 20      2.2 min with ``-j 4``
+=========== ============= ============= ================================
+
+Both levels stay one mutant short of the bar of 26. Every survivor left is
+one that the ports cannot show, or one whose effect the documents leave free.
+
+These checks answer mutants that the other runs miss. Each was seen to fail on
+its mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Seen at the ports as
+     - Check
+   * - ``issue``: bank 4 read by every pass
+     - Words for bank 4 wait for forced writes while the window leaves that
+       bank free, so the band on laws 61 to 63 costs 255 cycles more than
+       the band on laws 62 to 64.
+     - ``backpressure``, band comparison
+   * - ``write_buffer``: a half marked ready while its words wait (DR-25)
+     - The next image starts behind the last one and reads stale points of
+       law 63 in its first rows.
+     - ``backpressure``, images 1 and 2
+   * - ``pixel_writer``: ``m_pix_tlast`` lost while a beat waits
+     - ``tlast`` falls on frame address 24,575 while the beat stalls.
+     - ``backpressure``, last beat held for 3 cycles
+   * - ``cscan_samples``: ``sample_last`` kept through a reset
+     - A result of law 0 appears in the first line after the reset.
+     - ``resets``, ``rst_n`` after a law's last sample; ``short_steps``,
+       line before any law
+
+The survivors below change nothing that the ports can show in an RTL
+simulation under the documented inputs, or change only what the documents
+leave free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``power_seq``: register port clamp never closes
+     - While ``pg_sync`` is low the partition is held in reset, and its
+       acknowledge, read data and idle outputs then equal the clamped values.
+       The open clamp differs only in the two cycles between the fall of
+       ``cs_pwr_good`` and that of ``pg_sync``. An RTL simulation keeps the
+       partition's outputs valid there, and the documents leave the
+       acknowledge time of a partition access free, so a read caught by the
+       power loss may return its data or 0. The domain-off simulation of the
+       final netlist is the check that shows the unknown.
+   * - ``cscan_out``: the slice takes a beat only when it is empty
+     - A line then leaves at one beat in three cycles and the slice holds
+       fewer beats. The interface document gives ``m_cs`` no rate and leaves
+       the outcome of a step free from beat 59 to 8 cycles after beat 63. The
+       RTL sends a line in 64 consecutive cycles while ``m_cs_tready`` is
+       high, and the workload can check that once the specification states
+       it.
+   * - ``write_buffer``: slot 7 counted older than slot 4
+     - Slot 7 is never filled. No pass is issued while ``wb_stall`` is high,
+       so a word is written within two cycles of the buffer reaching four
+       words and it never holds more than five.
+   * - ``ingest``: bit 13 of a held word set
+     - A held word is pushed only while ``wb_room`` is low, which needs eight
+       words in the buffer.
+   * - ``ring_node``: first stage of the acknowledge synchroniser not reset
+     - The flop takes ``ack_toggle``, which ``rst_n`` holds at 0, at every
+       ``ring_clk`` edge of the reset, and ``rst_n`` lasts at least three
+       ``ring_clk`` periods.
+   * - ``cscan_regs``: ``request`` not reset
+     - From a start state with ``request`` set, or after a reset in the cycle
+       after a register request, the partition reads table entry 0 once and
+       acknowledges it within about 8 cycles of ``pg_sync`` rising, while the
+       register file waits for nothing. At the specified 20 MHz a ring frame
+       reaches the partition no sooner than three ``ring_clk`` periods
+       (150 ns) after ``rst_n`` rises.
+   * - ``cscan_law_end``: bit 3 of the step count inverted
+     - The count runs 8, 1, 10, 3 and so on to 11, twelve values as before,
+       so the multiply still takes 12 cycles.
+   * - ``cscan_stream``: reads past entry 63
+     - Such a read is captured only when its address equals the next entry to
+       capture, which is the same entry, so only the partition's read timing
+       changes.
+   * - ``cscan_regs``: write data taken in every cycle
+     - The register file holds ``cs_reg_wdata`` from the request to the
+       acknowledge, so the word taken is the same.
+   * - ``cscan_lines``: ``accumulating`` not reset
+     - Both lines are built alike and start empty, so starting on the other
+       one changes nothing at the ports.
 
 Not checked here
 ----------------
 
 The domain-off four-state simulation, the scan shift simulation, gate-level
-runs and coverage are separate checks. The bench does not assert inside the
+runs and coverage are separate checks. The beat rate of ``m_cs`` is not
+checked, because the documents give none. The bench does not assert inside the
 design that every pass issues a lane (DR-01), because it reaches nothing inside
 ``dut``; the RTL carries that assertion.
 

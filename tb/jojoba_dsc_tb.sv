@@ -9,6 +9,11 @@ module jojoba_dsc_tb;
   localparam int RING_COMMAND_SPARE = 3;
   localparam int ISOLATE_CHANGING = 2;
 
+  // Bands of the banded grid: pixel rows 0 to 191 and 208 to 383, and the spread allowed between them
+  localparam int UPPER_BAND_BEATS = 192 * IMAGE_WIDTH / 8;
+  localparam int BAND_SPLIT_BEAT = 208 * IMAGE_WIDTH / 8;
+  localparam int BAND_TOLERANCE = 48;
+
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -211,8 +216,18 @@ module jojoba_dsc_tb;
   bit step_on_last_sample = 0;
   longint step_at_cycle = -1;
 
+  // The last beat of an image can be held for a few cycles, so that its tlast has to survive a stall
+  bit pixel_hold_last = 0;
+  int pixel_last_waits = 0;
+
   always @(negedge clk) begin : drive_sinks
     m_pix_tready = (pixel_ready_percent >= 100) || random.chance(pixel_ready_percent);
+    if (!(m_pix_tvalid && m_pix_tuser == 16'(BEATS_PER_IMAGE - 1)))
+      pixel_last_waits = 0;
+    else if (pixel_hold_last && pixel_last_waits < 3) begin
+      m_pix_tready = 1'b0;
+      pixel_last_waits++;
+    end
     m_cs_tready = !cscan_ready_hold && cscan_beat_index != cscan_hold_beat
                   && ((cscan_ready_percent >= 100) || random.chance(cscan_ready_percent));
     enc_step = step_request || (step_at_cycle == cycle + 1);
@@ -298,6 +313,8 @@ module jojoba_dsc_tb;
   int isolate_state = 1;
   bit cscan_domain_on = 1;
   int cscan_beat_index = 0;
+  longint cscan_line_start = 0;
+  bit cscan_rate_open = 0;
   int cscan_lines_done = 0;
   longint cscan_last_end = -1000;
   longint outcome_deadline = -1;
@@ -415,6 +432,15 @@ module jojoba_dsc_tb;
     end
     else if (m_cs_tdata != expected)
       fail($sformatf("C-scan line %0d beat %0d is %016h, model %016h", line.number, cscan_beat_index, m_cs_tdata, expected));
+
+    // Check that a line leaves in 64 consecutive cycles while m_cs_tready stays high
+    if (cscan_beat_index == 0) begin
+      cscan_line_start = cycle;
+      cscan_rate_open = 0;
+    end
+    else if (!cscan_rate_open && !power_lost_line && cycle != cscan_line_start + cscan_beat_index)
+      fail($sformatf("C-scan line %0d beat %0d left %0d cycles after beat 0 with m_cs_tready high", line.number,
+                     cscan_beat_index, cycle - cscan_line_start));
     if (m_cs_tuser != 16'(line.number))
       fail($sformatf("C-scan line number %0d where %0d was due", m_cs_tuser, line.number));
     if (m_cs_tlast != (cscan_beat_index == LINE_BEATS - 1))
@@ -491,6 +517,8 @@ module jojoba_dsc_tb;
 
       // Output beats
       settle_outcome();
+      if (cscan_beat_index > 0 && !m_cs_tready)
+        cscan_rate_open = 1;
       if (m_cs_tvalid && m_cs_tready && rst_n)
         cscan_beat();
       if (image_sector != null) begin
@@ -708,9 +736,11 @@ module jojoba_dsc_tb;
   // Steps placed on or after a law's last sample
   int coincident_steps = 0;
   int step_after_last = 0;
+  longint law_ends = 0;
 
   always @(posedge clk)
     if (rst_n && s_beam_tvalid && s_beam_tready && s_beam_tlast) begin
+      law_ends++;
       if (enc_step)
         coincident_steps++;
       if (step_after_last > 0) begin

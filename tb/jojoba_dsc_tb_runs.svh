@@ -519,9 +519,12 @@
     wait_images(1, 120000);
   endtask
 
-  // Back-pressure on both outputs and forced writes of the store
+  // Back-pressure on both outputs and forced writes of the store (DR-02, DR-12, DR-25)
   task automatic test_backpressure();
     longint ready_cycles;
+    longint extra[2];
+    int passes;
+    int sector_end_beat;
     ring_period_ns = 20.0;
     setup(MAX_LAWS, 1, 3);
     cscan_ready_percent = 40;
@@ -529,23 +532,50 @@
     step_gap_low = 1000;
     step_gap_high = 3000;
     queue_sector(MAX_LAWS, 1);
-    load_grid(scene::zoom_grid(61), "zoomed");
-    print_passes("zoomed", MAX_LAWS);
+    load_grid(scene::band_grid(62, 61), "banded zoom");
+    passes = grid.image_passes(lanes, MAX_LAWS);
+    print_passes("banded zoom", MAX_LAWS);
     wait_beam_drained();
 
-    // Image 0 issues a pass every cycle while sector 1 streams, so its words wait for forced writes
-    $display("  image 0 without back-pressure while a sector streams");
-    queue_sector(MAX_LAWS, 1);
+    // Image 0 reads laws 62 to 64 in its upper band while sector 1 streams, so the words of laws 62 and 63 wait
+    // for forced writes, and the last words of law 63 still wait when the sector ends
+    $display("  image 0 without back-pressure, sector 1 streaming within its upper band");
     write_run(1);
-    wait_images(1, 200000);
-    $display("  image 0: %0d cycles for %0d passes", image_cycles[0], grid.image_passes(lanes, MAX_LAWS));
-    if (10 * image_samples[0] < 9 * MAX_LAWS * POINTS)
-      fail($sformatf("only %0d samples were taken during image 0", image_samples[0]));
-
-    // Images 1 and 2 under random back-pressure: a beat in nearly every cycle that the sink is ready
-    pixel_ready_percent = (lanes == 8) ? 50 : 35;
+    wait_image_beats(1);
     queue_sector(MAX_LAWS, 1);
-    for (int image = 1; image < 3; image++) begin
+    wait_beam_drained();
+    sector_end_beat = image_address;
+    wait_images(1, 200000);
+
+    // Image 1 shows sector 1 and starts by reading those last words (DR-25); sector 2 streams within its lower
+    // band, where the passes read laws 61 to 63 and leave banks 0 and 4 to the ingest
+    $display("  image 1 without back-pressure, sector 2 streaming within its lower band");
+    wait_image_beats(BAND_SPLIT_BEAT);
+    queue_sector(MAX_LAWS, 1);
+    wait_images(2, 200000);
+
+    // Either band leaves one law in four to the ingest, so both sectors cost the same forced writes
+    for (int image = 0; image < 2; image++) begin
+      extra[image] = image_cycles[image] - passes;
+      $display("  image %0d: %0d cycles for %0d passes, %0d samples taken meanwhile", image, image_cycles[image], passes,
+               image_samples[image]);
+    end
+    $display("  sector 1 ended at frame address %0d of image 0", sector_end_beat);
+    if (image_samples[0] != MAX_LAWS * POINTS)
+      fail("bench: sector 1 did not stream entirely within image 0");
+    if (lanes != 4)
+      $display("  note: at %0d lanes a band is shorter than a sector, so the two bands are not compared", lanes);
+    else if (sector_end_beat >= UPPER_BAND_BEATS || image_samples[1] != MAX_LAWS * POINTS)
+      fail("bench: a sector did not stream entirely within its band");
+    else if (extra[1] > extra[0] + BAND_TOLERANCE || extra[0] > extra[1] + BAND_TOLERANCE)
+      fail($sformatf("forced writes cost %0d cycles in the band on laws 62 to 64 and %0d on laws 61 to 63", extra[0],
+                     extra[1]));
+
+    // Images 2 and 3 under random back-pressure: a beat in nearly every cycle that the sink is ready
+    pixel_ready_percent = (lanes == 8) ? 50 : 35;
+    pixel_hold_last = 1;
+    queue_sector(MAX_LAWS, 1);
+    for (int image = 2; image < 4; image++) begin
       wait_images(image + 1, 250000);
       ready_cycles = image_ready_cycles;
       $display("  image %0d: %0d beats in %0d ready cycles of %0d", image, BEATS_PER_IMAGE - 1, ready_cycles,
@@ -556,6 +586,7 @@
     steps_on = 0;
     step_and_drain();
     pixel_ready_percent = 100;
+    pixel_hold_last = 0;
     cscan_ready_percent = 100;
   endtask
 
@@ -865,6 +896,10 @@
     setup(48, 1, 4);
     delays = '{1, 3, 6, 10};
 
+    // A line right after reset holds no law, so every entry reads as unwritten
+    $display("  a line before any law");
+    step_and_drain();
+
     // Steps every few laws while the grid loads
     steps_on = 1;
     step_gap_low = 700;
@@ -1056,6 +1091,12 @@
     $display("  frame during rst_n");
     frame_during_reset();
 
+    // rst_n in each cycle that carries a law's last sample into the partition: the law leaves no result
+    $display("  rst_n in each cycle after a law's last sample");
+    restore_after_core_reset();
+    for (int offset = 0; offset < 6; offset++)
+      reset_after_law_end(offset);
+
     // Traffic again
     $display("  traffic after the resets");
     restore_after_core_reset();
@@ -1227,6 +1268,26 @@
     if (values[1] !== grid.get_node(0))
       fail($sformatf("node 0 reads %016h after a reset in a transfer", values[1]));
     table_mirror[law] = values[0];
+  endtask
+
+  // Reset offset cycles after a law's last sample, then step: the next line holds no entry
+  task automatic reset_after_law_end(int offset);
+    longint seen;
+    longint start;
+    seen = law_ends;
+    start = cycle;
+    queue_law(POINTS, POINTS - 1, 1, 0);
+    while (law_ends == seen) begin
+      @(negedge clk);
+      if (cycle - start > 20000)
+        abandon("the law before a reset did not end within 20000 cycles");
+    end
+    repeat (offset)
+      @(negedge clk);
+    #(random.range(10, 400) / 100.0);
+    core_reset(3.0 * ring_period_ns);
+    restore_after_core_reset();
+    step_and_drain();
   endtask
 
   // A write whose update falls inside rst_n

@@ -85,6 +85,26 @@ package jojoba_stimulus;
       end
       return grid;
     endfunction
+
+    // Zoomed grid in two bands: laws from law_upper to law_upper + 0.98 across the upper half and from
+    // law_lower across the lower half, so that every pass of a band reads one fixed set of banks.
+    // Points run from 254 on the top row down to 0, so that an image reads the last words of its laws first.
+    static function grid_model band_grid(int law_upper, int law_lower);
+      grid_model grid;
+      grid = new();
+      for (int index = 0; index < GRID_NODES; index++) begin
+        int row;
+        int column;
+        real law;
+        real sample;
+        row = index / GRID_COLUMNS;
+        column = index % GRID_COLUMNS;
+        law = ((row <= GRID_ROWS / 2) ? law_upper : law_lower) + 0.98 * column / (GRID_COLUMNS - 1);
+        sample = 254.0 - 250.0 * row / (GRID_ROWS - 1) - 4.0 * column / (GRID_COLUMNS - 1);
+        grid.set_node(index, node_word(fixed(law), fixed(sample), 0));
+      end
+      return grid;
+    endfunction
   endclass
 
   // Envelope of one law: noise and one echo
