@@ -17,7 +17,7 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_
 
 .SECONDARY:
 
-.PHONY: synth-cscan place-cscan synth-top place-top groute-top images ci-flow check-floorplan check-floorplan-fails
+.PHONY: check-flow-fails synth-cscan place-cscan synth-top place-top groute-top images ci-flow check-floorplan check-floorplan-fails
 .DELETE_ON_ERROR:
 
 # Synthesis by ORFS, started afresh since ORFS does not track the configuration
@@ -85,7 +85,13 @@ check-floorplan-fails: place-cscan
 	! scripts/check_floorplan.sh cscan tests/cases/floorplan_bad_cscan.tcl | tee build/cscan/check_floorplan_case.txt
 	grep -q "which failed as expected" build/cscan/check_floorplan_case.txt
 
-ci-flow: check-floorplan check-floorplan-fails
+# Prove that the flow's own checks stop on names that match nothing, unconstrained ports, a turned macro and a cut supply
+check-flow-fails: place-cscan
+	$(call orfs,cscan) run RUN_SCRIPT=$(CURDIR)/tests/cases/flow_checks_bad.tcl RUN_LOG_NAME_STEM=flow_checks_bad \
+		| tee build/cscan/flow_checks_bad.txt
+	grep -q "every check failed on its bad input" build/cscan/flow_checks_bad.txt
+
+ci-flow: check-floorplan check-floorplan-fails check-flow-fails
 
 # Own checks on the RTL
 .PHONY: latency unit ci

@@ -1,0 +1,2 @@
+# The clock alone, so that every port path is unconstrained
+create_clock -name clk -period 8.695 [get_ports clk]
