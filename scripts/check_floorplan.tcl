@@ -125,54 +125,58 @@ judge utilization [expr {abs($start_utilization - 52.0) <= 1.0}] \
 # Leave room for the clock tree and timing repair: a final 68% routed clean, and they add about 8 points
 judge utilization [expr {$placed_utilization <= 60.0}] [format "placed %.1f%%, at most 60" $placed_utilization]
 
-# Top: utilization by region of the plan, placed from the macros, reported and not judged
+# Top: utilization of each region of the plan, from the boxes that the placement fenced
+# A region is held to the same limit as the core, since its cells take the tree and repair with them. A cell
+# counts where its centre stands, so the buffers that repair put into a region count there.
 if {$level eq "jojoba_dsc"} {
-  proc box_um {name} {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / 1000.0}}
-  }
-  set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-  set banks [find_macros $sram u_store*]
-  lassign [box_um [lindex $banks 0]] west_x1 store_y1 west_x2
-  lassign [box_um [lindex $banks 7]] east_x1 - east_x2 store_y2
-  lassign [box_um [lindex [find_macros $sram u_vcoord*] 0]] - grid_y1
-  lassign [box_um [find_macros cscan]] partition_x1 partition_y1 partition_x2 partition_y2
-  set core_box [$block getCoreArea]
-  lassign [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]] {expr {$value / 1000.0}}] \
-    core_x1 core_y1 core_x2 core_y2
-  lassign $notch notch_x notch_y
-  set clamps_y [expr {$partition_y2 + 42}]
-  set regions [list \
-    ingest [list $core_x1 $store_y1 $west_x1 $store_y2] \
-    store [list $west_x1 $store_y1 $east_x2 $store_y2] \
-    lanes [list $east_x2 $clamps_y $core_x2 [expr {$notch_y - 20}]] \
-    passage [list $east_x2 [expr {$notch_y - 20}] [expr {$notch_x - 20}] $core_y2] \
-    generator [list $west_x1 $store_y2 $east_x2 $grid_y1] \
-    grid [list $core_x1 $grid_y1 $east_x2 $core_y2] \
-    south [list $core_x1 $core_y1 $partition_x1 $store_y1] \
-    clamps [list $partition_x1 $partition_y2 $core_x2 $clamps_y]]
-  foreach {region rect} $regions {
-    lassign $rect x1 y1 x2 y2
-    set free [expr {($x2 - $x1) * ($y2 - $y1)}]
+  set plan_only 1
+  source $::env(FLOW_ROOT)/flow/jojoba_dsc/regions.tcl
+  dict for {region box} $plan_regions {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     set cells 0.0
     foreach inst [$block getInsts] {
-      lassign [lmap value [$inst getLocation] {expr {$value / 1000.0}}] x y
       set master [$inst getMaster]
-      set width [expr {[$master getWidth] / 1000.0}]
-      set height [expr {[$master getHeight] / 1000.0}]
-      if {[$master isBlock]} {
-        set overlap_x [expr {min($x2, $x + $width) - max($x1, $x)}]
-        set overlap_y [expr {min($y2, $y + $height) - max($y1, $y)}]
-        if {$overlap_x > 0 && $overlap_y > 0} {
-          set free [expr {$free - $overlap_x * $overlap_y}]
-        }
-      } elseif {$x + $width / 2 >= $x1 && $x + $width / 2 < $x2 && $y + $height / 2 >= $y1 && $y + $height / 2 < $y2} {
-        set cells [expr {$cells + $width * $height}]
+      if {[$master isBlock] || [$master isFiller]} {
+        continue
+      }
+      set inst_box [$inst getBBox]
+      set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+      set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set cells [expr {$cells + [$master getWidth] * [$master getHeight] / 1e6}]
       }
     }
-    puts [format "region %-9s x %6.0f to %6.0f, y %6.0f to %6.0f: %7.0f um2 of cells in %8.0f um2 free, %5.1f%%" \
-      $region $x1 $x2 $y1 $y2 $cells $free [expr {$free > 0 ? 100.0 * $cells / $free : 0}]]
+    set area [expr {($x2 - $x1) * ($y2 - $y1) / 1e6}]
+    set region_utilization [expr {100.0 * $cells / $area}]
+    judge regions [expr {$region_utilization <= 60.0}] \
+      [format "%s from (%.0f, %.0f) to (%.0f, %.0f): %.0f um2 of cells in %.0f um2, %.1f%%, at most 60" $region \
+        {*}$box $cells $area $region_utilization]
   }
+
+  # Capture flops stand within 100 um of the macro pin that drives them, since the read leaves little time
+  set farthest 0.0
+  set captures 0
+  set read_macros [concat [find_macros $sram u_store*] [find_macros $sram u_vcoord*]]
+  foreach name $read_macros {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          set flop [$load getBBox]
+          set distance [expr {(abs([$flop xMin] + [$flop xMax] - [$pin xMin] - [$pin xMax]) / 2.0 \
+            + abs([$flop yMin] + [$flop yMax] - [$pin yMin] - [$pin yMax]) / 2.0) / $dbu}]
+          set farthest [expr {max($farthest, $distance)}]
+          incr captures
+        }
+      }
+    }
+  }
+  judge regions [expr {$captures == 64 * [llength $read_macros] && $farthest <= 100.0}] \
+    [format "%d capture flops for %d macros, the farthest %.1f um from its pin, at most 100" $captures \
+      [llength $read_macros] $farthest]
 }
 
 # Keep-outs: no cell within the halo of a macro or block
@@ -299,13 +303,13 @@ if {$level eq "jojoba_dsc"} {
   set bank 0
   foreach channel_bottom {453.0 1026.0} {
     foreach {y orientation} [list [expr {$channel_bottom - $height}] MX [expr {$channel_bottom + 150.0}] R0] {
-      foreach x {100 960} {
+      foreach x {100 985} {
         lappend expected [lindex [find_macros $sram u_store*] $bank] $x $y $orientation
         incr bank
       }
     }
   }
-  foreach name [find_macros $sram u_vcoord*] x {100 960} {
+  foreach name [find_macros $sram u_vcoord*] x {100 985} {
     lappend expected $name $x [expr {$die_height - 40.0 - $height}] R0
   }
   set partition_master [[ord::get_db] findMaster cscan]

@@ -10,8 +10,42 @@ read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_ROOT)/flow/common/routing.tcl
 
+# Fence the plan's regions, where the level has them
+set regions $::env(FLOW_ROOT)/flow/$::env(DESIGN_NAME)/regions.tcl
+if {[file exists $regions]} {
+  source $regions
+}
+
 # Place globally, for timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# With fences, the placer counts the sites outside an L-shaped die against every fence and stops, so it sees the
+# die's bounding rectangle for this step. The notch has no rows, so no cell enters it. Its timing repair stopped
+# inside fences with RSZ-2008 on long high-fanout nets, so fenced cells are placed for wire length, and the timing
+# repair that follows placement sees them.
+set block [ord::get_db_block]
+set die_polygon [$block getDieAreaPolygon]
+if {[llength [$block getGroups]]} {
+  $block setDieArea [$block getDieArea]
+  global_placement -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
+$block setDieArea $die_polygon
+
+# Lift the fences once the cells stand in them
+# Repair and clock buffers join no group, so legalization would push every buffer inside a fence out of it.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Free the cells that stood fixed for global placement, so that legalization may move them
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Stitch the scan chains by location
 source $::env(FLOW_ROOT)/flow/common/scan.tcl
@@ -21,8 +55,22 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
-# Legalize and connect the new cells' supplies
+# Legalize
 detailed_placement
+
+# Repair setup on the legal placement, where the level asks for it, and legalize the changed cells
+# Repair of slew and fanout leaves every gate at its smallest size, which a level with long buses cannot afford.
+# A pass gives up once its worst path stops improving and leaves the paths behind it, and legalizing its new cells
+# in a crowded region can cost a path half a nanosecond, so a second pass repairs the legal placement again.
+if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
+  foreach pass {first second} {
+    estimate_parasitics -placement
+    repair_timing -setup -verbose
+    detailed_placement
+  }
+}
+
+# Connect the new cells' supplies
 optimize_mirroring
 check_placement -verbose
 global_connect

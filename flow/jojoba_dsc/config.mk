@@ -49,5 +49,6 @@ export SCAN_FLOP = sg13g2_sdfrbpq_1
 export SCAN_CHAINS = ring_clk:0 clk:1-19
 export SCAN_CHAIN_LENGTH = 500
 
-# Placement, spreading the cells to their utilization with some margin
+# Placement, spreading the cells to their utilization with some margin, then repairing setup on the placed buses
 export PLACE_DENSITY = 0.60
+export PLACE_REPAIR_TIMING = 1

@@ -2,7 +2,9 @@
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_height [expr {[[[ord::get_db] findMaster $sram] getHeight] / 1000.0}]
 set channel_height 150.0
-set columns {100 960}
+
+# Leave 100 um between the columns for the write buffer, which stands in that gap
+set columns {100 985}
 
 # Place the store
 # Bank b = (law mod 4) + 4 (word mod 2), so channel A (y 453) holds banks 0 to 3 and channel B (y 1,026) banks 4 to 7.
