@@ -24,7 +24,7 @@ y 250 to 1,000, the east store column. The congested cells name lane nets
 (``u_imaging.u_lane[0].window_points[...]``). Nothing held a unit to its part
 of the plan, so the placer spread the imaging logic into the store's channels
 and across the east column, and lane nets had to cross the macros vertically,
-where no track exists below Metal5. The south region and the ingest strip
+where Metal5, the only layer over them, runs east-west. The south region and the ingest strip
 were left almost empty. The worst setup paths ran from ``m_cs_tready`` through
 13 gates of ``u_csout``, with a port buffer driving 74 fF of wire to the
 slice.
@@ -34,12 +34,13 @@ Fix
 
 ``LANES`` went to 4 (see ``synth-lanes``), and the plan's regions went into
 the flow as fences in ``flow/jojoba_dsc/regions.tcl`` (runs ``top-r1`` on).
+The final state of the flow is ``top-r13``.
 
-==================== ========== ===========
-Figure               top-l8     next run
-==================== ========== ===========
-Placed WNS (func)    -0.241 ns  see top-r2
-Overflow             8,129      see top-r5
-==================== ========== ===========
+==================== =========== ===========
+Figure               top-l8      top-r13
+==================== =========== ===========
+Placed WNS (func)    -0.241 ns   -0.176 ns
+Overflow             8,129       0
+==================== =========== ===========
 
 Not checked: timing at global route, hold after a clock tree.

@@ -21,8 +21,8 @@ Diagnosis
 Four fifths of the overflow is vertical, on Metal2 and Metal4, and the router's
 markers cover the two lower rows of store macros and the partition. The words
 feed the data pins of all eight banks, and from under the store they can only
-reach channel B by climbing past the macros, where no vertical track exists
-below Metal5. Wire length grew by 31%.
+reach channel B by climbing past the macros, where Metal5, the only layer
+over them, runs east-west. Wire length grew by 31%.
 
 The repair also stopped early: it gave up at 265 violating endpoints while its
 worst, in the C-scan slice, stopped improving. A configuration path to

@@ -1,0 +1,52 @@
+Runs
+====
+
+This folder keeps the runs that decided something, each with a short record
+(``<run>.rst``), and the pictures of the latest placed levels. The table
+below lists the runs of the top level. The first synthesis of both levels is
+recorded in ``synth-lanes.rst``.
+
+Figures are read as follows:
+
+* WNS and TNS are the worst of the four modes (``func_cs_on``, ``func_cs_off``,
+  ``scan_shift``, ``scan_capture``) after placement, at the slow corner
+  (1.08 V, 125 C) with 5% OCV, 260 ps of setup uncertainty and ideal clocks,
+  from ``build/jojoba_dsc/timing.txt``.
+* Hold is the worst hold slack at the fast corner with ideal clocks, before
+  any hold repair.
+* Overflow is the global router's total overflow on Metal2 to Metal5, with
+  the layer reserves of ``flow/common/routing.tcl`` (``make groute-top``).
+* DRC is the detailed router's count. No run has been routed in detail yet.
+* Area is the cells and macros that ``report_design_area`` gives, and
+  utilization is that area over the L-shaped core, the partition counted at
+  its outline, as ``scripts/check_floorplan.tcl`` measures it.
+
+The runs placed the top with the flow constraints plus an input delay of 0 on
+``cs_pwr_good`` (``clk``) and on ``ring_rst_n`` (``ring_clk``), which
+``constraints/`` did not yet have, since placement stops on an unconstrained
+endpoint. The mode timing read ``constraints/`` as they stand.
+
+============ ======= =================== ========= ========== ========= ========= ====== =========== ======
+Run          LANES   Stage reached       WNS (ns)  TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)  Util.
+============ ======= =================== ========= ========== ========= ========= ====== =========== ======
+top-l8       8       global route        -0.241    -4.04      -0.167    8,129     \-     2,955,252   53.2%
+top-r1       4       global placement    \-        \-         \-        \-        \-     \-          \-
+top-r2       4       placement           -4.659    -1,244.96  -0.102    \-        \-     2,711,522   53.2%
+top-r3       4       global placement    \-        \-         \-        \-        \-     \-          \-
+top-r4       4       placement           -4.744    -848.40    -0.132    \-        \-     2,708,815   53.1%
+top-r5       4       global route        -0.293    -3.99      -0.132    0         \-     2,710,734   53.2%
+top-r6       4       global route        -0.527    -8.92      -0.081    20,188    \-     2,712,121   53.2%
+top-r7       4       global route        -0.098    -0.43      -0.091    19,972    \-     2,712,199   53.2%
+top-r8       4       placement           -0.886    -13.79     -0.097    \-        \-     2,710,577   53.2%
+top-r9       4       placement           -0.827    -19.41     -0.125    \-        \-     2,711,228   53.2%
+top-r10      4       placement           -0.767    -3.58      -0.103    \-        \-     2,710,682   53.2%
+top-r11      4       global route        -0.219    -2.28      -0.103    1         \-     2,710,849   53.2%
+top-r12      4       global route        -1.307    -5.20      -0.106    0         \-     2,711,094   53.2%
+top-r13      4       global route        -0.176    -2.49      -0.101    0         \-     2,711,819   53.2%
+============ ======= =================== ========= ========== ========= ========= ====== =========== ======
+
+``top-r13`` is the state of the flow. Its placed picture is
+``jojoba_dsc_placed.png`` (cell density in 20 um bins) and its routing
+congestion ``jojoba_dsc_congestion.png`` (horizontal use from 50% of
+capacity, with the router's markers where a cell of the routing grid
+overflows).
