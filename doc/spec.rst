@@ -399,6 +399,53 @@ ends on a synchroniser's first stage. In ``test_mode`` the reset synchronisers
 pass ``rst_n`` and ``ring_rst_n`` straight through, the clamps are open, the
 partition's clock gate is on and ``cs_rst_n`` follows ``rst_n`` alone.
 
+Floorplan
+---------
+
+The die is an L: a 1.5:1 rectangle less its northeast corner of 35% of the
+width by 40% of the height, which belongs to the DDR2 controller. Each level
+is sized for 52% utilization of its own cells and macros over its own core,
+and the top counts the partition at its outline. With the cell areas of the
+first synthesis at four lanes (scan flops included) the top's die is
+3,045 x 2,030 um with the notch at x > 1,979 um and y > 1,218 um, and the
+partition is 1,100 x 435 um (``flow/jojoba_dsc/outline.tcl`` and
+``flow/cscan/outline.tcl`` compute both from the netlist).
+
+=============== ============================================================ ==================================
+Region          Place (origin at the die's southwest corner)                 Contents
+=============== ============================================================ ==================================
+store           columns from x 100 and x 960, four macro rows from y 262     eight 512x64 banks, channel A
+                                                                             (y 453 to 603) and channel B
+                                                                             (y 1,026 to 1,176)
+ingest          west edge, beside the store                                  ingest, write buffer
+lanes           east of the store, below the notch                           imaging core
+generator       between the store and the grid macros                        vertical stage
+grid            north edge, columns as the store                             two 512x64 grid banks, R0
+south           south edge west of the partition                             ring node, registers, sequencer
+partition       south edge at the east                                       ``cscan``
+clamp band      along the partition's north edge, beside the C-scan pins     clamps and the C-scan slice
+=============== ============================================================ ==================================
+
+Macros are never turned by 90 degrees. Their pins lie on one long edge on
+Metal2 and they block Metal1 to Metal4. In each store column the lower macro
+of a channel is flipped (MX) so that its pins face up, and the upper one is
+R0 with its pins facing down, so every store pin edge faces its channel. The
+lower row of a channel holds banks 0 and 1 (4 and 5) from west to east, the
+upper row banks 2 and 3 (6 and 7). Metal5 is the only signal layer over the
+macros and runs east to west. Placement fences the regions for global
+placement only, because repair and clock buffers join no group.
+
+The beam pins lie on the west edge, the pixel pins on the east edge from
+y 720 to just below the notch and the C-scan pins below them, the ring,
+encoder, power-good, test and scan pins on the south edge, and ``clk`` and
+``rst_n`` on the notch edge near its inner corner. VDD and VSS each enter
+through five TopMetal2 taps, three on the south edge west of the partition
+and two on the west edge. VDD_CS enters through four TopMetal2 taps on the
+south edge within the partition's span. TopMetal2 lines wider than 5 um keep
+5 um from a neighbour that runs beside them for over 50 um. The partition's
+grid uses Metal1, Metal5 and TopMetal1, with its supply pins on TopMetal1,
+and no VDD metal crosses it.
+
 Unit interfaces
 ---------------
 

@@ -17,27 +17,40 @@ levels; clock trees, routing, GDS and a whole `signoff` run come next.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at slow corner, every mode | slack >= 0 (routed); placed WNS >= -0.43 ns | see `runs/README.rst` | PLACED_RUN |
-| Hold at slow and fast corners | slack >= 0 (routed) | not yet (no clock tree) | |
+| Placed setup, slow corner, every mode (trial netlist) | WNS >= -0.43 ns | -0.176 ns (worst of four modes) | `runs/top-r13.rst` |
+| Placed setup, partition, every mode | WNS >= -0.43 ns | +0.748 ns | partition placement (`make place-cscan`) |
+| Setup and hold after routing, every mode | slack >= 0 | not yet (no clock tree) | |
+| Top global route | no overflow | overflow 0 | `runs/top-r13.rst` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 | 49,361 x 4 / 8 = 24,680 | bench `workload` |
-| Coordinates to pixel, groups without contention | <= 9 cycles | 8 or 9 cycles (9 for the first group of a paired beat) | `make latency` |
-| Starting utilization | 52% per level | see `runs/README.rst` | PLACED_RUN |
-| Top cells | 27,000 planned, 54,000 ceiling | 31,294 logic cells at synthesis (`LANES` 4) | `runs/synth-lanes.rst` |
+| Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
+| Starting utilization | 52% per level | top 52.1% at floorplan, 53.2% placed; partition 52.5%, 54.1% placed | `runs/top-r13.rst`, partition placement |
+| Top cells | 27,000 planned, 54,000 ceiling | 31,294 logic cells at synthesis, `LANES` 4 | `runs/synth-lanes.rst` |
 | Partition cells | 4,000 planned, 8,000 ceiling | 4,021 logic cells at synthesis | `runs/synth-lanes.rst` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 20 | `make ci` |
 | Static IR drop | 1.2% top, 0.4% partition | not yet (no routed grid) | |
 | Domain-off simulation | no unknown, resumes after reload | RTL bench `isolate` passes; netlist run not yet | |
+
+Timing figures before routing use ideal clocks and estimated wires and rest
+on the SRAMs' Liberty views at the slow corner. The partition figures are
+from its placement at 4 threads.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
 the review record (`doc/design_review.rst`), the full RTL of both levels, the
 reference model and the testbench (ten runs, every pixel and C-scan entry
-checked), the constraints of every mode, and placement of both levels on the
-designed floorplan.
+checked, described in `doc/verification.rst`), the constraints of every mode,
+and placement of both levels on the designed floorplan, with global route of
+the top.
 
 Open items stand in `signoff/pending`, each with its reason: every check that
 needs the routed database or GDS, the domain-off simulation (DR-07), the scan
-shift simulation (DR-10) and the IR maps (DR-17).
+shift simulation (DR-10), the IR maps (DR-17), and the partition's mutant
+score (25 of 30, five survivors that change nothing at the ports in an RTL
+simulation).
+
+The sustained workload runs at `DECIM` 4 rather than the plan's 2, so that a
+sector still outlasts an image at four lanes (design review DR-04).
 
 ## Tools
 
