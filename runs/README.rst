@@ -45,8 +45,9 @@ top-r12      4       global route        -1.307    -5.20      -0.106    0       
 top-r13      4       global route        -0.176    -2.49      -0.101    0         \-     2,711,819   53.2%
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
-``top-r13`` is the state of the flow. Its placed picture is
-``jojoba_dsc_placed.png`` (cell density in 20 um bins) and its routing
-congestion ``jojoba_dsc_congestion.png`` (horizontal use from 50% of
-capacity, with the router's markers where a cell of the routing grid
-overflows).
+The committed flow is at the state of ``top-r11``, because ``top-r13`` was
+not reproduced from a clean checkout (``ci-reproduce.rst``). The pictures
+``jojoba_dsc_placed.png`` (cell density in 20 um bins) and
+``jojoba_dsc_congestion.png`` (horizontal use from 50% of capacity, with the
+router's markers where a cell of the routing grid overflows) are of
+``top-r13``.

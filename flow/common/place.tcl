@@ -61,9 +61,9 @@ detailed_placement
 # Repair setup on the legal placement, where the level asks for it, and legalize the changed cells
 # Repair of slew and fanout leaves every gate at its smallest size, which a level with long buses cannot afford.
 # A pass gives up once its worst path stops improving and leaves the paths behind it, and legalizing its new cells
-# in a crowded region has cost a path up to a nanosecond, so each further pass repairs the legal placement again.
+# in a crowded region can cost a path half a nanosecond, so a second pass repairs the legal placement again.
 if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
-  foreach pass {first second third} {
+  foreach pass {first second} {
     estimate_parasitics -placement
     repair_timing -setup -verbose
     detailed_placement
