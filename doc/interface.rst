@@ -221,19 +221,19 @@ executed at one update leaves in the response of the next update. ``lost`` and
 Register map
 ------------
 
-============== ============== ===== ==================================================
-Address        Name           Access Description
-============== ============== ===== ==================================================
-0x000 to 0x338 GRID           RW    node ``n = 33 r + c`` (row 0 to 24, column 0 to 32)
-0x340 to 0x37F CS_TABLE       RW    table entry of law ``address - 0x340`` (partition)
-0x380          CS_GATE_A      RW    gate A (partition)
-0x381          CS_GATE_B      RW    gate B (partition)
-0x3C0          CTRL           RW    control
-0x3C1          SECTOR         RW    sector format
-0x3C2          CS_CTRL        RW    C-scan control
-0x3C3          STATUS         RW1C  status
-0x3C4          ID             RO    identification
-============== ============== ===== ==================================================
+============== ============== ====== ==================================================
+Address        Name           Access  Description
+============== ============== ====== ==================================================
+0x000 to 0x338 GRID           RW     node ``n = 33 r + c`` (row 0 to 24, column 0 to 32)
+0x340 to 0x37F CS_TABLE       RW     table entry of law ``address - 0x340`` (partition)
+0x380          CS_GATE_A      RW     gate A (partition)
+0x381          CS_GATE_B      RW     gate B (partition)
+0x3C0          CTRL           RW     control
+0x3C1          SECTOR         RW     sector format
+0x3C2          CS_CTRL        RW     C-scan control
+0x3C3          STATUS         RW1C   status
+0x3C4          ID             RO     identification
+============== ============== ====== ==================================================
 
 Every other address reads 0 and ignores writes. Registers hold all 64 bits of
 a GRID or CS_TABLE word as written. Unlisted bits of the other registers read 0.

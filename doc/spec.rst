@@ -70,14 +70,14 @@ image                        512 x 384  display format
 grid                         33 x 25    one node every 16 pixels, plus the far edge
 laws per sector              1 to 64    ``LAW_COUNT``
 points per law               256        display depth
-samples per law              256 x DECIM ``DECIM`` 1 to 16, so at most 4,096
+samples per law              256 DECIM  ``DECIM`` 1 to 16, so at most 4,096
 words per law                32         eight 8-bit points a word
 words per sector             2,048      64 x 32, one half of the store
 store bank depth             512        two halves x 16 law groups x 16 word pairs
-``LANES``                    8          see Cell count
+``LANES``                    4          see Cell count
 output beat                  8 pixels   64 bits
 beats per image              24,576     512 x 384 / 8
-output FIFO                  12 groups  in flight from S1 to S7 plus the bypass
+output FIFO                  12 beats   in flight from S1 to S7 plus the bypass
 write buffer                 8 words    forced write at 4, so 4 words of margin
 ============================ ========== ===========================================
 
@@ -414,16 +414,17 @@ partition is 1,100 x 435 um (``flow/jojoba_dsc/outline.tcl`` and
 =============== ============================================================ ==================================
 Region          Place (origin at the die's southwest corner)                 Contents
 =============== ============================================================ ==================================
-store           columns from x 100 and x 960, four macro rows from y 262     eight 512x64 banks, channel A
+store           columns from x 100 and x 985, four macro rows from y 262     eight 512x64 banks, channel A
                                                                              (y 453 to 603) and channel B
                                                                              (y 1,026 to 1,176)
-ingest          west edge, beside the store                                  ingest, write buffer
+ingest          west edge, beside the store                                  ingest
+write buffer    the 100 um gap between the store columns                     write buffer
 lanes           east of the store, below the notch                           imaging core
 generator       between the store and the grid macros                        vertical stage
 grid            north edge, columns as the store                             two 512x64 grid banks, R0
 south           south edge west of the partition                             ring node, registers, sequencer
 partition       south edge at the east                                       ``cscan``
-clamp band      along the partition's north edge, beside the C-scan pins     clamps and the C-scan slice
+clamp box       640 x 100 um above the partition's east end                  clamps and the C-scan slice
 =============== ============================================================ ==================================
 
 Macros are never turned by 90 degrees. Their pins lie on one long edge on
@@ -433,7 +434,12 @@ R0 with its pins facing down, so every store pin edge faces its channel. The
 lower row of a channel holds banks 0 and 1 (4 and 5) from west to east, the
 upper row banks 2 and 3 (6 and 7). Metal5 is the only signal layer over the
 macros and runs east to west. Placement fences the regions for global
-placement only, because repair and clock buffers join no group.
+placement only, because repair and clock buffers join no group. The write
+buffer sits between the store columns, because its choice of word depends on
+the same cycle's bank reads and drives the banks' enables, which from the west
+edge was a path of about 3.5 mm in one cycle. The store's capture flops and a
+copy of each bank's address and enable gates are placed within 25 um of their
+macro's pins.
 
 The beam pins lie on the west edge, the pixel pins on the east edge from
 y 720 to just below the notch and the C-scan pins below them, the ring,

@@ -21,10 +21,12 @@ Figures are read as follows:
   utilization is that area over the L-shaped core, the partition counted at
   its outline, as ``scripts/check_floorplan.tcl`` measures it.
 
-The runs placed the top with the flow constraints plus an input delay of 0 on
-``cs_pwr_good`` (``clk``) and on ``ring_rst_n`` (``ring_clk``), which
-``constraints/`` did not yet have, since placement stops on an unconstrained
-endpoint. The mode timing read ``constraints/`` as they stand.
+The runs in ``build/jojoba_dsc`` placed the top with the flow constraints
+plus an input delay of 0 on ``cs_pwr_good`` (``clk``) and on ``ring_rst_n``
+(``ring_clk``), which ``constraints/`` did not have, since placement then
+stopped on an unconstrained endpoint. The clean run (c) used ``constraints/``
+as committed. The mode timing of every run read ``constraints/`` as they
+stand.
 
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 Run          LANES   Stage reached       WNS (ns)  TNS (ns)   Hold (ns) Overflow  DRC    Area (um2)  Util.
@@ -43,11 +45,17 @@ top-r10      4       placement           -0.767    -3.58      -0.103    \-      
 top-r11      4       global route        -0.219    -2.28      -0.103    1         \-     2,710,849   53.2%
 top-r12      4       global route        -1.307    -5.20      -0.106    0         \-     2,711,094   53.2%
 top-r13      4       global route        -0.176    -2.49      -0.101    0         \-     2,711,819   53.2%
+top-r14      4       placement           -0.768    -3.21      -0.091    \-        \-     2,710,644   53.2%
+top-r15      4       global route        0.016     0.00       -0.091    1         \-     2,709,789   53.1%
+top-r15 (c)  4       global route        0.007     0.00       -0.112    0         \-     2,710,254   53.1%
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
-The committed flow is at the state of ``top-r11``, because ``top-r13`` was
-not reproduced from a clean checkout (``ci-reproduce.rst``). The pictures
-``jojoba_dsc_placed.png`` (cell density in 20 um bins) and
+``top-r15`` is the state of the flow. Its row (c) is the same scripts run from
+a clean checkout, with ``constraints/`` as committed and both levels
+synthesised afresh, and is the figure of record. ``top-r13`` was not
+reproduced that way (``ci-reproduce.rst``), since the C-scan slice's slack
+depended on buffer chains that the repair builds, which ``top-r15`` shortens.
+The pictures ``jojoba_dsc_placed.png`` (cell density in 20 um bins) and
 ``jojoba_dsc_congestion.png`` (horizontal use from 50% of capacity, with the
-router's markers where a cell of the routing grid overflows) are of
-``top-r13``.
+router's markers where a cell of the routing grid overflows) are of the clean
+run of ``top-r15``.

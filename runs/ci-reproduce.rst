@@ -28,10 +28,18 @@ in this pass. The ``top-r11`` state gave -0.058 ns in every functional mode.
 Fix
 ---
 
-The placement scripts are back at the ``top-r11`` state, whose clean run is
-the placed figure that the README gives. The global route of this state from
-a clean checkout was not run: the overflow of 1 is from ``top-r11`` itself,
-and the overflow of 0 from ``top-r13``.
+The repair strings chains of 20 to 30 stacked buffers on the C-scan slice's
+paths, which made its slack swing from run to run. ``top-r15`` shortens those
+chains after each repair pass. Its scripts, run by ``make ci-flow`` from a
+clean checkout at four threads, gave::
 
-Not checked: global route of the clean run, and the reason for the
-difference between ``top-r13`` and its clean repeat.
+    func_cs_off    setup WNS   0.035 ns TNS      0.00 ns (slow), hold WNS  -0.112 ns (fast)
+    func_cs_on     setup WNS   0.007 ns TNS      0.00 ns (slow), hold WNS  -0.112 ns (fast)
+    scan_capture   setup WNS   0.007 ns TNS      0.00 ns (slow), hold WNS  -0.112 ns (fast)
+    scan_shift     setup WNS   1.797 ns TNS      0.00 ns (slow), hold WNS  -0.112 ns (fast)
+
+the same figures as the engineer's own clean run, whose global route ended
+with no overflow. These scripts are the flow's state.
+
+Not checked: the global route of the second clean run (only the placement
+stages of ``make ci-flow`` were repeated).

@@ -177,6 +177,34 @@ if {$level eq "jojoba_dsc"} {
   judge regions [expr {$captures == 64 * [llength $read_macros] && $farthest <= 100.0}] \
     [format "%d capture flops for %d macros, the farthest %.1f um from its pin, at most 100" $captures \
       [llength $read_macros] $farthest]
+
+  # The store's address multiplexers and enable gates stand within 100 um of their macro's pins, seen through the
+  # buffers that repair put after them
+  set farthest 0.0
+  set gates 0
+  foreach name [find_macros $sram u_store*] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![regexp {^A_(ADDR|MEN|WEN)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+      }
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set gate [[$driver getInst] getBBox]
+      set distance [expr {(abs([$gate xMin] + [$gate xMax] - [$pin xMin] - [$pin xMax]) / 2.0 \
+        + abs([$gate yMin] + [$gate yMax] - [$pin yMin] - [$pin yMax]) / 2.0) / $dbu}]
+      set farthest [expr {max($farthest, $distance)}]
+      incr gates
+    }
+  }
+  judge regions [expr {$gates > 0 && $farthest <= 100.0}] \
+    [format "%d bank address and enable pins driven by gates, the farthest %.1f um from its pin, at most 100" \
+      $gates $farthest]
 }
 
 # Keep-outs: no cell within the halo of a macro or block

@@ -61,11 +61,33 @@ detailed_placement
 # Repair setup on the legal placement, where the level asks for it, and legalize the changed cells
 # Repair of slew and fanout leaves every gate at its smallest size, which a level with long buses cannot afford.
 # A pass gives up once its worst path stops improving and leaves the paths behind it, and legalizing its new cells
-# in a crowded region can cost a path half a nanosecond, so a second pass repairs the legal placement again.
+# in a crowded region has cost a path up to a nanosecond, so each further pass repairs the legal placement again.
 if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
-  foreach pass {first second} {
+  foreach pass {first second third} {
     estimate_parasitics -placement
     repair_timing -setup -verbose
+
+    # Shorten each chain of single-load buffers that the repair strung, keeping its last buffer
+    # The repair stacks such chains in one spot, and a chain of 30 cost a C-scan path 2.6 ns once legalized.
+    set chained {}
+    foreach inst [$block getInsts] {
+      if {![string match rebuffer* [$inst getName]]} {
+        continue
+      }
+      set loads {}
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+    puts "repair: $pass pass, [llength $chained] chained buffers removed"
+    if {[llength $chained]} {
+      remove_buffers {*}$chained
+    }
     detailed_placement
   }
 }

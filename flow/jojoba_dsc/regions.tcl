@@ -34,7 +34,7 @@ foreach {x y} [polygon_points [$block getCoreAreaPolygon]] {
 set channel_mouth 10.0
 set capture_depth 20.0
 set clamp_width 640.0
-set clamp_depth 90.0
+set clamp_depth 100.0
 
 # Plan regions, each one box in um, since the placer holds a group to the bounding box of its region
 # The write buffer stands in the gap between the store columns. Its choice of word depends on the banks that the
@@ -57,18 +57,14 @@ if {[info exists plan_only]} {
   return
 }
 
-# Place each capture flop in front of the macro pin that drives it, and fix it for global placement
-# A flop takes the row, of those within the capture depth of the pin edge, where it lands nearest its pin.
+# Rows in front of a macro's pin edge, within the capture depth, as {row distance}
 # An MX macro has its pins on its top edge, an R0 macro on its bottom edge.
-set group_of [dict create]
-set capture_count 0
-foreach macro [concat $banks $grids] {
+proc pin_rows {macro} {
+  global block capture_depth dbu
   set inst [$block findInst $macro]
   set box [$inst getBBox]
   set pins_up [expr {[$inst getOrient] eq "MX"}]
   set edge [expr {$pins_up ? [$box yMax] : [$box yMin]}]
-
-  # Rows in front of the pin edge
   set rows {}
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -78,54 +74,127 @@ foreach macro [concat $banks $grids] {
       lappend rows [list $row $distance]
     }
   }
+  return $rows
+}
 
-  # Flops in the order of their pins
-  set flops {}
-  foreach iterm [$inst getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
+# Place a cell at the free site nearest a pin's x in one of the rows, and fix it for global placement
+# Each row keeps the spans that earlier cells took, so cells of two macros can share a row.
+proc place_at_pin {cell rows pin_x} {
+  global taken
+  set width [[$cell getMaster] getWidth]
+  set best {}
+  foreach candidate $rows {
+    lassign $candidate row distance
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set spans [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+    set starts [list [expr {$pin_x - $width / 2}]]
+    foreach span $spans {
+      lappend starts [lindex $span 1] [expr {[lindex $span 0] - $width}]
     }
-    set pin [$iterm getBBox]
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
-        lappend flops [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$load getInst]]
+    foreach start $starts {
+      set x [expr {[$row_box xMin] + int(ceil(($start - [$row_box xMin]) / double($site))) * $site}]
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+        continue
       }
-    }
-  }
-
-  # Fill the rows from the west, each flop at the free site nearest its pin
-  set free_x [dict create]
-  foreach entry [lsort -integer -index 0 $flops] {
-    lassign $entry pin_x flop
-    set width [[$flop getMaster] getWidth]
-    set best {}
-    foreach candidate $rows {
-      lassign $candidate row distance
-      set row_box [$row getBBox]
-      set site [[$row getSite] getWidth]
-      set target [expr {$pin_x - $width / 2}]
-      if {[dict exists $free_x $row]} {
-        set target [expr {max($target, [dict get $free_x $row])}]
+      set free 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
       }
-      set x [expr {[$row_box xMin] + int(ceil(($target - [$row_box xMin]) / double($site))) * $site}]
       set cost [expr {abs($x + $width / 2 - $pin_x) + $distance}]
-      if {$x + $width <= [$row_box xMax] && ($best eq "" || $cost < [lindex $best 0])} {
+      if {$free && ($best eq "" || $cost < [lindex $best 0])} {
         set best [list $cost $row $x]
       }
     }
-    if {$best eq ""} {
-      error "no row in front of $macro holds the flop [$flop getName]"
+  }
+  if {$best eq ""} {
+    error "no row near x [expr {$pin_x / 1000.0}] holds [$cell getName]"
+  }
+  lassign $best - row x
+  $cell setOrient [$row getOrient]
+  $cell setLocation $x [[$row getBBox] yMin]
+  $cell setPlacementStatus FIRM
+  dict lappend taken $row [list $x [expr {$x + $width}]]
+}
+
+# Centre x of a pin in database units
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# Place each capture flop in front of the macro pin that drives it, in the order of the pins
+set taken [dict create]
+set group_of [dict create]
+set capture_count 0
+foreach macro [concat $banks $grids] {
+  set rows [pin_rows $macro]
+  set flops {}
+  foreach iterm [[$block findInst $macro] getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
     }
-    lassign $best - row x
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x [[$row getBBox] yMin]
-    $flop setPlacementStatus FIRM
-    dict set free_x $row [expr {$x + $width}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lappend flops [list [pin_x $iterm] [$load getInst]]
+      }
+    }
+  }
+  foreach entry [lsort -integer -index 0 $flops] {
+    lassign $entry x flop
+    place_at_pin $flop $rows $x
     dict set group_of $flop ""
     incr capture_count
   }
 }
-puts "regions: $capture_count capture flops placed in front of their pins"
+
+# Give each store macro its own copy of a gate that drives its address or enables
+# Synthesis shares the address multiplexer of banks b and b + 4, which lie a row of macros apart, so no single
+# place is near both. Each copy stands in front of its macro's pin, and a gate left without loads is removed.
+set copies 0
+foreach macro $banks {
+  set inst [$block findInst $macro]
+  set rows [pin_rows $macro]
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^A_(ADDR|MEN|WEN|REN)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate [$driver getInst]
+    set name "[$gate getName]_bank[lsearch -exact $banks $macro]"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      }
+    }
+    set net [odb::dbNet_create $block $name]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $net
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    place_at_pin $copy $rows [pin_x $iterm]
+    dict set group_of $copy ""
+    incr copies
+
+    # Remove the shared gate once its last load has a copy
+    set loads 0
+    foreach load [$old_net getITerms] {
+      incr loads [$load isInputSignal]
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "regions: $capture_count capture flops and $copies bank control gates placed in front of their pins"
 
 # Assign the units by their hierarchical names
 set unit_regions {
@@ -195,8 +264,7 @@ foreach inst [$block getInsts] {
 
 # Let logic whose loads reach no region join the region of all its drivers that have one, as a unit's output
 # multiplexers do, and repeat while cells join
-# Logic whose loads lie in several regions stays free, so that it settles between them. The store's bank
-# multiplexers, which take the issue stage's address and the write buffer's, settle at their macro's pins.
+# Logic whose loads lie in several regions stays free, so that it settles between them.
 set joined 1
 while {$joined} {
   set joined 0

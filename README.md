@@ -8,7 +8,7 @@ into one C-scan line per encoder step. It runs at 115 MHz in IHP SG13G2 with 13
 single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 `cscan` (a hardened partition on the switched VDD_CS).
 
-![Placed top level, run top-r13](runs/jojoba_dsc_placed.png)
+![Placed top level, run top-r15](runs/jojoba_dsc_placed.png)
 
 The design is not signed off. It has been taken through placement at both
 levels; clock trees, routing, GDS and a whole `signoff` run come next.
@@ -17,13 +17,13 @@ levels; clock trees, routing, GDS and a whole `signoff` run come next.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed setup, slow corner, every mode (trial netlist) | WNS >= -0.43 ns | -0.058 ns (worst of four modes) | `runs/ci-reproduce.rst` (clean checkout) |
+| Placed setup, slow corner, every mode (trial netlist) | WNS >= -0.43 ns | +0.007 ns (worst of four modes), TNS 0 | `runs/top-r15.rst`, clean checkout |
 | Placed setup, partition, every mode | WNS >= -0.43 ns | +0.748 ns | partition placement (`make place-cscan`) |
 | Setup and hold after routing, every mode | slack >= 0 | not yet (no clock tree) | |
-| Top global route | no overflow | overflow 1 (`top-r11`); 0 in `top-r13`, a state not reproduced | `runs/top-r11.rst`, `runs/ci-reproduce.rst` |
+| Top global route | no overflow | overflow 0 (clean checkout) | `runs/top-r15.rst` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
-| Starting utilization | 52% per level | top 52.1% at floorplan, 53.2% placed; partition 52.5%, 54.1% placed | `runs/top-r13.rst`, partition placement |
+| Starting utilization | 52% per level | top 52.1% at floorplan, 53.1% placed; partition 52.5%, 54.1% placed | `runs/top-r13.rst`, partition placement |
 | Top cells | 27,000 planned, 54,000 ceiling | 31,294 logic cells at synthesis, `LANES` 4 | `runs/synth-lanes.rst` |
 | Partition cells | 4,000 planned, 8,000 ceiling | 4,021 logic cells at synthesis | `runs/synth-lanes.rst` |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 20; partition 25 and 20 | `make ci` |
