@@ -28,6 +28,11 @@ build/sums/%.md5: FORCE
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 FORCE:
 
+# A netlist's stamp is taken after synthesis has run, so that the floorplan follows the netlist's content
+build/sums/build/%/1_2_yosys.v.md5: build/%/1_2_yosys.v FORCE
+	@mkdir -p $(dir $@)
+	@md5sum build/$*/1_2_yosys.v | cmp -s - $@ || md5sum build/$*/1_2_yosys.v > $@
+
 # Synthesis by ORFS, started afresh since ORFS does not track the configuration
 build/%/1_2_yosys.v: $(call sum,flow/%/config.mk flow/common/synth.tcl $(wildcard rtl/*.sv) constraints/%.sdc $(wildcard constraints/*/*.sdc))
 	rm -f build/$*/1_1_yosys_canonicalize.rtlil build/$*/1_2_yosys.v
@@ -37,7 +42,7 @@ build/%/1_2_yosys.v: $(call sum,flow/%/config.mk flow/common/synth.tcl $(wildcar
 common = flow/common/checks.tcl flow/common/query.tcl flow/common/libraries.tcl flow/common/config.mk flow/%/config.mk
 
 # Own stages, each saving a database
-build/%/2_floorplan.odb: build/%/1_2_yosys.v $(call sum,$(common) flow/common/floorplan.tcl flow/%/outline.tcl flow/%/macros.tcl flow/%/pins.tcl)
+build/%/2_floorplan.odb: $(call sum,build/%/1_2_yosys.v $(common) flow/common/floorplan.tcl flow/%/outline.tcl flow/%/macros.tcl flow/%/pins.tcl)
 	$(call stage,$*,floorplan)
 
 build/%/3_pdn.odb: build/%/2_floorplan.odb $(call sum,$(common) flow/common/pdn.tcl flow/%/pdn.tcl)

@@ -330,7 +330,9 @@ ring write to a CS_TABLE entry during law-end work  waits for a free table cycle
 ring write to CS_GATE_A or B during a law           takes effect at the next law's first sample
 ring write to SECTOR while sectors are in flight    order free; write SECTOR while ``run`` is 0 and before the
                                                     next ``tuser``
-ring access to the partition while ``pg_sync`` is 0 completes at once; reads return 0, writes are lost
+ring access to the partition in its reset          completes at once; reads return 0, writes are lost. The
+                                                    partition is in reset while ``pg_sync`` is 0 and for two
+                                                    cycles after it rises
 ring frame during ``rst_n``                         not executed, ``in_reset`` reported
 ring frame during ``ring_rst_n``                    ``ring_upd`` ignored, shift path held at 0
 ``rst_n`` while a ring request is pending           the request is dropped and ``lost`` is reported

@@ -365,7 +365,7 @@ rst_n      core, ring      two ``clk`` edges; two ``ring_clk`` edges           3
            handshake,
            partition
 ring_rst_n ring shift path two ``ring_clk`` edges after it rises               3 ``ring_clk`` periods
-cs_rst_n   partition       with ``rst_n`` and ``pg_sync``                       from ``rst_n``
+cs_rst_n   partition       two ``clk`` edges after ``pg_sync`` rises            from ``rst_n``
 ========== =============== =================================================== ====================
 
 ``rst_n`` must last three ``ring_clk`` periods (150 ns, 18 ``clk`` cycles) so
@@ -380,7 +380,10 @@ Power sequencing
 ``cs_pwr_good`` is synchronised to ``clk`` on both edges into ``pg_sync``. The
 clamp enables, the partition's reset, the partition's clock gate and the C-scan
 slice's line completion all follow ``pg_sync``, so the slice's inputs change
-only at ``clk`` edges. So that an unknown from a domain that has just lost its
+only at ``clk`` edges. The partition's reset is released two ``clk`` edges after
+``pg_sync`` rises, so that its registers are cleared while its clock runs, and
+falls one edge after ``pg_sync`` falls. Register accesses to the partition wait
+for that release (``cs_ready``). So that an unknown from a domain that has just lost its
 supply cannot reach an always-on flop in the two synchroniser cycles, the
 clamps also close at once on the raw ``cs_pwr_good``, and the slice holds each
 beat for two cycles and discards it if ``pg_sync`` fell meanwhile. The beat

@@ -129,6 +129,7 @@ module jojoba_dsc #(
 
     // Power sequencing
     logic pg_sync;
+    logic cs_ready;
     logic isolated;
     logic cs_rst_n;
     logic cs_clk;
@@ -329,6 +330,7 @@ module jojoba_dsc #(
         .st_image_busy(st_image_busy),
         .isolated(isolated),
         .pg_sync(pg_sync),
+        .cs_ready(cs_ready),
         .pwr_set_isolate(pwr_set_isolate),
         .grid_req(grid_req),
         .grid_write(grid_write),
@@ -355,6 +357,7 @@ module jojoba_dsc #(
         .cso_idle(clamped_idle),
         .slice_idle(slice_idle),
         .pg_sync(pg_sync),
+        .cs_ready(cs_ready),
         .isolated(isolated),
         .cs_rst_n(cs_rst_n),
         .cs_clk(cs_clk),

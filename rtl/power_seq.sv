@@ -12,6 +12,7 @@ module power_seq (
   input  logic slice_idle,
 
   output logic pg_sync,
+  output logic cs_ready,
   output logic isolated,
   output logic cs_rst_n,
   output logic cs_clk,
@@ -28,6 +29,8 @@ module power_seq (
   logic       isolated_state;
   logic       power_lost;
   logic       partition_reset_n;
+  logic       pg_held;
+  logic       partition_run;
 
   // Synchronise power-good
   sync_2ff #(
@@ -47,8 +50,23 @@ module power_seq (
     .gclk        (cs_clk)
   );
 
+  // Hold the partition in reset for two cycles of its running clock after power-good, so that its
+  // registers are cleared while clocked; a single register releases and asserts the reset, so that
+  // it cannot glitch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pg_held       <= 1'b0;
+      partition_run <= 1'b0;
+    end else begin
+      pg_held       <= pg_sync;
+      partition_run <= pg_sync & pg_held;
+    end
+  end
+
+  assign cs_ready = partition_run;
+
   // Reset the partition, bypassing power-good in test mode
-  assign partition_reset_n = rst_n & pg_sync;
+  assign partition_reset_n = rst_n & partition_run;
 
   sg13g2_mux2_1 u_reset_bypass (
     .A0 (partition_reset_n),

@@ -31,6 +31,7 @@ module reg_file #(
     input  logic        st_image_busy,
     input  logic        isolated,
     input  logic        pg_sync,
+    input  logic        cs_ready,
     input  logic        pwr_set_isolate,
 
     // Grid port
@@ -132,7 +133,7 @@ module reg_file #(
 
     // Completion
     assign local_done = state == DECODE && !is_grid && !is_partition;
-    assign partition_off = (state == DECODE || state == CS_WAIT) && is_partition && !pg_sync;
+    assign partition_off = (state == DECODE || state == CS_WAIT) && is_partition && !cs_ready;
     assign grid_done = state == GRID_WAIT && grid_ack;
     assign partition_done = state == CS_WAIT && cso_reg_ack;
     assign complete = local_done || partition_off || grid_done || partition_done;
@@ -152,7 +153,7 @@ module reg_file #(
                 DECODE: begin
                     if (is_grid) begin
                         state <= GRID_WAIT;
-                    end else if (is_partition && pg_sync) begin
+                    end else if (is_partition && cs_ready) begin
                         state <= CS_WAIT;
                     end else begin
                         state <= IDLE;
@@ -180,7 +181,7 @@ module reg_file #(
             cs_reg_addr <= '0;
         end else begin
             grid_req <= state == DECODE && is_grid;
-            cs_reg_req <= state == DECODE && is_partition && pg_sync;
+            cs_reg_req <= state == DECODE && is_partition && cs_ready;
             if (state == DECODE) begin
                 cs_reg_addr <= is_gate ? {6'b100000, frame_addr[0]} : {1'b0, frame_addr[5:0]};
             end

@@ -528,7 +528,7 @@ module jojoba_dsc_tb;
       end
       if (m_pix_tvalid && m_pix_tready && rst_n)
         pixel_beat();
-      if (rst_n && release_edges > 2 && scan_out != 24'h0)
+      if (rst_n && !test_mode && release_edges > 2 && scan_out != 24'h0)
         fail($sformatf("scan_out is %06h in functional use", scan_out));
     end
   end

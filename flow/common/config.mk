@@ -24,6 +24,7 @@ export SETUP_MARGIN ?= 0.0
 # Repair at global route, and its hold repair, where a level does not leave them to the tree's repair
 export GROUTE_REPAIR ?= 1
 export GROUTE_HOLD_REPAIR ?= 1
+export GROUTE_REPAIR_ROUNDS ?= 1
 
 # Antenna repair on the global routes, and rounds of antenna repair after detailed routing
 export GROUTE_ANTENNA_REPAIR ?= 1

@@ -49,22 +49,29 @@ set before [format "setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast
   [expr {[sta::worst_slack_scene fast min] * 1e9}]]
 puts "global route before repair: $before"
 
-# Repair slew and capacitance with a margin for the detailed routes, then setup and hold, each followed by an
-# incremental route
-# A level may leave it out: on the top the router stopped inside the repair's incremental routes (GRT-0232).
+# Repair slew and capacitance with a margin for the detailed routes, then setup and hold, and route the whole
+# design again, in the level's number of rounds
+# The repairs run outside the router's incremental mode. Inside it every parasitic update reroutes the changed nets,
+# and on the top the router stopped at the first update that left a grid cell over capacity (GRT-0232, runs/top-r16.rst).
+# Outside it, the repairs time changed nets on the estimate that the resizer keeps for them, and the new route of
+# every net after legalization is timed again before the next round.
+set final_report $congestion_report
 if {$::env(GROUTE_REPAIR)} {
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
-  legalize
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-  if {$::env(GROUTE_HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  for {set round 1} {$round <= $::env(GROUTE_REPAIR_ROUNDS)} {incr round} {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+    if {$::env(GROUTE_HOLD_REPAIR)} {
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    }
+    legalize
+    set final_report $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+    file delete $final_report
+    global_route -congestion_report_file $final_report -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    puts [format "global route: repair round %d, setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast)" $round \
+      [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \
+      [expr {[sta::worst_slack_scene fast min] * 1e9}]]
   }
-  legalize
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 }
 
 # Repair antennas on the global routes, where the level asks for it; the detailed route repairs them again
@@ -76,8 +83,7 @@ global_connect
 
 # Report and save
 estimate_parasitics -global_routing
-set final_report [expr {$::env(GROUTE_REPAIR) ? "congestion_repair_timing.rpt" : "congestion.rpt"}]
-lassign [congestion $::env(REPORTS_DIR)/$final_report] congested overflow
+lassign [congestion $final_report] congested overflow
 set after [format "setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast)" \
   [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \
   [expr {[sta::worst_slack_scene fast min] * 1e9}]]

@@ -12,18 +12,19 @@ export FLOW_ROOT = $(ROOT)
 export HOLD_MARGIN = 0.15
 export SETUP_MARGIN = 0.3
 
-# No hold repair at global route: on its parasitics hold read -1.82 ns in the write buffer, and 2,243 endpoints'
-# buffers left the incremental route over capacity (GRT-0232, runs/top-r16.rst); hold is repaired at the tree only
-export GROUTE_HOLD_REPAIR = 0
-
-# No repair at global route at all: the repair of slew and capacitance stopped the router inside its incremental
-# routes (GRT-0232) twice (runs/top-r16.rst), so the top is routed as the tree's repair left it
-export GROUTE_REPAIR = 0
+# Repair at global route, hold too, in two rounds each followed by a fresh global route
+# Inside the router's incremental mode the repairs stopped it (GRT-0232) three times, and without them the routed
+# top missed setup by 7.3 ns on unbuffered long nets round the store (runs/top-r16.rst); the repairs now run outside
+# that mode (flow/common/groute.tcl).
+export GROUTE_REPAIR = 1
+export GROUTE_HOLD_REPAIR = 1
+export GROUTE_REPAIR_ROUNDS = 2
 
 # Antennas are repaired after detailed routing only: on the global routes the repair's reroute of 1,056 nets ran
 # for over 40 minutes (runs/top-r16.rst)
+# One round after detailed routing left 59 nets over the ratio (runs/top-r16.rst)
 export GROUTE_ANTENNA_REPAIR = 0
-export ROUTE_ANTENNA_ROUNDS = 1
+export ROUTE_ANTENNA_ROUNDS = 3
 include $(ROOT)/flow/common/config.mk
 
 # Synthesis

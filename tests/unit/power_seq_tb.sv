@@ -13,6 +13,7 @@ module power_seq_tb;
   logic        slice_idle = 1'b1;
 
   logic        pg_sync;
+  logic        cs_ready;
   logic        isolated;
   logic        cs_rst_n;
   logic        cs_clk;
@@ -50,6 +51,7 @@ module power_seq_tb;
     .cso_idle        (clamped_idle),
     .slice_idle      (slice_idle),
     .pg_sync         (pg_sync),
+    .cs_ready        (cs_ready),
     .isolated        (isolated),
     .cs_rst_n        (cs_rst_n),
     .cs_clk          (cs_clk),
@@ -174,8 +176,24 @@ module power_seq_tb;
     @(posedge clk);
     #1;
     expect_bit("pg_sync after two edges", pg_sync, 1'b1);
-    expect_bit("cs_rst_n released", cs_rst_n, 1'b1);
+    expect_bit("partition held in reset after power-good", cs_rst_n, 1'b0);
+    expect_bit("partition not ready in reset", cs_ready, 1'b0);
     expect_bit("port clamp open", clamp_en_port, 1'b1);
+
+    // Hold the partition's reset over two of its clock edges
+    edges_before = gated_edges;
+    @(posedge clk);
+    #1;
+    expect_bit("partition still in reset", cs_rst_n, 1'b0);
+    @(posedge clk);
+    #1;
+    expect_bit("cs_rst_n released", cs_rst_n, 1'b1);
+    expect_bit("partition ready", cs_ready, 1'b1);
+    checks++;
+    if (gated_edges - edges_before != 2) begin
+      errors++;
+      $display("ERROR: %0d partition clock edges in its reset after power-good, expected 2", gated_edges - edges_before);
+    end
     expect_bit("stream clamp closed while isolated", clamp_en_stream, 1'b0);
     check_clamps();
 
