@@ -17,11 +17,11 @@ netlists = --top-netlist $(TOP_NETLIST) --partition-netlist $(PARTITION_NETLIST)
 	--top-spef $(TOP_SPEF) --partition-spef $(PARTITION_SPEF)
 layouts = --top-odb $(TOP_ODB) --partition-odb $(PARTITION_ODB)
 
-.PHONY: physical-checks physical-flat-timing physical-clock-slew physical-ir physical-tm2 physical-utilization
+.PHONY: physical-checks physical-flat-timing physical-clock-slew physical-ir physical-tm2 physical-utilization physical-grid
 .PHONY: physical-cases physical-case-flat-timing physical-case-clock-slew physical-case-ir physical-case-tm2
-.PHONY: physical-case-utilization
+.PHONY: physical-case-utilization physical-case-grid
 
-physical-checks: physical-flat-timing physical-clock-slew physical-ir physical-tm2 physical-utilization
+physical-checks: physical-flat-timing physical-clock-slew physical-ir physical-tm2 physical-utilization physical-grid
 
 # Setup and hold across both levels in every mode, at both corners
 physical-flat-timing:
@@ -40,6 +40,11 @@ physical-ir:
 physical-tm2:
 	scripts/physical/tm2_spacing.sh $(TOP_GDS) $(PHYSICAL_OUT)
 
+# Manufacturing grid of the top's GDS outside the kit's macros, in place of the drc markers that the kit's
+# SRAMs inside the partition draw (signoff/pending)
+physical-grid:
+	scripts/physical/drawing_grid.sh $(TOP_GDS) $(PHYSICAL_OUT)
+
 # Utilization over the L of each level
 physical-utilization:
 	scripts/physical/utilization.sh jojoba_dsc --odb $(TOP_ODB) --floorplan-odb $(TOP_FLOORPLAN_ODB) --out $(PHYSICAL_OUT)
@@ -48,7 +53,7 @@ physical-utilization:
 
 # Prove that each check fails on its bad case, for the reason that the case gives
 physical-cases: physical-case-flat-timing physical-case-clock-slew physical-case-ir physical-case-tm2 \
-	physical-case-utilization
+	physical-case-utilization physical-case-grid
 
 physical-case-flat-timing:
 	mkdir -p $(PHYSICAL_OUT)/cases
@@ -85,3 +90,10 @@ physical-case-utilization:
 		> $(PHYSICAL_OUT)/cases/utilization_case.log 2>&1
 	cat $(PHYSICAL_OUT)/cases/utilization_case.log
 	grep -q "which failed as expected" $(PHYSICAL_OUT)/cases/utilization_case.log
+
+physical-case-grid:
+	mkdir -p $(PHYSICAL_OUT)/cases
+	! scripts/physical/drawing_grid.sh tests/cases/physical_grid_offset.txt $(PHYSICAL_OUT)/cases \
+		> $(PHYSICAL_OUT)/cases/drawing_grid_case.log 2>&1
+	cat $(PHYSICAL_OUT)/cases/drawing_grid_case.log
+	grep -q "^DRAWING GRID FAIL: 2 shapes or placements off" $(PHYSICAL_OUT)/cases/drawing_grid_case.log
