@@ -167,7 +167,8 @@ A step that arrives while the previous line is still streaming, or while an
 earlier step still waits for law-end work, sets ``STATUS.cs_overrun`` and does
 not close the line, and the next step closes both steps' laws. The engine
 judges a step against its own stream, and the always-on slice can hold up to
-four beats, so at ``m_cs`` the rule reads as follows. A step before the
+four beats, and a step reaches the engine five cycles after ``enc_step``, so
+at ``m_cs`` the rule reads as follows. A step four or more cycles before the
 handshake of beat 59 of the streaming line is always an overrun. A step 8 or
 more cycles after the handshake of beat 63 never is. Between the two, either
 outcome may occur.

@@ -96,8 +96,8 @@ malformed    samples before the first ``tuser``, short laws (one sample too),   
 short_steps  a line before any law, with every entry unwritten; LAW_COUNT 48    DR-03, DR-12
              and 1 with pixels on the last law and the last point, steps every
              few laws, a step in the cycle of a law's last sample, steps 1 to
-             10 cycles later, overruns in mid-line and just before the
-             handshake of beat 59
+             10 cycles later, overruns in mid-line, steps in each cycle from
+             6 before the handshake of beat 59 on
 depth        depths worked by hand and typed into the bench (peak at index      DR-03
              1000, wedge 200, cosine 0.5 gives 400; an index below the wedge
              gives 0; cosine 1.0), and the merge of two results of a law
@@ -218,10 +218,11 @@ its mutant.
    * - ``pixel_writer``: ``m_pix_tlast`` lost while a beat waits
      - ``tlast`` falls on frame address 24,575 while the beat stalls.
      - ``backpressure``, last beat held for 3 cycles
-   * - ``cscan_samples``: ``sample_last`` kept through a reset
-     - A result of law 0 appears in the first line after the reset.
-     - ``resets``, ``rst_n`` after a law's last sample; ``short_steps``,
-       line before any law
+   * - ``cscan_stream``: reads past entry 63
+     - A step taken 1 to 3 cycles before the handshake of beat 59 lands as
+       the last read of the line wraps to entry 0, and the next line's beat 0
+       carries the old entry.
+     - ``short_steps``, steps from 6 cycles before that handshake
 
 The survivors below change nothing that the ports can show in an RTL
 simulation under the documented inputs, or change only what the documents
@@ -257,19 +258,16 @@ leave free.
        ``ring_clk`` edge of the reset, and ``rst_n`` lasts at least three
        ``ring_clk`` periods.
    * - ``cscan_regs``: ``request`` not reset
-     - From a start state with ``request`` set, or after a reset in the cycle
-       after a register request, the partition reads table entry 0 once and
-       acknowledges it within about 8 cycles of ``pg_sync`` rising, while the
-       register file waits for nothing. At the specified 20 MHz a ring frame
-       reaches the partition no sooner than three ``ring_clk`` periods
-       (150 ns) after ``rst_n`` rises.
+     - The partition's reset lasts two clocked edges after ``pg_sync`` rises,
+       and at those edges ``request`` takes ``cs_reg_req``, which the register
+       file holds low until ``cs_ready``. A run of 40 partition reads cut by
+       a power loss and started again at its return did not show it.
+   * - ``cscan_samples``: ``sample_last`` not reset (control draw)
+     - The two clocked edges of the partition's reset clear it from
+       ``cs_smp_valid``, which is low while the partition is in reset.
    * - ``cscan_law_end``: bit 3 of the step count inverted
      - The count runs 8, 1, 10, 3 and so on to 11, twelve values as before,
        so the multiply still takes 12 cycles.
-   * - ``cscan_stream``: reads past entry 63
-     - Such a read is captured only when its address equals the next entry to
-       capture, which is the same entry, so only the partition's read timing
-       changes.
    * - ``cscan_regs``: write data taken in every cycle
      - The register file holds ``cs_reg_wdata`` from the request to the
        acknowledge, so the word taken is the same.

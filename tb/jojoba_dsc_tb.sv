@@ -361,9 +361,9 @@ module jojoba_dsc_tb;
     end
     streaming = cscan_taken.closed.size() > 0 || cscan_beat_index > 0;
 
-    // Before the handshake of beat 59 a step is always an overrun
-    if (streaming && (cscan_taken.closed.size() > 1 || cscan_beat_index < 59
-                      || (cscan_beat_index == 59 && !(m_cs_tvalid && m_cs_tready)))) begin
+    // Four or more cycles before the handshake of beat 59 a step is always an overrun
+    // Fewer than 56 beats gone means at least four handshakes, so four cycles, before that of beat 59.
+    if (streaming && (cscan_taken.closed.size() > 1 || cscan_beat_index < 56)) begin
       overrun_seen = 1;
       overrun_possible = 1;
       return;

@@ -989,6 +989,10 @@
     wait_beam_drained();
     step_and_drain();
 
+    // Steps in each cycle around the end of a line that waits at beat 59
+    $display("  steps around the end of a line held at beat 59");
+    steps_at_line_end();
+
     // Image of 48 laws
     write_run(1);
     wait_images(1, 100000);
@@ -1006,6 +1010,73 @@
     step_and_drain();
     write_run(1);
     wait_images(2, 100000);
+  endtask
+
+  // Steps in each cycle from 6 before the handshake of beat 59 to 13 after it, 9 after that of beat 63. The sink
+  // holds the line at beat 59, so the slice is full and the engine waits with beat 63, and each turn holds one
+  // cycle longer. From 3 cycles before that handshake either outcome may occur.
+  task automatic steps_at_line_end();
+    int offsets[$];
+    int offset;
+    longint handshake;
+    offsets = '{-6, -5, -4, -3, -2, -1};
+    for (int after = 0; after <= 13; after++)
+      offsets.push_back(after);
+    for (int turn = 0; turn < 2 * offsets.size(); turn++) begin
+      offset = offsets[turn % offsets.size()];
+
+      // Law 0 carries tuser, so the filling sector restarts and the store never fills
+      queue_law(POINTS, POINTS - 1, 1, 0);
+      queue_law(POINTS, POINTS - 1, 0, 0);
+      wait_beam_drained();
+      step_and_hold(59);
+
+      // Laws of the next line while the sink holds
+      queue_law(POINTS, POINTS - 1, 1, 0);
+      queue_law(POINTS, POINTS - 1, 0, 0);
+      wait_beam_drained();
+      wait_cycles(20 + turn);
+
+      // Release the sink so that beat 59 leaves in cycle handshake
+      @(negedge clk);
+      handshake = cycle + 12;
+      step_at_cycle = handshake + offset;
+      while (cycle < handshake - 2)
+        @(negedge clk);
+      @(posedge clk);
+      #1;
+      cscan_ready_hold = 0;
+      @(posedge clk);
+      #1;
+      if (cycle != handshake || cscan_beat_index != 60)
+        fail($sformatf("bench: beat 59 did not leave in cycle %0d (cycle %0d, beat %0d)", handshake, cycle,
+                       cscan_beat_index));
+      wait_cycles(150);
+      wait_cscan_idle(20000);
+    end
+
+    // Step 3 cycles before the handshake of beat 59 after holds of 20 to 83 cycles
+    // A step taken there lands just as the engine's last read of the line wraps to entry 0.
+    for (int turn = 0; turn < 64; turn++) begin
+      queue_law(POINTS, POINTS - 1, 1, 0);
+      queue_law(POINTS, POINTS - 1, 0, 0);
+      wait_beam_drained();
+      step_and_hold(59);
+      queue_law(POINTS, POINTS - 1, 1, 0);
+      queue_law(POINTS, POINTS - 1, 0, 0);
+      wait_beam_drained();
+      wait_cycles(20 + turn);
+      @(negedge clk);
+      handshake = cycle + 12;
+      step_at_cycle = handshake - 3;
+      while (cycle < handshake - 2)
+        @(negedge clk);
+      @(posedge clk);
+      #1;
+      cscan_ready_hold = 0;
+      wait_cycles(150);
+      wait_cscan_idle(20000);
+    end
   endtask
 
   // Hand-worked depths, apart from the model's formula
