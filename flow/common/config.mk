@@ -14,6 +14,10 @@ export CTS_HANG_WIRE_DELAY = 0.0008
 export CTS_HANG_TOLERANCE = 0.2
 export CTS_DELAY_CELL = sg13g2_dlygate4sd1_1
 export CTS_MACRO_CLOCK_PIN = A_CLK
+
+# A clock gate whose tree starts farther away than this (um) drives it through a buffer of its own
+export CTS_GATE_BUFFER = sg13g2_buf_16
+export CTS_GATE_BUFFER_DISTANCE = 40
 export PARTITION_CLOCK_PIN = clk
 
 # Margins of the repairs, where a level sets none: hold at every stage, as 0.03 ns left nothing at sign-off, and

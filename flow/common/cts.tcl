@@ -35,6 +35,50 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Buffer each clock gate's output where the tree below it starts far away
+# The kit has clock gates of one strength only, and the partition's law-end gate drove 0.11 pF of routed wire round
+# a macro to its subtree, with 0.67 ns of slew and 0.72 ns of delay (runs/cscan-r4.rst).
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE)} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set farthest 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set farthest 0
+      break
+    }
+    set load [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$load xMin] + [$load xMax]) / 2 - $gate_x) + abs(([$load yMin] + [$load yMax]) / 2 - $gate_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  if {$farthest > $::env(CTS_GATE_BUFFER_DISTANCE) * 1000} {
+    incr gate_buffers
+    insert_buffer -buffer_cell $::env(CTS_GATE_BUFFER) -net [$output getName] \
+      -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+      -buffer_name clock_gate_buffer_$gate_buffers -net_name clock_gate_net_$gate_buffers
+    set driven [[$inst findITerm GCLK] getNet]
+    $driven setSigType CLOCK
+    foreach iterm [$driven getITerms] {
+      if {[$iterm isInputSignal]} {
+        [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
+      }
+    }
+  }
+}
+puts "clock: $gate_buffers clock gates buffered at their outputs"
+
 # Hang each early sink on the tree where the clock arrives soon enough
 foreach sink $early {
   lassign $sink moved measured advance

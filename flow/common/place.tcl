@@ -42,6 +42,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Block the level's keep-out boxes from legalization on
+# The global placer counts a blockage's whole area against every fence, so the boxes are blocked only after it, and
+# legalization moves the cells that it placed there.
+if {[info exists keepouts]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach box $keepouts {
+    odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]
+    puts "place: no cells in [join $box {, }] um"
+  }
+}
+
 # Free the cells that stood fixed for global placement, so that legalization may move them
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {

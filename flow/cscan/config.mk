@@ -8,9 +8,10 @@ export NUM_CORES = 8
 export FLOW_ROOT = $(ROOT)
 
 # Margins of the repairs: the first run lost 0.41 ns of setup and 0.16 ns of hold from global route to the extracted
-# routes (runs/cscan-r1.rst)
-export HOLD_MARGIN = 0.15
-export SETUP_MARGIN = 0.3
+# routes (runs/cscan-r1.rst), and sign-off, whose slow corner scales the wires' RC by 1.12, read setup 0.36 ns and
+# recovery 0.29 ns worse than the flow on the routed partition (runs/cscan-r4.rst)
+export HOLD_MARGIN = 0.2
+export SETUP_MARGIN = 0.5
 include $(ROOT)/flow/common/config.mk
 
 # Synthesis

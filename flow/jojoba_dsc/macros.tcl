@@ -14,7 +14,8 @@ if {[llength $banks] != 8} {
   error "expected 8 store macros, found [llength $banks]"
 }
 set bank 0
-foreach channel_bottom {453.0 1026.0} {
+set channels {453.0 1026.0}
+foreach channel_bottom $channels {
   set lower [expr {$channel_bottom - $sram_height}]
   set upper [expr {$channel_bottom + $channel_height}]
   foreach {y orientation} [list $lower MX $upper R0] {

@@ -231,6 +231,14 @@ dict for {name box} $plan_regions {
   odb::dbGroup_create $region $name
 }
 
+# Keep the strip between the two middle rows of banks free of cells, beside the write buffer's gap
+# Every pin of those banks faces a channel, so a cell in the strip joins both channels with wires that go round the
+# macros: in top-r16 its clock nets were routed four to eight times their span.
+lassign [inst_box [lindex $banks 2]] - - - strip_y1
+lassign [inst_box [lindex $banks 4]] - strip_y2
+set keepouts [list [list $store_x1 $strip_y1 $west_x2 $strip_y2] [list $east_x1 $strip_y1 $store_x2 $strip_y2]]
+
+
 # Fill the groups
 set free_cells 0
 set free_area 0.0
