@@ -92,7 +92,12 @@ synth-top: build/jojoba_dsc/1_2_yosys.v
 place-top: build/jojoba_dsc/3_place.odb build/jojoba_dsc/timing.txt
 route-top: build/jojoba_dsc/final.gds
 
-build/jojoba_dsc/2_floorplan.odb: build/cscan/views/cscan.lef
+# The top's stages follow the content of the partition's abstract and clock latency, so that a repair inside the
+# partition that keeps its pins and latency leaves the top's layout; sign-off and flat timing read its new Liberty views
+build/jojoba_dsc/2_floorplan.odb: $(call sum,build/cscan/views/cscan.lef build/cscan/views/clock_latency.txt)
+build/sums/build/cscan/views/%.md5: build/cscan/views/cscan.lef FORCE
+	@mkdir -p $(dir $@)
+	@md5sum build/cscan/views/$* | cmp -s - $@ || md5sum build/cscan/views/$* > $@
 build/jojoba_dsc/final.gds: build/cscan/final.gds
 
 # Global route of the top, judged by its congestion before detailed routing
