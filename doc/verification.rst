@@ -290,7 +290,9 @@ scan-fails``, ``make gatesim-fails``).
   the traced length. The cases tie one flop's scan enable low, swap two flops'
   scan data, and tie the partition's reset bypass low (DR-10).
 * ``tests/gatesim``: two Icarus runs of the top netlist with the partition's
-  netlist inside. ``reset``: every flop starts unknown, both resets are held
+  netlist inside. The copied cell models give every flop and latch a
+  clock-to-Q delay of 0.1 ns, since the zero-delay clock tree otherwise lets a
+  flop behind more clock buffers than its driver take the driver's new value. ``reset``: every flop starts unknown, both resets are held
   for 150 ns, and no control output, partition control input or clamp
   output may stay unknown after release. ``domain_off``: every net and flop
   inside ``u_cscan`` is forced unknown while ``cs_pwr_good`` falls one or

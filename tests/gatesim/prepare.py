@@ -10,6 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA
 CONSTANT = re.compile(r"\d+'[bhd][0-9a-fA-FxXzZ]+")
 CONTROL_CLAMP = re.compile(r"u_clamp\.u_(tvalid|reg_ack|idle|overrun)\.")
 UDP_STATE = re.compile(r"^\s*ihp_(?:dff|latch)\w*\s*\(\s*(\w+)\s*,", re.M)
+DELAYED_Q = re.compile(r"^\s*buf\s*#\s*\(\s*[0-9.]+\s*\)\s*\(\s*Q\s*,", re.M)
 
 
 def fail(message):
@@ -33,6 +34,7 @@ class Cell:
         self.outputs = set()
         self.inputs = set()
         self.state = None
+        self.delayed = False
 
 
 def read_library(paths):
@@ -50,6 +52,7 @@ def read_library(paths):
             state = UDP_STATE.search(body)
             if state:
                 cell.state = state.group(1)
+            cell.delayed = DELAYED_Q.search(body) is not None
             cells[cell.name] = cell
     return cells
 
@@ -398,6 +401,14 @@ def main():
     cells[partition.module] = model
     if top.find(arguments.instance).cell != partition.module:
         fail(f"{arguments.instance} is not an instance of {partition.module}")
+
+    # Reject a flop or latch whose model changes Q in the same time step as its clock, since it races with the clock
+    # tree's zero-delay buffers
+    for netlist in (top, partition):
+        for instance in netlist.instances:
+            cell = cells.get(instance.cell)
+            if cell and cell.state and "Q" in cell.outputs and not cell.delayed:
+                fail(f"{netlist.path}: the model of {instance.cell} (instance {bare(instance.name)}) has no delay on Q")
 
     # Reject shorted nets
     shorted = count_shorts(top, cells) + count_shorts(partition, cells)

@@ -51,9 +51,12 @@ echo "gatesim $test: top $top, partition $partition${case_file:+, case $case_fil
 rm -rf "$build"
 mkdir -p "$build"
 
-# Copy the cell models without their specify blocks, which Icarus cannot read, and tie the delayed copies of
-# the inputs that those blocks would have driven to the inputs themselves
+# Copy the cell models without their specify blocks, which Icarus cannot read, tie the delayed copies of the
+# inputs that those blocks would have driven to the inputs themselves, and give every flop and latch output a delay
+# of 0.1 ns. Each zero-delay clock buffer costs one scheduling step, so without that delay a flop behind more clock
+# buffers than its driver takes the driver's new value at the same edge.
 sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' -e '/^[[:space:]]*wire delayed_/d' -e 's/delayed_//g' \
+  -e 's/^\([[:space:]]*\)buf (\(Q\|Q_N\), \(int_fwire_IQN\?\));/\1buf #(0.1) (\2, \3);/' \
   "$cells/sg13g2_stdcell.v" > "$build/cells.v"
 
 # Check the netlists, apply the case, and write the bench's lists of states, clamps and partition nets
@@ -73,10 +76,10 @@ if ! iverilog -g2012 -DFUNCTIONAL -I "$build" -I tests/gatesim -s gatesim_tb -o 
   exit 1
 fi
 
-# Run
+# Run, for at most 40 minutes, since the domain-off run alone takes about 12
 echo "gatesim $test: running"
 status=0
-timeout 1200 vvp -n "$build/gatesim.vvp" +test="$test" +record="$build/record.txt" 2>&1 | tee "$build/run.log" \
+timeout 2400 vvp -n "$build/gatesim.vvp" +test="$test" +record="$build/record.txt" 2>&1 | tee "$build/run.log" \
   || status=$?
 verdict=$(grep "^GATESIM " "$build/run.log" | tail -1 || true)
 if [ "$status" -ne 0 ] || [ -z "$verdict" ]; then
