@@ -49,28 +49,42 @@ set before [format "setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast
   [expr {[sta::worst_slack_scene fast min] * 1e9}]]
 puts "global route before repair: $before"
 
-# Repair slew and capacitance with a margin for the detailed routes, then setup and hold, and route the whole
-# design again, in the level's number of rounds
-# The repairs run outside the router's incremental mode. Inside it every parasitic update reroutes the changed nets,
-# and on the top the router stopped at the first update that left a grid cell over capacity (GRT-0232, runs/top-r16.rst).
-# Outside it, the repairs time changed nets on the estimate that the resizer keeps for them, and the new route of
-# every net after legalization is timed again before the next round.
+# Repair slew and capacitance with a margin for the detailed routes, then setup and hold, each inside the router's
+# incremental mode, in the level's number of rounds
+# The incremental router keeps the routes of unchanged nets: routing the whole design again after each round moved
+# setup by up to 1.8 ns and hold by 0.4 ns from one route to the next (runs/top-r17.rst). Where an incremental route
+# stops over capacity (GRT-0232 in runs/top-r16.rst), the whole design is routed again instead.
+proc incremental_repair {name repairs} {
+  global_route -start_incremental
+  if {[catch {uplevel #0 $repairs} message]} {
+    puts "global route: the repairs of $name stopped ($message)"
+  }
+  legalize
+  set report $::env(REPORTS_DIR)/congestion_$name.rpt
+  file delete $report
+  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $report} message]} {
+    puts "global route: the incremental route after $name stopped ($message), so the whole design is routed again"
+    global_route -allow_congestion -congestion_report_file $report -verbose
+  }
+  estimate_parasitics -global_routing
+  set ::final_report $report
+  puts [format "global route: after %s, setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast)" $name \
+    [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \
+    [expr {[sta::worst_slack_scene fast min] * 1e9}]]
+}
+
 set final_report $congestion_report
 if {$::env(GROUTE_REPAIR)} {
   for {set round 1} {$round <= $::env(GROUTE_REPAIR_ROUNDS)} {incr round} {
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-    if {$::env(GROUTE_HOLD_REPAIR)} {
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    incremental_repair design_$round {
+      repair_design -slew_margin 20 -cap_margin 20
     }
-    legalize
-    set final_report $::env(REPORTS_DIR)/congestion_repair_$round.rpt
-    file delete $final_report
-    global_route -congestion_report_file $final_report -allow_congestion -verbose
-    estimate_parasitics -global_routing
-    puts [format "global route: repair round %d, setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast)" $round \
-      [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \
-      [expr {[sta::worst_slack_scene fast min] * 1e9}]]
+    incremental_repair timing_$round {
+      repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+      if {$::env(GROUTE_HOLD_REPAIR)} {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+      }
+    }
   }
 }
 
