@@ -29,7 +29,7 @@ build/sums/%.md5: FORCE
 FORCE:
 
 # A netlist's stamp is taken after synthesis has run, so that the floorplan follows the netlist's content
-build/sums/build/%/1_2_yosys.v.md5: build/%/1_2_yosys.v FORCE
+$(call sum,build/cscan/1_2_yosys.v build/jojoba_dsc/1_2_yosys.v): build/sums/build/%/1_2_yosys.v.md5: build/%/1_2_yosys.v FORCE
 	@mkdir -p $(dir $@)
 	@md5sum build/$*/1_2_yosys.v | cmp -s - $@ || md5sum build/$*/1_2_yosys.v > $@
 
@@ -95,7 +95,8 @@ route-top: build/jojoba_dsc/final.gds
 # The top's stages follow the content of the partition's abstract and clock latency, so that a repair inside the
 # partition that keeps its pins and latency leaves the top's layout; sign-off and flat timing read its new Liberty views
 build/jojoba_dsc/2_floorplan.odb: $(call sum,build/cscan/views/cscan.lef build/cscan/views/clock_latency.txt)
-build/sums/build/cscan/views/%.md5: build/cscan/views/cscan.lef FORCE
+$(call sum,build/cscan/views/cscan.lef build/cscan/views/clock_latency.txt): build/sums/build/cscan/views/%.md5: \
+  build/cscan/views/cscan.lef FORCE
 	@mkdir -p $(dir $@)
 	@md5sum build/cscan/views/$* | cmp -s - $@ || md5sum build/cscan/views/$* > $@
 build/jojoba_dsc/final.gds: build/cscan/final.gds
