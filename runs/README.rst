@@ -81,6 +81,8 @@ cscan-r1   GDS, views       -0.151    -0.78     -0.084    0      287,123     61%
 cscan-r2   GDS, views       -0.168    -0.36     +0.081    0      \-          \-      ``cscan-r3.rst``
 cscan-r3   sign-off run     +0.179    0.00      -0.040    0      290,538     62%     ``cscan-r3.rst``
 cscan-r4   sign-off run     -0.052    -0.05     -0.014    0      \-          \-      ``cscan-r4.rst``
+cscan-r5   GDS, views       -0.666    -2.03     +0.064    0      \-          \-      ``cscan-r5.rst``
+cscan-r6   sign-off run     +0.019    0.00      +0.099    0      \-          \-      ``cscan-r5.rst``
 ========== ================ ========= ========= ========= ====== =========== ======= =========================
 
 ``cscan_routed.png`` is the routed partition of ``cscan-r3``, with signal
