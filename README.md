@@ -24,6 +24,13 @@ global-route parasitics) and the C-scan slice's ready path (-1.31 to +0.02 ns
 placed). A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
 
+One change followed the freeze (commit `fb79a01`). The signoff gate-level
+bench found the partition's registers holding their random start values at
+the top, since the partition's reset fell while its clock was gated and never
+met a clock edge. The partition's reset is now released by one register two
+`clk` edges after `pg_sync` rises, with the clock running, and register
+accesses to the partition wait for that release (`cs_ready`).
+
 ## Targets and results
 
 Figures come from the run named beside them; `runs/README.rst` lists every run.
@@ -91,7 +98,17 @@ sector still outlasts an image at four lanes (design review DR-04).
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off of
-this design: only a `SIGNOFF PASS` at every level is signed off. It also uses
+this design: only a `SIGNOFF PASS` at every level is signed off.
+
+One of its items cannot serve this design as it stands and stays open with a
+reason that starts with `tool:` in `signoff/pending`. At the top, `drc` checks
+the kit's SRAMs inside the partition's GDS, whose bit-line driver draws
+Metal1 pins 1 nm off the 5 nm grid (3,072 `metal1_pin_Offgrid` markers in
+top-r16), although it takes the kit's SRAMs as black boxes in the partition's
+own run and in the top itself. The project's own check `make physical-grid`
+(`scripts/physical/drawing_grid.py`) stands in: every drawn shape and
+placement outside the kit's macros must lie on the technology LEF's
+manufacturing grid. It also uses
 Yosys with `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts
 (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2
 kit in `$PDK_ROOT`.
@@ -117,7 +134,7 @@ Other targets:
 | `make signoff` | `signoff run` on the partition and then the top, then the own checks below |
 | `make scan`, `make scan-fails` | shift through every chain of both final netlists, and the cases it must fail |
 | `make gatesim`, `make gatesim-fails` | four-state reset and domain-off simulations of the final netlists, and their cases |
-| `make physical-checks`, `make physical-cases` | flat timing across both levels, clock slew, IR maps, TopMetal2 spacing and utilization, and their cases |
+| `make physical-checks`, `make physical-cases` | flat timing across both levels, clock slew, IR maps, TopMetal2 spacing, the drawing grid and utilization, and their cases |
 | `make latency`, `make unit` | latency of groups without contention; unit benches |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels, with the constraints and the UPF, in `build/handoff` |
 | `make images` | pictures of the placed and routed levels in `runs/` |
