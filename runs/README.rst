@@ -49,11 +49,16 @@ top-r14      4       placement           -0.768    -3.21      -0.091    \-      
 top-r15      4       global route        0.016     0.00       -0.091    1         \-     2,709,789   53.1%
 top-r15 (c)  4       global route        0.007     0.00       -0.112    0         \-     2,710,254   53.1%
 top-r16      4       GDS                 -7.336    -467.20    -1.078    21        0      2,946,817   49%
+top-r17      4       global route        \-        \-         \-        0         \-     \-          \-
+top-r18      4       sign-off run        -1.078    -15.68     -0.056    0         0      2,889,413   49%
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
-area is after the tree's repair over the core.
+area is after the tree's repair over the core. So are those of ``top-r18``,
+the top built by ``make`` from a clean stage chain, with its whole sign-off
+run (``top-r18.rst``). ``top-r17`` was stopped at global route
+(``top-r17.rst``).
 
 ``top-r15`` is the state of the flow. Its row (c) is the same scripts run from
 a clean checkout, with ``constraints/`` as committed and both levels

@@ -8,12 +8,14 @@ into one C-scan line per encoder step. It runs at 115 MHz in IHP SG13G2 with 13
 single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 `cscan` (a hardened partition on the switched VDD_CS).
 
-![Routed top, run top-r16](runs/jojoba_dsc_routed.png)
+![Routed top, run top-r18](runs/jojoba_dsc_routed.png)
 
-The design is not signed off. Both levels have been taken from RTL to a routed
-database and GDS, and `signoff` has run whole on each (SIGNOFF FAIL at both;
-`runs/cscan-r3.rst`, `runs/top-r16.rst`). What
-stays open is listed below and in `signoff/pending`.
+The design is not signed off. `make` takes both levels from RTL to a routed
+database and GDS, and `signoff` has run whole on each with `--record`: the
+partition ends `SIGNOFF OPEN` (run cscan-r6) and the top `SIGNOFF FAIL` (run
+top-r18), the top's failures being four pending rows that no longer fail and
+are removed. What stays open is listed below and in `signoff/pending`. The
+figures below come from commit `a8197f6` and the runs that it built.
 
 ## RTL freeze
 
@@ -39,32 +41,35 @@ one RC deck (signoff scales it by 1.12 and 0.88 for the slow and fast corners).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup met; recovery -0.094 ns (4 reset pins), hold -0.039 ns (1 SRAM input) | cscan-r3, `signoff` |
-| Partition routing, antenna, DRC, LVS | clean | 0 violations, 0 nets, 0 markers (862 rules), 0 opens and shorts | cscan-r3, `signoff` |
-| Partition static IR drop | 0.4% | VSS 0.049%, VDD_CS 0.035% | cscan-r3, `signoff` |
-| Partition power (workload, typical) | none | 3.22 mW | cscan-r3, `signoff` |
-| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.73 ns, 227 ps (8 pins) | cscan-r3, `signoff` |
-| Partition electrical | Liberty limits | slew up to 4.04 ns at 52 pins, load up to 489 fF at 14 pins | cscan-r3, `signoff` |
-| Top global route | no overflow | 21 (11 grid cells), with setup -8.66 ns and hold -2.09 ns on its parasitics, unrepaired | top-r16 |
-| Top detailed route | 0 violations | 0 violations; 59 nets over the antenna ratio (up to 232 of 200); 1 VDD-VSS short at a supply tap | top-r16, `signoff` |
-| Top DRC | clean | 3,072 metal1_pin_Offgrid markers inside the partition's area, nothing else | top-r16, `signoff` |
-| Top setup and hold, every mode and corner | slack >= 0 | setup -9.08 ns (422 endpoints), hold -1.19 ns (360 endpoints) at the slow corner | top-r16, `signoff` |
-| Flat timing across both levels | slack >= 0 | setup -7.44 ns, hold -1.17 ns, 12 misses | top-r16 and cscan-r3, `make physical-flat-timing` |
-| Scan shift, both levels | every chain shifts | 8,166 flops on 24 chains and 1,088 on 4 shift | `make scan` on top-r16 and cscan-r3 |
-| Four-state reset | no control output unknown | passes | `make gatesim` |
-| Domain-off simulation | no unknown, resumes after reload | fails before any power loss (8 C-scan beats off by one in a field) | `make gatesim` |
-| Gate-level bench (signoff) | every run passes | fails from unknown start values at the top | top-r16, `signoff` |
-| Clock slew at every tree pin (no clock-path limit is set) | Liberty limits | within them, worst 0.505 of 0.595 ns at an SRAM clock pin | top-r16, `make physical-clock-slew` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 41 polygons | top-r16, `make physical-tm2` |
-| Static IR drop across both levels, at 1.25 times the workload's power | 2% | VDD 0.822%, VDD_CS 0.080%, VSS 0.583% (top to the partition's pins plus the partition) | top-r16 and cscan-r3, `make physical-ir`, maps in `runs/ir_*.png` |
-| Utilization over the L | 52% at the start | top 52.1% at the start, 57.7% routed; partition 52.5% and 62.1% | `make physical-utilization` |
-| Top mutants | 26 of 30, 14 of 20 in control | passed | top-r16, `signoff` |
+| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup -0.514 ns (4 endpoints), recovery -0.325 ns (24 reset pins); hold met | cscan-r6, `signoff` |
+| Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r6, `signoff` |
+| Partition static IR drop | 0.4% | VSS 0.049%, VDD_CS 0.038% | cscan-r6, `signoff` |
+| Partition power (workload, typical) | none | 3.24 mW | cscan-r6, `signoff` |
+| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.77 ns, 309 ps (33 pins) | cscan-r6, `signoff` |
+| Partition electrical | Liberty limits | slew up to 3.38 ns at 27 pins, load up to 418 fF at 6 pins | cscan-r6, `signoff` |
+| Top global route | no overflow | 0 | top-r18 |
+| Top detailed route, antenna, DRC, LVS | clean | 0 violations, 0 antenna nets, DRC and LVS pass | top-r18, `signoff` |
+| Top setup, hold and recovery, every mode and corner | slack >= 0 | setup -1.896 ns (223 endpoints), recovery -0.462 ns, output setup -0.124 ns, hold -0.030 ns (2 endpoints) | top-r18, `signoff` |
+| Top electrical | Liberty limits | slew over at 1,736 pins (1,420 of them on one tie net), load over at 187 pins | top-r18, `signoff` |
+| Top clocks | slew <= 150 ps at typical | 600 ps (157 of 7,079 pins) | top-r18, `signoff` |
+| Top static IR drop | 1.2% | VSS 0.223%, VDD 0.200%, VDD_CS 0.013% | top-r18, `signoff` |
+| Top power (workload, typical) | none | 20.1 mW, the partition included | top-r18, `signoff` |
+| Gate-level bench (signoff), both levels | every run passes from random and all-ones starts | passes | cscan-r6, top-r18, `signoff` |
+| Flat timing across both levels | slack >= 0 | setup -1.289 ns, hold -0.109 ns, 7 misses | top-r18 and cscan-r6, `make physical-flat-timing` |
+| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | top-r18 and cscan-r6, `make scan` |
+| Four-state reset | no control output unknown | passes | top-r18 and cscan-r6, `make gatesim` |
+| Domain-off simulation | no unknown, resumes after reload | passes: 10 lines, 671 beats against the model | top-r18 and cscan-r6, `make gatesim` |
+| Clock slew at every tree pin (no clock-path limit is set) | Liberty limits | within them, least margin 0.102 ns at an SRAM clock pin | top-r18, `make physical-clock-slew` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r18, `make physical-tm2` |
+| Drawing grid outside the kit's macros | 5 nm | passes | top-r18, `make physical-grid` |
+| Static IR drop across both levels, at 1.25 times the workload's power | 2% | VDD 0.588%, VDD_CS 0.120%, VSS 0.582% | top-r18 and cscan-r6, `make physical-ir`, maps in `runs/ir_*.png` (top-r16) |
+| Utilization over the L | 52% at the start | top 52.1% at the start, 57.3% routed; partition 52.5% and 63.4% | top-r18 and cscan-r6, `make physical-utilization` |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | cscan-r6, top-r18, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
-| Coverage, lines and branches | 90% | top 1,444 of 1,444 lines, 662 of 663 branches (one excluded with its reason); partition 100% | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 25 of 30 | cscan-r3, `signoff` |
-| Top cells | 27,000 planned, 54,000 ceiling | 38,869 cells at synthesis (31,294 logic cells before the last RTL changes) | `runs/synth-lanes.rst` |
-| Partition cells | 4,000 planned, 8,000 ceiling | 4,255 cells at synthesis | cscan-r3, `signoff` |
+| Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason); partition 353 of 353 and 165 of 165 | cscan-r6, top-r18, `signoff` coverage |
+| Top cells | 27,000 planned, 54,000 ceiling | 38,887 cells at synthesis | top-r18, `signoff` |
+| Partition cells | 4,000 planned, 8,000 ceiling | 4,255 cells at synthesis | cscan-r6, `signoff` |
 
 ## What is closed and what is open
 
@@ -72,25 +77,23 @@ Closed: the specification (`doc/spec.rst`), the interface
 (`doc/interface.rst`), the review record (`doc/design_review.rst`), the RTL,
 the reference model and the testbench (eleven runs, every pixel and C-scan
 entry checked, `doc/verification.rst`), the constraints of every mode, the
-flow of both levels from RTL to GDS, and the partition's routing, DRC, LVS,
-antenna, IR and power at its sign-off run.
+flow of both levels from RTL to GDS, and at both levels routing, antenna,
+DRC, LVS, IR, power, coverage, mutants and the gate-level bench at their
+sign-off runs. The own checks pass, flat timing aside.
 
-Open, each with its figure in `signoff/pending`: the partition's recovery and
-hold misses, its output nets' slew and load, the clock skew and slew of its
-u_law_end subtree, and its mutant score; the top's timing, electrical, clock,
-antenna and gate-level misses, its supply-tap short, its off-grid markers in DRC and its LVS; the
-domain-off simulation, flat timing and the IR maps. The gate-level bench finds
-registers that the RTL bench reads as 0 after reset but that are not reset: an
-RTL change with that reason is the first item of the next pass.
-The top's global route is the open problem of this pass: its repairs there
-stopped the router (GRT-0232), and hold on the clock nets' routed estimate
-moved by over 2 ns from the placed one (`runs/top-r16.rst`).
+Open, each with its figure in `signoff/pending`: setup and recovery at both
+levels, the top's hold on two scan data pins, slew and load at both levels,
+the partition's clock skew and the clock slew of both levels' leaf nets, and
+flat timing. Three causes are known and not yet answered:
 
-The repair on the routed database (`flow/common/eco.tcl`) is off: its router
-stopped on its own wires to off-grid pins (DRT-1010) and on broken nets
-(DRT-0206), and drawing every net again left shorts that its own count missed
-(`runs/cscan-r1.rst`). Both levels rely on margins of the repair at global
-route instead.
+* No repair runs on the routed database (`flow/common/eco.tcl`, off), and
+  sign-off reads setup 0.5 to 0.8 ns below the flow's own extracted figure,
+  since its slow corner scales the wires' RC by 1.12.
+* One tie cell drives 1,420 BIST pins of the top's macros, because the
+  grouping of constant loads skipped a tie whose net also drives a constant
+  output (`runs/top-r18.rst`).
+* The tree builder's leaf nets reach up to 561 um from their buffers in the
+  partition, against a cluster diameter of 60 um (`runs/cscan-r5.rst`).
 
 The sustained workload runs at `DECIM` 4 rather than the plan's 2, so that a
 sector still outlasts an image at four lanes (design review DR-04).
@@ -100,18 +103,17 @@ sector still outlasts an image at four lanes (design review DR-04).
 The project needs the machine's `signoff` command, which is the sign-off of
 this design: only a `SIGNOFF PASS` at every level is signed off.
 
-One of its items cannot serve this design as it stands and stays open with a
-reason that starts with `tool:` in `signoff/pending`. At the top, `drc` checks
-the kit's SRAMs inside the partition's GDS, whose bit-line driver draws
-Metal1 pins 1 nm off the 5 nm grid (3,072 `metal1_pin_Offgrid` markers in
-top-r16), although it takes the kit's SRAMs as black boxes in the partition's
-own run and in the top itself. The project's own check `make physical-grid`
-(`scripts/physical/drawing_grid.py`) stands in: every drawn shape and
-placement outside the kit's macros must lie on the technology LEF's
-manufacturing grid. It also uses
-Yosys with `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts
-(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2
-kit in `$PDK_ROOT`.
+In top-r16 its `drc` read 3,072 `metal1_pin_Offgrid` markers inside the
+partition, all in the kit's SRAM bit-line driver, whose Metal1 pins lie 1 nm
+off the 5 nm grid. Since the partition's own run passes `drc` and `lvs`, the
+top's run takes the partition as a black box and those markers no longer
+count. The project's own check `make physical-grid`
+(`scripts/physical/drawing_grid.py`) holds every drawn shape and placement
+outside the kit's macros to the technology LEF's manufacturing grid.
+
+The project also uses Yosys with `read_slang`, OpenROAD and OpenSTA,
+OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout,
+Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
