@@ -109,7 +109,7 @@ proc group_tie_loads {limit row_height} {
   set count 0
   foreach tie $ties {
     set net [[output_iterm $tie] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [$tie getPlacementStatus] eq "LOCKED"} {
+    if {$net eq "NULL" || [$tie getPlacementStatus] eq "LOCKED"} {
       continue
     }
     set loads {}
@@ -159,6 +159,13 @@ proc group_tie_loads {limit row_height} {
       }
       $cell setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
       $cell setPlacementStatus PLACED
+    }
+
+    # Keep the first tie where its net also drives a port
+    # One tie that shared its net with the constant output m_pix_tuser[15] drove 1,420 SRAM pins across the store
+    # (runs/top-r18.rst).
+    if {[llength [$net getBTerms]]} {
+      continue
     }
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net

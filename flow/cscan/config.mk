@@ -70,6 +70,6 @@ export PARTITION_LATENCY =
 export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4-Metal5 0.1
 export PLACE_ROUTABILITY = 1
 
-# Two rounds of repair at global route, each followed by a fresh global route, so that the second round sees the
-# routes of the first round's buffers (runs/cscan-r3.rst: slew and load misses after detailed routing)
+# Two rounds of repair at global route, so that the second round sees the routes of the first round's buffers
+# (runs/cscan-r3.rst: slew and load misses after detailed routing)
 export GROUTE_REPAIR_ROUNDS = 2

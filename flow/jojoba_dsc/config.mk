@@ -12,10 +12,9 @@ export FLOW_ROOT = $(ROOT)
 export HOLD_MARGIN = 0.15
 export SETUP_MARGIN = 0.3
 
-# Repair at global route, hold too, in two rounds each followed by a fresh global route
-# Inside the router's incremental mode the repairs stopped it (GRT-0232) three times, and without them the routed
-# top missed setup by 7.3 ns on unbuffered long nets round the store (runs/top-r16.rst); the repairs now run outside
-# that mode (flow/common/groute.tcl).
+# Repair at global route, hold too, in two rounds
+# Without it the routed top missed setup by 7.3 ns on unbuffered long nets round the store (runs/top-r16.rst). An
+# incremental route that stops over capacity (GRT-0232) gives way to a whole route (flow/common/groute.tcl).
 export GROUTE_REPAIR = 1
 export GROUTE_HOLD_REPAIR = 1
 export GROUTE_REPAIR_ROUNDS = 2
