@@ -119,3 +119,23 @@ utilization                    pass: top 52.1% at the start, 57.3% routed; parti
                                and 63.4%
 latency                        pass
 ============================== ===========================================================
+
+What went wrong or stayed unchecked
+-----------------------------------
+
+``make images``, run on the finished build, twice started to rebuild the
+partition from its clock tree, and once the top's tree, although ``make
+--debug=v`` listed every prerequisite of ``build/cscan/4_cts.odb`` as older
+than the target before it printed ``Must remake target``; ``make route-cscan``,
+``make route-top`` and the own checks' targets found the same build up to
+date. The cause was not found. The rebuilt partition gave the same figures
+as cscan-r6 (setup +0.019 ns, hold +0.099 ns) and the same LEF and insertion
+delay, so the top was not rebuilt; the top's tree rebuild was stopped before
+it wrote anything. While one of those rebuilds ran, a second ``make`` in the
+same build read a SPEF that the first was writing (STA-1670): two ``make``
+runs must never share a build folder. The pictures of this run were drawn by
+the image scripts directly.
+
+Not run on this layout: the stricter antenna deck for the partition's inputs
+(``signoff/pending``, ``jojoba_dsc.partition_antenna``) and a repair on the
+routed database.
