@@ -1,4 +1,4 @@
-# Extracted timing of the routed database, with a timing repair where the level asks for it
+# Extracted timing of the routed database, with a repair where the level asks for it
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/query.tcl
 source $::env(FLOW_ROOT)/flow/common/libraries.tcl
@@ -12,90 +12,268 @@ source $::env(FLOW_ROOT)/flow/common/routing.tcl
 set_propagated_clock [all_clocks]
 
 # Save the routed database as it stands where the level asks for no repair
-# Extraction drops the router's patch wires from the database in memory, which then breaks the minimum-area rules, so
-# every database is written before its extraction.
 if {!$::env(ECO_REPAIR)} {
   write_db $::env(RESULTS_DIR)/5_eco.odb
 }
 
-# Time the routed wires, extracted
-proc extracted_slack {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
-  read_spef $::env(RESULTS_DIR)/eco.spef
-  list [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::worst_slack_scene fast min] * 1e9}]
+# Extract a saved database in a session of its own, and read it at both corners
+# Extraction rewrites the wires in memory and drops the router's patches, and a router run on those wires stopped on
+# DRT-1010 and DRT-0206 and left shorts, so extraction never runs in the session that routes. The extraction rules
+# are nominal, so the slow corner takes 1.12 times their capacitance and the fast corner 0.88 times (max and min RC).
+proc extract {odb} {
+  set spef $::env(RESULTS_DIR)/eco.spef
+  set script $::env(OBJECTS_DIR)/eco_extract.tcl
+  set output [open $script w]
+  puts $output "read_db $odb"
+  puts $output "define_process_corner -ext_model_index 0 X"
+  puts $output "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $output "write_spef $spef"
+  close $output
+  puts "eco: extracting $odb"
+  exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    > $::env(LOG_DIR)/eco_extract.log 2>@1
+  set input [open $spef]
+  set text [read $input]
+  close $input
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set output [open $::env(RESULTS_DIR)/eco_$corner.spef w]
+    puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $output
+  }
+  read_extracted
 }
-lassign [extracted_slack] setup_before hold_before
-puts [format "eco: routed setup WNS %.3f ns (slow), hold WNS %.3f ns (fast), flow constraints" $setup_before $hold_before]
 
-# Repair slew, capacitance, setup and hold, moving only new and resized cells
-# Every placed cell is locked around legalization, so that the routes of cells that the repair leaves alone stay.
-# The repair runs even where timing meets, since the routed wires can break the slew and capacitance limits.
-# The level's configuration turns it on: on the partition the router stopped on its own earlier wires (DRT-1010) and
-# then on broken nets (DRT-0206), so the levels rely on the margins of the repair at global route instead.
-if {$::env(ECO_REPAIR)} {
-  remove_fillers
-  set locked {}
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked $inst
-    }
+# Read the extracted parasitics of both corners
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
   }
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -verbose -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  legalize
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+}
 
-  # Remove the wires of every net on a new, resized or moved cell, and of every net on a macro pin or a port
-  # The router cannot read back its own wires to the SRAMs' off-grid pins and to the ports (DRT-1010), so those nets
-  # are drawn again too. Removing every wire instead left the router with thousands of shorts that its own count did not show.
-  set rewired 0
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![[$inst getMaster] isBlock] && [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+# Pins over their slew or capacitance limit at either corner, each as {kind pin}
+proc limit_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set found {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^max (\S+)} $line -> kind]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
+    if {[string match "*VIOLATED*" $line]} {
+      lappend found [list $kind [lindex $line 0]]
+    }
+  }
+  return $found
+}
+
+# Setup WNS at slow, hold WNS at slow and fast, and the counts of slew and capacitance misses
+proc timing_figures {} {
+  set slew 0
+  set capacitance 0
+  foreach violation [limit_violations] {
+    incr [lindex $violation 0]
+  }
+  list [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::worst_slack_scene slow min] * 1e9}] \
+    [expr {[sta::worst_slack_scene fast min] * 1e9}] $slew $capacitance
+}
+
+proc describe {figures} {
+  format "setup WNS %.3f ns (slow), hold WNS %.3f ns (slow) %.3f ns (fast), %d slew and %d capacitance misses" \
+    {*}$figures
+}
+
+# Tell whether the figures leave anything to repair
+proc missed {figures} {
+  lassign $figures setup hold_slow hold_fast slew capacitance
+  expr {min($setup, $hold_slow, $hold_fast) < 0 || $slew || $capacitance}
+}
+
+# Signal nets, other than clocks, whose guides pass within 10 um of a marker of the router's report
+# The nets that a marker names are left out, since with their wires removed the router takes the same path again.
+proc marker_neighbours {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [open $report]
+  set text [read $input]
+  close $input
+  set named [lmap name [regexp -all -inline {net:\S+} $text] {string map {\\ {}} [string range $name 4 end]}]
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x1 - 10}] [expr {$y1 - 10}] [expr {$x2 + 10}] [expr {$y2 + 10}]] \
+      {expr {round($value * $dbu)}}]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"
+      || [string map {\\ {}} [$net getName]] in $named} {
+      continue
+    }
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach marker $boxes {
+        lassign $marker x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          set near 1
+        }
       }
     }
-  }
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rewired
+    if {$near} {
+      lappend nets $net
     }
   }
-  puts "eco: wires of $rewired nets removed for routing again"
-  global_route -end_incremental
-  detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -or_seed 1
+  return $nets
+}
+
+# Route the nets without wires, then route the neighbours of any markers left afresh, up to twice
+# A net rerouted past a macro's pin edge can settle in a short with the macro's supply pins that the router keeps to
+# its last iteration, and the router clears it once the nets beside it are routed again. The router therefore stops
+# after 20 iterations, past the 16 that the partition's slowest clean route took.
+proc route_changed {} {
+  set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+  set route_args [list -verbose 1 -output_drc $drc_report -droute_end_iter 20]
+  detailed_route {*}$route_args -or_seed 1
+  for {set retry 1} {$retry <= 2} {incr retry} {
+    set nets [marker_neighbours $drc_report]
+    if {![llength $nets]} {
+      break
+    }
+    puts "eco: routing [llength $nets] neighbours of markers afresh"
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$route_args -or_seed [expr {$retry + 1}]
+  }
+  set input [open $drc_report]
+  set count [regexp -all -line {^\s*violation type} [read $input]]
+  close $input
+  return $count
+}
+
+# Time the routed wires, extracted
+extract $::env(RESULTS_DIR)/5_route.odb
+set before [timing_figures]
+puts "eco: routed, [describe $before]"
+
+# Repair slew, capacitance, setup and hold on the extracted wires, route again and extract, in up to three rounds
+# The resizer times the nets that it changes on their Steiner trees and every other net on its extracted wires, as
+# sign-off times them, so the margins need only cover the changed nets. A round runs even where timing meets, since
+# the routed wires can break the slew and capacitance limits, and another follows while the new routes miss, because
+# antenna diodes and the router's detours lengthen nets that the repair did not touch.
+set after $before
+set rounds 0
+if {$::env(ECO_REPAIR)} {
+  remove_fillers
+  set dbu [$block getDbUnitsPerMicron]
+  set eco_buffer sg13g2_buf_4
+  for {set round 1} {$round <= 3} {incr round} {
+    set rounds $round
+    set placed {}
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+      }
+    }
+
+    # Time the changed nets on their Steiner trees and the others on their extracted wires
+    # Global routes read back from a routed database can miss pins of a net (RSZ-0074), so they are not timed.
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_extracted
+    repair_design -slew_margin 20 -cap_margin 20
+
+    # Buffer the pins that repair_design leaves over a limit: a load halfway from its driver, a driver beside itself
+    # The resizer sizes its repeaters by each net's Steiner tree, and the routes along the table's pin edge run over
+    # twice as long, so it leaves those nets as they were. A buffer beside a macro's pins crowds the routes that
+    # reach them, so a load's buffer stands halfway. Ports and the nets that they drive are left to the level above.
+    set buffered {}
+    foreach violation [limit_violations] {
+      set pin [sta::find_pin [lindex $violation 1]]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL" || [$iterm getName] in $buffered || [$driver getName] in $buffered} {
+        continue
+      }
+      set net [$iterm getNet]
+      lassign [$driver getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set loads {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [sta::find_pin [$load getName]]
+          }
+        }
+      } else {
+        set loads [list $pin]
+        lassign [$iterm getAvgXY] found load_x load_y
+        set x [expr {($x + $load_x) / 2}]
+        set y [expr {($y + $load_y) / 2}]
+      }
+      lappend buffered [$iterm getName]
+      insert_buffer -buffer_cell $eco_buffer -load_pins $loads -buffer_name eco_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts "eco: round $round, [llength $buffered] pins buffered after repair_design"
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05
+    repair_timing -hold -verbose -hold_margin 0.05
+
+    # Legalize the new and resized cells around the others, held in place
+    set unchanged {}
+    foreach inst $placed {
+      if {[dict get $cells [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+      }
+    }
+    legalize
+    foreach inst $unchanged {
+      $inst setPlacementStatus PLACED
+    }
+
+    # Route the nets of new, resized and moved cells again, then repair the antennas that they break
+    # The resizer removes the wires of the nets that it changes, and the incremental global route those of the nets
+    # on moved cells.
+    global_route -end_incremental
+    set drc_count [route_changed]
+    for {set antenna_round 1} {$antenna_round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr antenna_round} {
+      if {![check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_$antenna_round.rpt]} {
+        break
+      }
+      repair_antennas -iterations 1 -ratio_margin 10
+      set drc_count [route_changed]
+    }
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt]
+
+    # Time the new routes, extracted
+    write_db $::env(RESULTS_DIR)/5_eco.odb
+    extract $::env(RESULTS_DIR)/5_eco.odb
+    set after [timing_figures]
+    puts "eco: round $round, $drc_count routing violations, $antenna_nets antenna nets, [describe $after]"
+    if {![missed $after]} {
+      break
+    }
+  }
+
+  # Fill the rows and save
   filler_placement $::env(FILL_CELLS)
   global_connect
+  check_placement -verbose
   write_db $::env(RESULTS_DIR)/5_eco.odb
 }
 
 # Report and save
 if {$::env(ECO_REPAIR)} {
-  lassign [extracted_slack] setup_after hold_after
+  set routes "$drc_count routing violations, $antenna_nets antenna nets"
+  set summary "eco: before [describe $before]; after $rounds rounds [describe $after]; $routes"
 } else {
-  lassign [list $setup_before $hold_before] setup_after hold_after
+  set summary "eco: [describe $before]; no repair"
 }
-set summary [format "eco: setup WNS %.3f to %.3f ns (slow), hold WNS %.3f to %.3f ns (fast), %s" \
-  $setup_before $setup_after $hold_before $hold_after [expr {$::env(ECO_REPAIR) ? "repaired" : "no repair"}]]
 puts $summary
 set output [open $::env(RESULTS_DIR)/eco.txt w]
 puts $output $summary
