@@ -86,9 +86,12 @@ levels, the top's hold on two scan data pins, slew and load at both levels,
 the partition's clock skew and the clock slew of both levels' leaf nets, and
 flat timing. Three causes are known and not yet answered:
 
-* No repair runs on the routed database (`flow/common/eco.tcl`, off), and
-  sign-off reads setup 0.5 to 0.8 ns below the flow's own extracted figure,
-  since its slow corner scales the wires' RC by 1.12.
+* No repair runs on the routed database in these runs, and sign-off reads
+  setup 0.5 to 0.8 ns below the flow's own extracted figure, since its slow
+  corner scales the wires' RC by 1.12. The ECO stage (`flow/common/eco.tcl`)
+  can now repair a routed database; it has run only on a copy of cscan-r3's,
+  where it cleared every setup, hold, slew and load miss of the flow's
+  constraints, and `ECO_REPAIR` stays 0 at both levels.
 * One tie cell drives 1,420 BIST pins of the top's macros, because the
   grouping of constant loads skipped a tie whose net also drives a constant
   output (`runs/top-r18.rst`).
