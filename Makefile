@@ -15,7 +15,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # One of the own stages, run in the ORFS environment of a level
 stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 
-.SECONDARY:
+# Keep every stage's database
+# Make 4.4 takes a file for intermediate under a bare .SECONDARY, or when a pattern alone names it, and an
+# intermediate file with a FORCE prerequisite remakes every target above it.
+.NOTINTERMEDIATE:
 
 .PHONY: check-flow-fails synth-cscan place-cscan route-cscan synth-top place-top groute-top route-top images ci-flow check-floorplan check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
@@ -23,10 +26,12 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_
 # Content stamps: a stamp is rewritten only when its file's content changes, so a fresh checkout rebuilds nothing
 # whose inputs are unchanged
 sum = $(patsubst %,build/sums/%.md5,$(1))
-build/sums/%.md5: FORCE
+FORCE:
+
+# Stamp each source, named here so that make never takes a stamp for intermediate
+$(call sum,$(wildcard flow/*/* constraints/*.sdc constraints/*/*.sdc rtl/*.sv signoff/*.toml)): build/sums/%.md5: FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
-FORCE:
 
 # A netlist's stamp is taken after synthesis has run, so that the floorplan follows the netlist's content
 $(call sum,build/cscan/1_2_yosys.v build/jojoba_dsc/1_2_yosys.v): build/sums/build/%/1_2_yosys.v.md5: build/%/1_2_yosys.v FORCE
@@ -39,7 +44,8 @@ build/%/1_2_yosys.v: $(call sum,flow/%/config.mk flow/common/synth.tcl $(wildcar
 	$(call orfs,$*) $(BUILD)/$*/1_2_yosys.v
 
 # Files that every own stage reads
-common = flow/common/checks.tcl flow/common/query.tcl flow/common/libraries.tcl flow/common/config.mk flow/%/config.mk
+common = flow/common/checks.tcl flow/common/query.tcl flow/common/libraries.tcl flow/common/parasitics.tcl \
+	flow/common/config.mk flow/%/config.mk
 
 # Own stages, each saving a database
 build/%/2_floorplan.odb: $(call sum,build/%/1_2_yosys.v $(common) flow/common/floorplan.tcl flow/%/outline.tcl flow/%/macros.tcl flow/%/pins.tcl)
@@ -48,7 +54,8 @@ build/%/2_floorplan.odb: $(call sum,build/%/1_2_yosys.v $(common) flow/common/fl
 build/%/3_pdn.odb: build/%/2_floorplan.odb $(call sum,$(common) flow/common/pdn.tcl flow/%/pdn.tcl)
 	$(call stage,$*,pdn)
 
-build/%/3_place.odb: build/%/3_pdn.odb $(call sum,$(common) flow/common/place.tcl flow/common/scan.tcl flow/common/pin_cells.tcl flow/%/regions.tcl)
+build/%/3_place.odb: build/%/3_pdn.odb $(call sum,$(common) flow/common/place.tcl flow/common/scan.tcl flow/common/pin_cells.tcl \
+	flow/common/reset_tree.tcl flow/%/regions.tcl)
 	$(call stage,$*,place)
 
 build/%/4_cts.odb: build/%/3_place.odb $(call sum,$(common) flow/common/cts.tcl flow/common/clock_sinks.tcl)
@@ -138,6 +145,13 @@ check-flow-fails: place-cscan
 
 ci-flow: check-floorplan check-floorplan-fails check-flow-fails
 
+# Prove that a second build runs no stage, and that the check fails on the stamps of intermediate files
+.PHONY: check-make
+check-make:
+	BUILD_DIR=$(BUILD)/check_make tests/cases/make_rebuild.sh
+	BUILD_DIR=$(BUILD)/check_make_case tests/cases/make_rebuild.sh --case tests/cases/make_rebuild_intermediate.sed \
+		--expect-fail
+
 # Scan shift through every chain of the final netlists, and the cases that it must fail
 .PHONY: scan scan-fails gatesim gatesim-fails
 scan: build/cscan/final.odb build/jojoba_dsc/final.odb
@@ -162,6 +176,9 @@ gatesim-fails: build/cscan/final.odb build/jojoba_dsc/final.odb
 # Own physical checks of the final layouts: flat timing, clock slew, IR maps, TopMetal2 spacing, utilization
 include scripts/physical/physical.mk
 
+# Hand-off checks: pin order, power intent and views
+include scripts/handoff/handoff.mk
+
 # Sign-off: the signoff command on the partition and then the top, then the own checks of the final layouts
 .PHONY: signoff signoff-cscan signoff-top own-checks handoff
 signoff-cscan: build/cscan/final.gds build/cscan/views/cscan.lef
@@ -174,14 +191,23 @@ own-checks: signoff-top latency scan scan-fails gatesim gatesim-fails physical-c
 
 signoff: signoff-cscan signoff-top own-checks
 
-# Hand-off views for chip integration, collected in build/handoff
-handoff: build/jojoba_dsc/views/jojoba_dsc.lef build/cscan/views/cscan.lef
-	mkdir -p build/handoff/jojoba_dsc build/handoff/cscan
-	cp build/jojoba_dsc/final.gds build/jojoba_dsc/final.v build/jojoba_dsc/final.spef build/jojoba_dsc/views/*.lib \
-	  build/jojoba_dsc/views/jojoba_dsc.lef build/handoff/jojoba_dsc/
-	cp build/cscan/final.gds build/cscan/final.v build/cscan/final.spef build/cscan/views/*.lib \
-	  build/cscan/views/cscan.lef build/handoff/cscan/
-	cp -r constraints build/handoff/
+# Hand-off views for chip integration, collected in build/handoff: GDS, abstract, Liberty and SPEF by corner, netlist,
+# the SDC of every mode and the power intent
+handoff: build/jojoba_dsc/views/jojoba_dsc.lef build/cscan/views/cscan.lef build/jojoba_dsc/views/sdc.done \
+  build/cscan/views/sdc.done
+	rm -rf build/handoff
+	for level in jojoba_dsc cscan; do \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final_slow.spef build/$$level/final_typ.spef \
+	    build/$$level/final_fast.spef build/$$level/views/*.lib build/$$level/views/*.sdc \
+	    build/$$level/views/$$level.lef build/handoff/$$level/; \
+	done
+	cp constraints/jojoba_dsc.upf build/handoff/jojoba_dsc/
+	ls -l build/handoff/*
+
+build/%/views/sdc.done: build/%/final.odb $(call sum,flow/common/mode_sdc.tcl signoff/%.toml)
+	for mode in $(modes_$*); do $(call stage,$*,mode_sdc) MODE=$$mode; done
+	touch $@
 
 build/jojoba_dsc/views/jojoba_dsc.lef: build/jojoba_dsc/final.gds $(call sum,flow/common/views.tcl)
 	for corner in slow typ fast; do $(call stage,jojoba_dsc,views) VIEW_CORNER=$$corner; done

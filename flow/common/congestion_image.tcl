@@ -1,5 +1,5 @@
 # Picture of a level's global-route congestion
-read_db $::env(RESULTS_DIR)/4_groute.odb
+read_db $::env(RESULTS_DIR)/5_groute.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
