@@ -31,15 +31,19 @@ add_pst_state cscan_on -pst jojoba_pst -state {ON ON GND}
 add_pst_state cscan_off -pst jojoba_pst -state {ON OFF GND}
 
 # Isolation of the partition's outputs
-# The clamps are instances of the RTL on VDD (u_clamp, through the clamp_and and clamp_or wrappers), in front of every
-# output of u_cscan. The power sequencer u_pwr closes them with its enables low: clamp_en_stream for the line stream,
-# clamp_en_port for the register port, the idle flag and the scan outputs. The idle flag clamps to 1, the rest to 0.
+# The clamps already exist in the RTL: u_clamp (cs_clamps) puts one sg13g2_and2_1 (clamp_and) or sg13g2_or2_1
+# (clamp_or) on VDD in front of every output of u_cscan, so no tool inserts cells for these strategies. The power
+# sequencer u_pwr drives their enables, which close the clamps when low:
+#   clamp_en_stream  cs_pwr_good (raw and as pg_sync) and u_regs.cfg_isolate (CS_CTRL.isolate, written by the ring)
+#   clamp_en_port    cs_pwr_good (raw and as pg_sync), so the ring can reload the partition while it is isolated
+# Both also open when test_mode is high, for scan. The idle flag clamps to 1, the rest to 0.
 set_isolation iso_stream -domain PD_CSCAN -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
-  -elements {u_cscan/cso_tvalid u_cscan/cso_tdata u_cscan/cso_tuser u_cscan/cso_overrun} -location parent
-set_isolation_control iso_stream -domain PD_CSCAN -isolation_signal u_pwr/clamp_en_stream -isolation_sense low
+  -applies_to outputs -location parent \
+  -elements {u_cscan/cso_tvalid u_cscan/cso_tdata u_cscan/cso_tuser u_cscan/cso_overrun}
+set_isolation_control iso_stream -domain PD_CSCAN -isolation_signal clamp_en_stream -isolation_sense low
 set_isolation iso_port -domain PD_CSCAN -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 0 \
-  -elements {u_cscan/cso_reg_ack u_cscan/cso_reg_rdata u_cscan/scan_out} -location parent
-set_isolation_control iso_port -domain PD_CSCAN -isolation_signal u_pwr/clamp_en_port -isolation_sense low
+  -applies_to outputs -location parent -elements {u_cscan/cso_reg_ack u_cscan/cso_reg_rdata u_cscan/scan_out}
+set_isolation_control iso_port -domain PD_CSCAN -isolation_signal clamp_en_port -isolation_sense low
 set_isolation iso_idle -domain PD_CSCAN -isolation_power_net VDD -isolation_ground_net VSS -clamp_value 1 \
-  -elements {u_cscan/cso_idle} -location parent
-set_isolation_control iso_idle -domain PD_CSCAN -isolation_signal u_pwr/clamp_en_port -isolation_sense low
+  -applies_to outputs -location parent -elements {u_cscan/cso_idle}
+set_isolation_control iso_idle -domain PD_CSCAN -isolation_signal clamp_en_port -isolation_sense low

@@ -1,0 +1,28 @@
+# Pins moved off their edges
+# The encoder step goes to the west edge and a C-scan pin to the notch's east face, above the notch, so the
+# south and east items must fail and nothing else.
+set expected_failures {south east}
+
+# Move one pin, keeping its layer and size
+proc move_pin {name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round($x * $dbu) + $height}] [expr {round($y * $dbu) + $width}]
+  $bpin setPlacementStatus PLACED
+  puts "pin order case: moved $name to ($x, $y)"
+}
+
+# Encoder step on the west edge
+move_pin enc_step 0.0 1000.0
+
+# C-scan valid on the notch's east face
+move_pin m_cs_tvalid 1977.0 1500.0
