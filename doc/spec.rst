@@ -419,8 +419,13 @@ is sized for 52% utilization of its own cells and macros over its own core,
 and the top counts the partition at its outline. With the cell areas of the
 first synthesis at four lanes (scan flops included) the top's die is
 3,045 x 2,030 um with the notch at x > 1,979 um and y > 1,218 um, and the
-partition is 1,100 x 435 um (``flow/jojoba_dsc/outline.tcl`` and
-``flow/cscan/outline.tcl`` compute both from the netlist).
+partition is 1,100 x 435 um. The top's die height H solves
+(1.5 H - 2 m) (H - 2 m) - 0.21 H^2 = A / 0.52 for its cells and macros of area
+A and a core margin m of 20 um, and the partition's height is its core area
+over its 1,096 um core width plus its 2 um margins. The outline is frozen at
+these figures, which ``flow/jojoba_dsc/outline.tcl`` and
+``flow/cscan/outline.tcl`` draw as constants, so that a later netlist cannot
+move it. The floorplan step prints the utilization that each netlist gives.
 
 =============== ============================================================ ==================================
 Region          Place (origin at the die's southwest corner)                 Contents
@@ -461,6 +466,19 @@ south edge within the partition's span. TopMetal2 lines wider than 5 um keep
 5 um from a neighbour that runs beside them for over 50 um. The partition's
 grid uses Metal1, Metal5 and TopMetal1, with its supply pins on TopMetal1,
 and no VDD metal crosses it.
+
+Every signal wire longer than 750 um is given a repeater. At the slow corner
+a ``sg13g2_buf_4`` has about 0.11 ns of intrinsic delay, 1.09 kOhm of drive
+and 3.6 fF of input capacitance, and a routed wire has 2.07 Ohm and 0.194 fF
+per um (the nominal 0.173 fF scaled by 1.12, as sign-off scales it). The
+repeater spacing that gives the least delay per length,
+sqrt(2 (t0 + R Cin) / (r c)), is then 750 um, at about 0.52 ns per mm.
+
+The asynchronous resets are distributed as trees of ``sg13g2_buf_8`` cells,
+each driving at most eight loads grouped by place. They are timed as data
+nets by their recovery and removal checks and are not balanced against the
+clock, because the whole cycle after the input or synchroniser delay is
+available and each pin is checked on its own.
 
 Unit interfaces
 ---------------

@@ -239,3 +239,97 @@ proc split_clock_fanout {limit} {
   }
   puts "clock: $splits clones of clock buffers added to keep every fanout within $limit"
 }
+
+# Side of each macro that a point lies on, for the macros whose width covers it, as a key of "a" (above) and "b"
+# (below) letters, empty for a point beside every macro
+proc macro_side {x y} {
+  set key ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      append key [$inst getName] [expr {$y >= [$box yMax] ? "a" : "b"}]
+    }
+  }
+  return $key
+}
+
+# Tell whether a clock net hangs from its port through buffers alone, with no clock gate above it
+proc ungated_clock_net {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Give the loads on the far side of a macro their own clone of an ungated clock buffer
+# The macros block Metal1 to Metal4 and Metal5 runs east-west only, so a net with loads above and below a macro is
+# routed round its end. The tree builder groups the loads of a net under 200 sinks by position alone. Gated nets
+# are left as built: a clone on a gate's far side carried the detour to its whole group and made it later.
+proc split_clock_sides {} {
+  set block [ord::get_db_block]
+  set splits 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK" || ![ungated_clock_net $input]} {
+      continue
+    }
+
+    # Group the loads by side, leaving those beside every macro on the buffer
+    set sides [dict create]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set key [macro_side $x $y]
+      if {$key ne ""} {
+        dict lappend sides $key [list $x $y $iterm]
+      }
+    }
+    if {[dict size $sides] < 2} {
+      continue
+    }
+
+    # Keep the largest group on the buffer and clone it at the centre of each other group
+    set kept ""
+    dict for {key group} $sides {
+      if {$kept eq "" || [llength $group] > [llength [dict get $sides $kept]]} {
+        set kept $key
+      }
+    }
+    dict for {key group} $sides {
+      if {$key eq $kept} {
+        continue
+      }
+      set x_sum 0
+      set y_sum 0
+      foreach load $group {
+        incr x_sum [lindex $load 0]
+        incr y_sum [lindex $load 1]
+      }
+      set net [add_clock_cell [$master getName] $input [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr splits
+    }
+  }
+  puts "clock: $splits clones of clock buffers added for loads on the far side of a macro"
+}

@@ -34,8 +34,15 @@ export GROUTE_REPAIR_ROUNDS ?= 1
 export GROUTE_ANTENNA_REPAIR ?= 1
 export ROUTE_ANTENNA_ROUNDS ?= 3
 
-# Repair on the routed database, off unless a level asks for it (flow/common/eco.tcl)
-export ECO_REPAIR ?= 0
+# Repair on the routed database, on extracted wires at sign-off's scaling (flow/common/eco.tcl)
+export ECO_REPAIR ?= 1
+
+# Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst)
+export MAX_WIRE_LENGTH = 750
+
+# Asynchronous resets are built as trees of clusters of this buffer, behind these delay cells at the root
+export RESET_TREE_BUFFER = sg13g2_buf_8
+export RESET_TREE_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
 # Routing: antenna cell, fill without decap cells, and the cells that the netlist leaves out
 export ANTENNA_CELL = sg13g2_antennanp

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 
 # Read the flow constraints with ideal clocks
 read_constraints $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
+set_corner_rc
 source $::env(FLOW_ROOT)/flow/common/routing.tcl
 
 # Take the early sinks off the tree
@@ -28,10 +29,13 @@ foreach sink $early {
 }
 
 # Build the register tree
-# IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most.
+# IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most. The tree
+# builder's own obstruction legalization is off: it joins macros and blockages that stand less than a buffer apart
+# and moves every buffer inside the joined outline to its edge, which put leaf buffers 460 to 561 um from their
+# registers in the partition's channel. Detailed placement legalizes the buffers instead.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -no_obstruction_aware -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -85,7 +89,8 @@ foreach sink $early {
   hang_early_sink $moved $measured $advance [[$block findBTerm [dict get $clock_port $moved]] getNet]
 }
 
-# Keep every clock net within IHP's fanout limit, and legalize the tree's buffers
+# Keep each ungated clock net on one side of every macro, and within IHP's fanout limit, then legalize the buffers
+split_clock_sides
 split_clock_fanout 8
 estimate_parasitics -placement
 legalize
@@ -106,8 +111,12 @@ close $output
 puts [format "clock: mean register insertion delay %.3f ns (slow)" $latency]
 
 # Repair setup, then hold with some margin at both corners
+# A hold repair that reaches the resizer's buffer limit (RSZ-0060) keeps the buffers that it has placed, and the
+# later repairs and the ECO stage take up what it left.
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose} message]} {
+  puts "clock tree: hold repair stopped ($message)"
+}
 legalize
 check_placement -verbose
 global_connect

@@ -7,7 +7,8 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
+set_corner_rc
 source $::env(FLOW_ROOT)/flow/common/routing.tcl
 set_propagated_clock [all_clocks]
 
@@ -18,8 +19,7 @@ if {!$::env(ECO_REPAIR)} {
 
 # Extract a saved database in a session of its own, and read it at both corners
 # Extraction rewrites the wires in memory and drops the router's patches, and a router run on those wires stopped on
-# DRT-1010 and DRT-0206 and left shorts, so extraction never runs in the session that routes. The extraction rules
-# are nominal, so the slow corner takes 1.12 times their capacitance and the fast corner 0.88 times (max and min RC).
+# DRT-1010 and DRT-0206 and left shorts, so extraction never runs in the session that routes.
 proc extract {odb} {
   set spef $::env(RESULTS_DIR)/eco.spef
   set script $::env(OBJECTS_DIR)/eco_extract.tcl
@@ -32,22 +32,13 @@ proc extract {odb} {
   puts "eco: extracting $odb"
   exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
     > $::env(LOG_DIR)/eco_extract.log 2>@1
-  set input [open $spef]
-  set text [read $input]
-  close $input
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set output [open $::env(RESULTS_DIR)/eco_$corner.spef w]
-    puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $output
-  }
+  write_corner_spefs $spef $::env(RESULTS_DIR)/eco
   read_extracted
 }
 
 # Read the extracted parasitics of both corners
 proc read_extracted {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
-  }
+  read_corner_spefs $::env(RESULTS_DIR)/eco
 }
 
 # Pins over their slew or capacitance limit at either corner, each as {kind pin}
@@ -183,7 +174,7 @@ if {$::env(ECO_REPAIR)} {
     global_route -start_incremental
     estimate_parasitics -placement
     read_extracted
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 
     # Buffer the pins that repair_design leaves over a limit: a load halfway from its driver, a driver beside itself
     # The resizer sizes its repeaters by each net's Steiner tree, and the routes along the table's pin edge run over

@@ -1,6 +1,7 @@
 # Final database, netlist and parasitics
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/libraries.tcl
+source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_eco.odb
 
@@ -16,16 +17,18 @@ write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog -remove_cells $::env(PHYSICAL_ONLY_CELLS) $::env(RESULTS_DIR)/final.v
 
-# Extract the routed parasitics
+# Extract the routed parasitics with the LEF's via resistance, and scale them for each corner
+set_corner_rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/final.spef
+write_corner_spefs $::env(RESULTS_DIR)/final.spef $::env(RESULTS_DIR)/final
 
 # Time the flow constraints on the extracted parasitics
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/final.spef
+read_corner_spefs $::env(RESULTS_DIR)/final
 set summary [format "final: setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns TNS %.2f ns (fast), flow constraints" \
   [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \
   [expr {[sta::worst_slack_scene fast min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd fast min] * 1e9}]]

@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # Read the flow constraints against the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
+set_corner_rc
 source $::env(FLOW_ROOT)/flow/common/routing.tcl
 
 # Guard the nets that cross a partition's edge with antenna cells
@@ -77,7 +78,7 @@ set final_report $congestion_report
 if {$::env(GROUTE_REPAIR)} {
   for {set round 1} {$round <= $::env(GROUTE_REPAIR_ROUNDS)} {incr round} {
     incremental_repair design_$round {
-      repair_design -slew_margin 20 -cap_margin 20
+      repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
     }
     incremental_repair timing_$round {
       repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
@@ -85,6 +86,13 @@ if {$::env(GROUTE_REPAIR)} {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
       }
     }
+  }
+
+  # Repair slew and capacitance once more behind the last hold repair
+  # A hold buffer goes in at the driver, ahead of the whole net, and the top's last round left hold buffers driving up
+  # to 708 fF of bus wire (runs/top-r18.rst).
+  incremental_repair design_last {
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
   }
 }
 

@@ -2,12 +2,14 @@
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
 source $::env(FLOW_ROOT)/flow/common/query.tcl
 source $::env(FLOW_ROOT)/flow/common/libraries.tcl
+source $::env(FLOW_ROOT)/flow/common/reset_tree.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/3_pdn.odb
 
 # Read the flow constraints, with scan_en and test_mode free
 read_constraints $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
+set_corner_rc
 source $::env(FLOW_ROOT)/flow/common/routing.tcl
 
 # Fence the plan's regions, where the level has them
@@ -72,7 +74,20 @@ buffer_ports
 # 58,400 um2 at the top (runs/top-r16.rst). After buffer_ports, constant outputs count among the loads through their
 # buffers.
 group_tie_loads 8 20
-repair_design
+
+# Build the asynchronous resets as trees of clusters, then buffer every wire longer than the level's limit
+# The clock nets are held for the tree builder: repair buffers on them stood up to 1,297 um from their loads at the
+# top (layout of top-r18).
+build_reset_trees $::env(RESET_TREE_BUFFER) 8
+set clock_nets [clock_network_nets]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+puts "place: [llength $clock_nets] clock nets held from repair"
 
 # Legalize
 legalize

@@ -172,3 +172,44 @@ proc group_tie_loads {limit row_height} {
   }
   puts "ties: $count tie cells, each for at most $limit neighbouring constant loads"
 }
+
+# Nets of the clock networks from the clocks' source ports, through buffers, inverters and clock gates
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        lappend queue [$port getNet]
+      }
+    }
+  }
+  set found {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $::env(CLOCK_GATE) && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set output [[output_iterm $inst] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  dict values $found
+}

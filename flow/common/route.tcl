@@ -5,7 +5,8 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_groute.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
+set_corner_rc
 source $::env(FLOW_ROOT)/flow/common/routing.tcl
 
 # Fill the rows before routing, without decap cells

@@ -14,7 +14,8 @@ set files [lmap file [regexp -all -inline {"[^"]+"} $list] {file join $::env(FLO
 
 # Read the constraints, failing on a name that matches nothing
 read_constraints $files
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
+set_corner_rc
 estimate_parasitics -placement
 
 # List the endpoints that the mode leaves unconstrained

@@ -28,7 +28,71 @@ read_constraints $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(RESULTS_DIR)/final_$corner.spef
+
+# Cut the abstract's obstructions, which cover the die's bounding box, to an outline that is not a rectangle
+# The top's notch belongs to the block beside it, and an obstruction over it would keep that block out.
+proc fit_obstructions_to_outline {lef} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  set corners [[$block getDieAreaPolygon] getPoints]
+  for {set index 0} {$index < [$corners size]} {incr index} {
+    set point [$corners get $index]
+    lappend points [list [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]]
+  }
+  if {[llength $points] <= 4} {
+    return
+  }
+
+  # Cut the outline into horizontal slabs, each one interval wide
+  set ys [lsort -real -unique [lmap point $points {lindex $point 1}]]
+  set slabs {}
+  for {set index 0} {$index < [llength $ys] - 1} {incr index} {
+    set y1 [lindex $ys $index]
+    set y2 [lindex $ys [expr {$index + 1}]]
+    set middle [expr {($y1 + $y2) / 2}]
+    set crossings {}
+    for {set corner 0} {$corner < [llength $points]} {incr corner} {
+      lassign [lindex $points $corner] xa ya
+      lassign [lindex $points [expr {($corner + 1) % [llength $points]}]] xb yb
+      if {$xa == $xb && (($ya < $middle && $yb > $middle) || ($yb < $middle && $ya > $middle))} {
+        lappend crossings $xa
+      }
+    }
+    if {[llength $crossings] != 2} {
+      error "the outline is not one interval wide at y $middle"
+    }
+    lappend slabs [list [tcl::mathfunc::min {*}$crossings] $y1 [tcl::mathfunc::max {*}$crossings] $y2]
+  }
+
+  # Replace each obstruction over the whole bounding box by the slabs
+  set box [$block getDieArea]
+  set whole [format "RECT %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  puts "views: outline of [llength $points] corners, bounding box $whole"
+  set input [open $lef]
+  set lines [split [read $input] "\n"]
+  close $input
+  set replaced 0
+  set output [open $lef w]
+  foreach line $lines {
+    if {[regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$} $line -> indent x1 y1 x2 y2]
+        && [format "RECT %.3f %.3f %.3f %.3f ;" $x1 $y1 $x2 $y2] eq $whole} {
+      foreach slab $slabs {
+        puts $output [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$slab]
+      }
+      incr replaced
+    } else {
+      puts $output $line
+    }
+  }
+  close $output
+  if {!$replaced} {
+    error "no obstruction in $lef covers the bounding box $whole"
+  }
+  puts "views: $replaced obstructions cut to the outline's [llength $slabs] slabs"
+}
 
 # Write the timing view of the routed level
 write_timing_model -library_name $::env(DESIGN_NAME)_$suffix $views/$::env(DESIGN_NAME)_$suffix.lib
@@ -37,6 +101,7 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$suffix $views/$::env(DESIG
 # The top clocks the partition's pin ahead of its own registers by this delay.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  fit_obstructions_to_outline $views/$::env(DESIGN_NAME).lef
   set ::clock_tree_built 1
   set latency [mean_clock_arrival clk]
   set output [open $views/clock_latency.txt w]

@@ -8,9 +8,9 @@ export NUM_CORES = 8
 export FLOW_ROOT = $(ROOT)
 
 # Margins of the repairs: the first run lost 0.41 ns of setup and 0.16 ns of hold from global route to the extracted
-# routes (runs/cscan-r1.rst), and sign-off, whose slow corner scales the wires' RC by 1.12, read setup 0.36 ns and
-# recovery 0.29 ns worse than the flow on the routed partition (runs/cscan-r4.rst)
-export HOLD_MARGIN = 0.2
+# routes (runs/cscan-r1.rst). The flow now times at sign-off's scaling and the ECO stage repairs the extracted wires,
+# and a hold margin of 0.2 ns asked the tree step for a buffer at 1,277 endpoints until the resizer stopped (RSZ-0060).
+export HOLD_MARGIN = 0.1
 export SETUP_MARGIN = 0.5
 include $(ROOT)/flow/common/config.mk
 
@@ -42,7 +42,6 @@ export PARTITION_FAST_LIBS =
 # Floorplan
 export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 52
-export DIE_WIDTH = 1100
 export CORE_MARGIN = 2
 export MACRO_HALO = 6
 

@@ -1,13 +1,13 @@
 # Outline of the partition
 
-# Size the rectangle for the target utilization at the width that the top's floorplan leaves east of the store
+# Draw the frozen outline
+# The partition is 1,100 x 435 um, as the specification derives it from the width east of the store and the
+# utilization. The figures stay fixed, so that a later netlist cannot move the outline that the top plans with.
 set margin $::env(CORE_MARGIN)
-set die_width $::env(DIE_WIDTH)
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set die_height [expr {ceil($core_target / ($die_width - 2 * $margin) + 2 * $margin)}]
-puts "die $die_width x $die_height um"
-
-# Draw die and core
+set die_width 1100
+set die_height 435
+puts [format "die %d x %d um, core utilization %.1f%%" $die_width $die_height \
+  [expr {($cell_area + $macro_area) * 100.0 / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] -site $::env(PLACE_SITE)
 

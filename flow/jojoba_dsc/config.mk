@@ -8,8 +8,9 @@ export NUM_CORES = 8
 export FLOW_ROOT = $(ROOT)
 
 # Margins of the repairs: the partition lost 0.41 ns of setup and 0.16 ns of hold from global route to the extracted
-# routes (runs/cscan-r1.rst)
-export HOLD_MARGIN = 0.15
+# routes (runs/cscan-r1.rst). Hold takes the partition's smaller margin, since the flow now times at sign-off's
+# scaling and the ECO stage repairs the extracted wires.
+export HOLD_MARGIN = 0.1
 export SETUP_MARGIN = 0.3
 
 # Repair at global route, hold too, in two rounds

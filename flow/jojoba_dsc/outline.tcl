@@ -1,20 +1,17 @@
 # Outline of the top
 
-# Size the L for the target utilization, counting the partition at its outline
-# The core is the die, a 1.5:1 rectangle less its northeast corner (35% of the width by 40% of the height),
-# inset by the margin on every edge. Its area, (1.5 H - 2 m) (H - 2 m) - 0.21 H^2, is solved for the die height H.
+# Draw the frozen outline
+# The die is 3,045 x 2,030 um less its northeast corner above x = 1,979 um and y = 1,218 um, as the specification
+# derives it. The figures stay fixed, so that a later netlist cannot move the outline that integration plans with.
 set margin $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set a 1.29
-set b [expr {-5.0 * $margin}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {ceil((-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a))}]
-set die_width [expr {round(1.5 * $die_height)}]
-set notch_x [expr {round(0.65 * $die_width)}]
-set notch_y [expr {round(0.6 * $die_height)}]
-puts "die $die_width x $die_height um, notch at x > $notch_x, y > $notch_y"
-
-# Draw die and core
+set die_width 3045
+set die_height 2030
+set notch_x 1979
+set notch_y 1218
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)
+  - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+puts [format "die %d x %d um, notch at x > %d, y > %d, core utilization %.1f%%" $die_width $die_height $notch_x \
+  $notch_y [expr {($cell_area + $macro_area) * 100.0 / $core_area}]]
 set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_east [expr {$die_width - $margin}]
 set core_north [expr {$die_height - $margin}]

@@ -15,11 +15,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_CS
 
 # Cell rails under TopMetal1 straps, with TopMetal2 straps across the die for the west taps
-# TopMetal2 pairs stand 20 um apart, well over the 5 um that lines wider than 5 um need (TM2.bR).
+# TopMetal2 pairs stand 20 um apart, well over the 5 um that lines wider than 5 um need (TM2.bR). The straps are 20 um
+# wide, since the sustained workload's power put VDD at 1.06% against the top's 1.2% with straps of 10 um, the
+# worst drop at the east edge below the notch, 1,000 um from the nearest tap (layout of top-r18).
 define_pdn_grid -name core -voltage_domains CORE -pins {}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 14.0 -pitch 60.0 -offset 10.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 20.0 -pitch 120.0 -offset 60.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 20.0 -pitch 120.0 -offset 60.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -33,7 +35,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # Join the partition's TopMetal1 supply pins from TopMetal2, in line with the core's straps so that VSS can be bridged
 # VDD_CS runs where VDD runs outside, and no VDD metal crosses the partition.
 define_pdn_grid -name partition -macro -instances $partition -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid partition -layer TopMetal2 -width 10.0 -spacing 20.0 -pitch 120.0 -offset 60.0 -nets {VDD_CS VSS}
+add_pdn_stripe -grid partition -layer TopMetal2 -width 20.0 -spacing 20.0 -pitch 120.0 -offset 60.0 -nets {VDD_CS VSS}
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen

@@ -7,8 +7,8 @@ script=$root/scripts/physical/clock_slew.tcl
 # Final files by default
 top_netlist=$root/build/jojoba_dsc/final.v
 partition_netlist=$root/build/cscan/final.v
-top_spef=$root/build/jojoba_dsc/final.spef
-partition_spef=$root/build/cscan/final.spef
+top_spef=$root/build/jojoba_dsc/final_CORNER.spef
+partition_spef=$root/build/cscan/final_CORNER.spef
 extra_sdc=none
 out=$root/build/physical
 jobs=2
@@ -37,8 +37,13 @@ summary=$out/clock_slew.txt
 rm -f "$summary" "$out"/clock_slew_*_*.txt
 
 # Fail at once on a missing input, parasitics included, since an ideal clock has no slew to read
-for file in "$top_netlist" "$partition_netlist" "$top_spef" "$partition_spef"; do
+for file in "$top_netlist" "$partition_netlist"; do
   [ -r "$file" ] || { echo "CLOCK SLEW FAIL: $file is missing"; exit 1; }
+done
+for corner in slow fast; do
+  for file in "${top_spef//CORNER/$corner}" "${partition_spef//CORNER/$corner}"; do
+    [ -r "$file" ] || { echo "CLOCK SLEW FAIL: $file is missing"; exit 1; }
+  done
 done
 
 # Run one sta session

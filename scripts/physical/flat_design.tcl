@@ -121,15 +121,16 @@ proc read_mode {root mode tree_built {extra ""}} {
 }
 
 # Load the corner, both netlists, both SPEFs and the mode, as the settings name them
-# With TOP_SPEF set to none the clocks stay ideal, which serves only before the final layout exists.
+# With TOP_SPEF set to none the clocks stay ideal, which serves only before the final layout exists. The word CORNER in
+# a SPEF's name stands for the corner, since each corner has its own scaled SPEF.
 proc load_flat_design {} {
   set root [setting PHYSICAL_ROOT]
   set corner [setting CORNER]
   set mode [setting MODE]
   set top_netlist [setting TOP_NETLIST]
   set partition_netlist [setting PARTITION_NETLIST]
-  set top_spef [setting TOP_SPEF]
-  set partition_spef [setting PARTITION_SPEF]
+  set top_spef [string map [list CORNER $corner] [setting TOP_SPEF]]
+  set partition_spef [string map [list CORNER $corner] [setting PARTITION_SPEF]]
 
   read_corner_libraries $corner [list $top_netlist $partition_netlist]
   link_flat $top_netlist $partition_netlist

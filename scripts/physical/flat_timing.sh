@@ -7,8 +7,8 @@ script=$root/scripts/physical/flat_timing.tcl
 # Final files by default
 top_netlist=$root/build/jojoba_dsc/final.v
 partition_netlist=$root/build/cscan/final.v
-top_spef=$root/build/jojoba_dsc/final.spef
-partition_spef=$root/build/cscan/final.spef
+top_spef=$root/build/jojoba_dsc/final_CORNER.spef
+partition_spef=$root/build/cscan/final_CORNER.spef
 extra_sdc=none
 out=$root/build/physical
 jobs=2
@@ -47,8 +47,10 @@ if [ "$top_spef" = none ]; then
   partition_spef=none
   echo "flat timing: no parasitics, ideal clocks (only until the final layout exists)"
 else
-  for file in "$top_spef" "$partition_spef"; do
-    [ -r "$file" ] || { echo "FLAT TIMING FAIL: $file is missing"; exit 1; }
+  for corner in $corners; do
+    for file in "${top_spef//CORNER/$corner}" "${partition_spef//CORNER/$corner}"; do
+      [ -r "$file" ] || { echo "FLAT TIMING FAIL: $file is missing"; exit 1; }
+    done
   done
 fi
 
