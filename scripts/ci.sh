@@ -34,10 +34,11 @@ signoff_step() {
 }
 
 step top_function signoff_step build/ci/top_function.verdict signoff/jojoba_dsc.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_top_function -j 8
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j 8
 step cscan_function signoff_step build/ci/cscan_function.verdict signoff/cscan.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_cscan_function -j 8
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_cscan_function -j 8
 step latency make latency
+step make_rebuild make check-make
 step unit make unit
 
 step flow make ci-flow

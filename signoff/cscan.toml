@@ -44,6 +44,13 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# Power over the sustained window
+# The partition is tested in the top's bench, so its window is image 0 of the same workload run, whose bounds
+# the run prints in ns.
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 # Macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

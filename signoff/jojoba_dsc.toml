@@ -63,6 +63,13 @@ modes = ["scan_shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Power over the sustained window
+# The grid load over the ring takes most of the workload run, so power is averaged over image 0 alone, while every
+# lane is busy, the next sector streams and the C-scan engine steps. The run prints the window's bounds in ns.
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 # Macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -443,6 +443,10 @@
     endcase
   endtask
 
+  // Bounds of the sustained window in ns, from the first pixel beat of image 0 to its last
+  realtime sustained_from_ns = 0.0;
+  realtime sustained_to_ns = 0.0;
+
   // Sustained workload: figures for throughput and activity for power
   task automatic test_workload();
     longint cycles;
@@ -467,6 +471,16 @@
     print_passes("workload", MAX_LAWS);
     wait_beam_drained();
 
+    // Time image 0, which runs with all lanes busy while sector 1 streams and the C-scan engine steps
+    fork
+      begin
+        wait (image_address > 0);
+        sustained_from_ns = $realtime;
+        wait (images_done > 0);
+        sustained_to_ns = $realtime;
+      end
+    join_none
+
     // Image 0 is made while sector 1 streams
     queue_sector(MAX_LAWS, decim);
     queue_sector(MAX_LAWS, decim);
@@ -481,6 +495,10 @@
     cycles = image_cycles[0];
     samples = image_samples[0];
     $display("FIGURE image_cycles %0d", cycles);
+    $display("FIGURE sustained_from_ns %0.3f", sustained_from_ns);
+    $display("FIGURE sustained_to_ns %0.3f", sustained_to_ns);
+    $display("  sustained window: %0.1f us from the first beat of image 0 to its last",
+             (sustained_to_ns - sustained_from_ns) / 1000.0);
     $display("  image 0: %0d cycles at %0d lanes, %0d at eight lanes (goal 25300); ingest took a sample in %0d%% of its cycles",
              cycles, lanes, cycles * lanes / 8, samples * 100 / cycles);
     if (samples * 100 < 99 * cycles)

@@ -53,7 +53,8 @@ proc apply_power {name watts} {
 
 # Power of every instance at the judged multiple of the workload's
 set total [read_power $::env(POWER) apply_power]
-puts "ir drop: $level draws [format %.2f [expr {$total * 1e3}]] mW in the workload, analysed at $scale times that"
+puts "ir drop: $level draws [format %.2f [expr {$total * 1e3}]] mW in the sustained workload,\
+  analysed at $scale times that"
 
 # Partition at the top: its own report gives its power, drawn through its supply pins
 foreach inst [$block getInsts] {

@@ -201,7 +201,7 @@ def main():
         into_top = lambda x, y: place_in_top(x, y, partition)
         supply = top["nets"]["VDD"]["volts"]
         limit_volts = args.limit_pct / 100 * supply
-        lines = [f"Static IR drop at {args.scale:g} times the workload's power, limit {args.limit_pct:g}% "
+        lines = [f"Static IR drop at {args.scale:g} times the sustained workload's power, limit {args.limit_pct:g}% "
                  f"({limit_volts * 1e3:.1f} mV) on each rail, across both levels", ""]
         # Each level's share of the drop, which sign-off judges at the workload's own power, scaled to this power
         lines.append(f"{'level':<11} {'net':<7} {'taps':>5} {'power mW':>9} {'worst mV':>9} {'worst %':>8} {'share %':>8}")
@@ -249,8 +249,9 @@ def main():
 
             # Map the rail over the top's die
             picture = args.out / f"ir_{net}.png"
-            comment = (f"{net} static IR drop at {args.scale:g} times the workload's power, colour scale from 0 (blue) "
-                       f"to {limit_volts * 1e3:.1f} mV (red), magenta above; worst {worst * 1e3:.2f} mV in {where}")
+            comment = (f"{net} static IR drop at {args.scale:g} times the sustained workload's power, colour scale "
+                       f"from 0 (blue) to {limit_volts * 1e3:.1f} mV (red), magenta above; worst {worst * 1e3:.2f} mV "
+                       f"in {where}")
             draw_map(picture, top["outline"], macros, points, limit_volts, comment)
             percent = 100 * worst / supply
             verdicts.append((net, percent, where, percent <= args.limit_pct))
@@ -267,7 +268,8 @@ def main():
     print("\n".join(lines))
     figures = ", ".join(f"{net} {percent:.3f}%" for net, percent, _, _ in verdicts)
     verdict = "PASS" if all(ok for *_, ok in verdicts) else "FAIL"
-    print(f"IR DROP {verdict}: {figures} at {args.scale:g} times the workload's power, limit {args.limit_pct:g}%")
+    print(f"IR DROP {verdict}: {figures} at {args.scale:g} times the sustained workload's power, "
+          f"limit {args.limit_pct:g}%")
     return 0 if verdict == "PASS" else 1
 
 

@@ -8,14 +8,17 @@ top_odb=$root/build/jojoba_dsc/final.odb
 partition_odb=$root/build/cscan/final.odb
 top_power=$root/build/signoff/jojoba_dsc/power/instances.tsv
 partition_power=$root/build/signoff/cscan/power/instances.tsv
+top_report=
+partition_report=
 out=$root/build/physical
 
-# The specification's limit of 2% holds at 1.25 times the workload's power
+# The specification's limit of 2% holds at 1.25 times the sustained workload's power
 scale=1.25
 limit_pct=2.0
 
 usage() {
-  echo "usage: $0 [--top-odb ODB] [--partition-odb ODB] [--top-power TSV] [--partition-power TSV] [--out DIR]"
+  echo "usage: $0 [--top-odb ODB] [--partition-odb ODB] [--top-power TSV] [--partition-power TSV]"
+  echo "       [--top-report JSON] [--partition-report JSON] [--out DIR]"
   exit 2
 }
 while [ $# -gt 0 ]; do
@@ -24,6 +27,8 @@ while [ $# -gt 0 ]; do
     --partition-odb) partition_odb=$2 ;;
     --top-power) top_power=$2 ;;
     --partition-power) partition_power=$2 ;;
+    --top-report) top_report=$2 ;;
+    --partition-report) partition_report=$2 ;;
     --out) out=$2 ;;
     *) usage ;;
   esac
@@ -33,10 +38,18 @@ mkdir -p "$out"
 out=$(realpath "$out")
 rm -f "$out"/ir_*.png "$out"/ir_drop.txt "$out"/*_ir.txt "$out"/*.voltage.csv
 
+# Reports of the sign-off runs that wrote the power files by default
+top_report=${top_report:-$(dirname "$(dirname "$top_power")")/report.json}
+partition_report=${partition_report:-$(dirname "$(dirname "$partition_power")")/report.json}
+
 # Fail at once on a missing input
-for file in "$top_odb" "$partition_odb" "$top_power" "$partition_power"; do
+for file in "$top_odb" "$partition_odb" "$top_power" "$partition_power" "$top_report" "$partition_report"; do
   [ -r "$file" ] || { echo "IR DROP FAIL: $file is missing"; exit 1; }
 done
+
+# Take power only from the sustained window of the workload, the same at both levels
+python3 "$root/scripts/physical/ir_power.py" --report jojoba_dsc "$top_report" --report cscan "$partition_report" \
+  || exit 1
 
 # Analyse each level in an OpenROAD session of its own
 analyse() {
