@@ -1,12 +1,13 @@
 jojoba-dsc interface
 ====================
 
-This document gives everything that is seen at the ports and registers of
-``jojoba_dsc``: ports, stream rules, the ring frame, the register map and the
-outcome wherever two requests can meet on one address or resource. All
-signals are active high unless their name ends in ``_n``. Every input and
-output of the core domain is sampled or launched on the rising edge of
-``clk``, and every ring signal on the rising edge of ``ring_clk``.
+``jojoba_dsc`` is seen from outside through its ports, three AXI4-Stream
+interfaces and the registers that its configuration ring reaches. This
+document specifies all of them, with the outcome wherever two requests can
+meet on one address or resource. All signals are active high unless their
+name ends in ``_n``. Every input and output of the core domain is sampled or
+launched on the rising edge of ``clk``, and every ring signal on the rising
+edge of ``ring_clk``.
 
 Ports
 -----
@@ -184,167 +185,305 @@ beats.
 Ring
 ----
 
-The ring shifts on the rising edge of ``ring_clk``. A frame is 76 bits, sent
-most significant bit first:
+The configuration ring is a serial daisy chain on ``ring_clk``. The block is
+one 76-bit stage of it, held in the always-on domain, so the ring works
+whether VDD_CS is on or off. A frame is 76 bits:
 
 ======== ========== =====================================================
 Bits     Field      Description
 ======== ========== =====================================================
 75:74    command    0 no operation, 1 write, 2 read, 3 no operation
-73:64    address    register address
-63:0     data       write data (ignored for a read)
+73:64    address    register address (see Register map)
+63:0     data       write data, ignored for a read
 ======== ========== =====================================================
 
-Each ``ring_clk`` edge shifts ``ring_sdi`` into bit 0 and moves bit 75 to
-``ring_sdo``, so the node is a 76-bit stage of a daisy chain. When
-``ring_upd`` is high at an edge, that edge does not shift. Instead the frame in
-the shift path is executed and the shift path is loaded with the response:
+Sending a frame
+~~~~~~~~~~~~~~~
 
-======== ========== =====================================================
+Hold ``ring_upd`` low and shift the frame in on ``ring_sdi``, bit 75 first,
+one bit at each rising edge of ``ring_clk``. Then hold ``ring_upd`` high for
+exactly one rising edge. At that edge the stage does not shift. It executes
+the frame and loads the response into its shift path. Bit 75 of the response
+is on ``ring_sdo`` from the update edge on, and each following shift edge
+brings out the next bit, so you collect the response by sampling
+``ring_sdo`` at the 76 shift edges of the next frame. In a chain of several
+stages, shift 76 bits per stage and give one update for the whole chain.
+
+Never give two update edges without shifting in between. The second update
+would execute the response as a frame, and a response with ``done`` set and
+``in_reset`` clear reads as a read command.
+
+A write or read crosses into ``clk`` as a request, and the held frame stays
+unchanged until the core acknowledges it. A request completes within 100
+``clk`` cycles and four ``ring_clk`` periods of its update, while both
+clocks run. The 76 shift edges of the next frame take longer, so frames sent
+back to back (an update every 77 ``ring_clk`` periods) never meet a pending
+request.
+
+Response
+~~~~~~~~
+
+======== ========== ==========================================================
 Bits     Field      Description
-======== ========== =====================================================
-75       done       the last executed request has completed
-74       in_reset   the core was in reset at this update
-73       lost       a request was lost to a core reset since the last report
-72       isolated   ``STATUS.cs_isolated``
-71       rejected   a frame was not executed because a request was pending
+======== ========== ==========================================================
+75       done       no request was pending at this update, so the request of
+                    the previous update, if any, has completed
+74       in_reset   the core was in reset at this update, and the frame was
+                    not executed
+73       lost       a request was dropped by a core reset since the previous
+                    update
+72       isolated   ``STATUS.cs_isolated``, synchronised to ``ring_clk``
+71       rejected   this frame held a request and was not executed, because
+                    the previous request was still pending
 70:64    zero
-63:0     data       read data of the last completed read
-======== ========== =====================================================
+63:0     data       read data of the last completed read, 0 after ``rst_n``
+======== ========== ==========================================================
 
-A frame is not executed when the core is in reset (``in_reset``) or the
-previous request is still pending (``rejected``). A request takes at most
-2 ``ring_clk`` periods plus 100 ``clk`` cycles, so frames at least 78
-``ring_clk`` periods apart never meet a pending one. The read data of a read
-executed at one update leaves in the response of the next update. ``lost`` and
-``rejected`` clear once reported.
+To read a register, send a read frame and then any frame. The response of the
+second update carries the data with ``done`` set. If ``done`` is clear the
+read has not completed yet and the data is older, so send a no-operation
+frame and look again. A no-operation frame is never rejected and serves to
+poll ``done``, ``lost`` and ``isolated``.
+
+``lost`` survives ``rst_n``, whose cut request it records, and is cleared by
+its report and by ``ring_rst_n``. A lost write to GRID or CS_TABLE may or
+may not have reached the macro, so write it again. ``isolated`` follows
+``STATUS.cs_isolated`` up to three ``ring_clk`` periods late.
 
 Register map
 ------------
 
-============== ============== ====== ==================================================
-Address        Name           Access  Description
-============== ============== ====== ==================================================
-0x000 to 0x338 GRID           RW     node ``n = 33 r + c`` (row 0 to 24, column 0 to 32)
-0x340 to 0x37F CS_TABLE       RW     table entry of law ``address - 0x340`` (partition)
-0x380          CS_GATE_A      RW     gate A (partition)
-0x381          CS_GATE_B      RW     gate B (partition)
-0x3C0          CTRL           RW     control
-0x3C1          SECTOR         RW     sector format
-0x3C2          CS_CTRL        RW     C-scan control
-0x3C3          STATUS         RW1C   status
-0x3C4          ID             RO     identification
-============== ============== ====== ==================================================
+Every register is 64 bits wide and lives in the ``clk`` domain. The address is
+10 bits. Reset values are those after ``rst_n``. GRID and CS_TABLE are SRAM
+macros, which no reset clears. A macro holds its contents through ``rst_n``
+for as long as its supply stays on, and its contents are unknown after its
+supply comes up.
 
-Every other address reads 0 and ignores writes. Registers hold all 64 bits of
-a GRID or CS_TABLE word as written. Unlisted bits of the other registers read 0.
+============== ============ ====== ================== =========== ========================
+Address        Name         Access Reset              Held in     Read while VDD_CS is off
+============== ============ ====== ================== =========== ========================
+0x000 to 0x338 GRID         RW     unknown            VDD         the stored word
+0x339 to 0x33F reserved     \-     \-                 \-          0
+0x340 to 0x37F CS_TABLE     RW     unknown            VDD_CS      0, writes are lost
+0x380          CS_GATE_A    RW     0                  VDD_CS      0, writes are lost
+0x381          CS_GATE_B    RW     0                  VDD_CS      0, writes are lost
+0x382 to 0x3BF reserved     \-     \-                 \-          0
+0x3C0          CTRL         RW     0x0000_0000        VDD         the register
+0x3C1          SECTOR       RW     0x0000_003F        VDD         the register
+0x3C2          CS_CTRL      RW     0x0000_0001        VDD         the register
+0x3C3          STATUS       mixed  0x0000_0100        VDD         the register
+0x3C4          ID           RO     0x4A44_0104        VDD         the register
+0x3C5 to 0x3FF reserved     \-     \-                 \-          0
+============== ============ ====== ================== =========== ========================
+
+The upper 32 bits of CTRL, SECTOR, CS_CTRL, STATUS, ID and the gate
+registers read 0. A reserved address reads 0 and ignores writes, and so does
+every bit that the tables below do not list.
+
+In the Held in column, VDD is the always-on domain (``PD_TOP`` in the UPF)
+and VDD_CS the C-scan partition (``PD_CSCAN``). A ring access to a partition
+address completes at once while the partition is not ready, which is while
+``pg_sync`` is 0 and for two ``clk`` cycles after it rises. Such a read
+returns 0 and such a write is discarded. The response reports ``done`` as
+for any other access. The gate registers are cleared by the partition's own
+reset, which follows ``rst_n`` and a low ``pg_sync``, so they read 0 after
+every power-up of VDD_CS.
 
 GRID
 ~~~~
 
-===== ======== ======================================================
+Address ``n = 33 r + c`` holds node ``(r, c)`` of the coordinate grid, row
+``r`` from 0 to 24 and column ``c`` from 0 to 32. Node ``(r, c)`` sits in
+grid macro ``r mod 2`` at word ``33 (r div 2) + c``.
+
+===== ======== ================================================================
 Bits  Field    Description
-===== ======== ======================================================
-15:0  S        sample position, signed, 6 fraction bits
+===== ======== ================================================================
+15:0  S        sample position in display points, signed, 6 fraction bits
 31:16 L        law position, signed, 6 fraction bits
 32    outside  the node lies outside the sector
-===== ======== ======================================================
+63:33 \-       stored and read back, not used
+===== ======== ================================================================
+
+A ring access to GRID takes one grid cycle ahead of the vertical coordinate
+stage, which waits that cycle. Load every node after power-up and before
+setting ``CTRL.run``.
 
 CS_TABLE
 ~~~~~~~~
 
-===== ======== ======================================================
+Address ``0x340 + l`` holds the table entry of law ``l`` (0 to 63).
+
+===== ======== ================================================================
 Bits  Field    Description
-===== ======== ======================================================
+===== ======== ================================================================
 15:0  cosine   unsigned Q1.15, 0x8000 is 1.0
-31:16 wedge    wedge delay in samples
-===== ======== ======================================================
+31:16 wedge    wedge delay in samples, unsigned
+63:32 \-       stored and read back, not used
+===== ======== ================================================================
+
+The engine reads entry ``l`` at the end of every law ``l`` and computes each
+gate's depth as ``(max(index - wedge, 0) x cosine) >> 15``. A ring access
+waits for a cycle in which the law-end work does not read the table. Load
+every entry after each power-up of VDD_CS.
 
 CS_GATE_A, CS_GATE_B
 ~~~~~~~~~~~~~~~~~~~~
 
-===== ======== ======= ==============================================
-Bits  Field    Reset   Description
-===== ======== ======= ==============================================
-11:0  start    0       first sample index of the gate
-27:16 width    0       samples in the gate, 0 for an empty gate
-===== ======== ======= ==============================================
+===== ======== ====== ======= ==========================================================
+Bits  Field    Access Reset   Description
+===== ======== ====== ======= ==========================================================
+11:0  start    RW     0       first sample index of the gate
+27:16 width    RW     0       samples in the gate, 0 for an empty gate
+===== ======== ====== ======= ==========================================================
 
-CTRL, SECTOR, CS_CTRL
-~~~~~~~~~~~~~~~~~~~~~
+A gate covers sample indices ``start`` to ``start + width - 1`` of every law.
+The sum is 13 bits wide, so it never wraps. The engine takes both gates'
+settings at each law's first sample, so a write takes effect from the next law.
 
-========= ===== =============== ===== =========================================
-Register  Bits  Field           Reset Description
-========= ===== =============== ===== =========================================
-CTRL      0     run             0     start images while sectors are ready
-SECTOR    5:0   law_count_m1    63    ``LAW_COUNT - 1``
-SECTOR    11:8  decim_m1        0     ``DECIM - 1``
-SECTOR    19:16 gain_shift      0     right shift before saturation to 8 bits
-CS_CTRL   0     isolate         1     request isolation of the C-scan domain
-========= ===== =============== ===== =========================================
+CTRL
+~~~~
+
+===== ======== ====== ======= ==========================================================
+Bits  Field    Access Reset   Description
+===== ======== ====== ======= ==========================================================
+0     run      RW     0       1 starts an image whenever a sector is ready and the
+                              previous image has left the vertical stage. Writing 0
+                              lets the image in progress finish.
+===== ======== ====== ======= ==========================================================
+
+SECTOR
+~~~~~~
+
+===== ============ ====== ======= ======================================================
+Bits  Field        Access Reset   Description
+===== ============ ====== ======= ======================================================
+5:0   law_count_m1 RW     63      ``LAW_COUNT - 1``
+11:8  decim_m1     RW     0       ``DECIM - 1``
+19:16 gain_shift   RW     0       right shift of each peak before saturation to 8 bits
+===== ============ ====== ======= ======================================================
+
+The ingest takes all three fields at each sector's start sample. The edge
+tests of the coordinate stage read ``law_count_m1`` directly, so write SECTOR
+only while ``run`` is 0 and ``STATUS.image_busy`` is 0, before the next
+sector starts.
+
+CS_CTRL
+~~~~~~~
+
+===== ======== ====== ======= ==========================================================
+Bits  Field    Access Reset   Description
+===== ======== ====== ======= ==========================================================
+0     isolate  RW     1       request isolation of the C-scan domain
+===== ======== ====== ======= ==========================================================
+
+Writing 1 is a request. Encoder steps are ignored from then on, while laws
+still accumulate. A step that already reached the partition is still taken.
+Since a ring write lands in a ``clk`` cycle that the ring does not fix, the
+outcome for a step given near the write is free. The line that is streaming, or that such a step closes, finishes
+through its ``m_cs_tlast`` handshake under any back-pressure. When the
+partition and the always-on C-scan slice have been idle for four cycles, the
+stream clamps close and ``STATUS.cs_isolated`` sets.
+
+Writing 0 clears ``cs_isolated`` in the next cycle, opens the stream clamps
+if ``pg_sync`` is 1, and lets steps be taken again. Clear ``isolate`` only
+after VDD_CS is on, ``STATUS.cs_power`` reads 1 and the gates and the table
+are loaded. If it is cleared while VDD_CS is off, ``cs_isolated`` reads 0
+although the clamps stay closed, and the stream clamps open with the next
+power-up before any reload.
+
+The hardware sets ``isolate`` when ``cs_pwr_good`` falls while the domain is
+not isolated (``STATUS.power_lost``).
 
 STATUS
 ~~~~~~
 
-===== ============= ====== =====================================================
-Bits  Field         Access Description
-===== ============= ====== =====================================================
-0     law_short     W1C    a law ended early and was padded
-1     law_long      W1C    a law was cut at its last sample
-2     frame_error   W1C    samples discarded outside a sector, or a sector restarted
-3     cs_overrun    W1C    a step arrived while a line was streaming
-4     power_lost    W1C    ``cs_pwr_good`` fell while the clamps were open
-8     cs_isolated   RO     the C-scan domain is isolated and may be powered down
-9     image_busy    RO     an image is being generated
-10    cs_power      RO     ``pg_sync``, the synchronised ``cs_pwr_good``
-===== ============= ====== =====================================================
+===== ============= ====== ======= =========================================================
+Bits  Field         Access Reset   Description
+===== ============= ====== ======= =========================================================
+0     law_short     W1C    0       a law ended early and was padded
+1     law_long      W1C    0       a law was cut at its last sample
+2     frame_error   W1C    0       samples discarded outside a sector, or a sector restarted
+3     cs_overrun    W1C    0       an encoder step arrived while a line was streaming
+4     power_lost    W1C    0       ``cs_pwr_good`` fell while the domain was not isolated
+8     cs_isolated   RO     1       the stream clamps are closed and VDD_CS may be removed
+9     image_busy    RO     0       a store half is held by an image, from its start until
+                                   its last pass leaves the issue stage
+10    cs_power      RO     \-      ``pg_sync``, ``cs_pwr_good`` synchronised to ``clk``
+===== ============= ====== ======= =========================================================
+
+A sticky bit sets on its event and stays set until you write 1 to it. Writing
+0 leaves it alone. An event in the same cycle as the write of 1 keeps the bit
+set. ``cs_power`` reads 0 during ``rst_n`` and follows ``cs_pwr_good`` two
+``clk`` edges after the release.
 
 ID
 ~~
 
-===== ======== ======================================================
-Bits  Field    Description
-===== ======== ======================================================
-7:0   lanes    ``LANES``
-15:8  version  1
-31:16 magic    0x4A44
-===== ======== ======================================================
+===== ======== ====== ======= ==========================================================
+Bits  Field    Access Reset   Description
+===== ======== ====== ======= ==========================================================
+7:0   lanes    RO     4       ``LANES``
+15:8  version  RO     1       register map version
+31:16 magic    RO     0x4A44  identifies the block
+===== ======== ====== ======= ==========================================================
 
 Where requests meet
 -------------------
 
-=================================================== ==========================================================
-Case                                                Outcome
-=================================================== ==========================================================
-ingest write and a pass read on one store bank      the read goes first, the word waits in the write buffer; a
-                                                    word that waits when the buffer holds four is written in
-                                                    the next cycle and no pass is issued then
-a pass and a word still in the write buffer         cannot meet: a half is ready only when all its words are
-                                                    written
-ring write to a grid node during an image           the write waits for a free grid cycle; pixels of that image
-                                                    may use the old or the new node, images started after the
-                                                    ring reports done use the new one
-ring read of a grid node during an image            waits for a free grid cycle and returns the stored node
-ring write to a CS_TABLE entry during law-end work  waits for a free table cycle; the law whose work read the
-                                                    entry first uses the old value, the order with a law ending
-                                                    during the write is free
-ring write to CS_GATE_A or B during a law           takes effect at the next law's first sample
-ring write to SECTOR while sectors are in flight    order free; write SECTOR while ``run`` is 0 and before the
-                                                    next ``tuser``
-ring access to the partition in its reset          completes at once; reads return 0, writes are lost. The
-                                                    partition is in reset while ``pg_sync`` is 0 and for two
-                                                    cycles after it rises
-ring frame during ``rst_n``                         not executed, ``in_reset`` reported
-ring frame during ``ring_rst_n``                    ``ring_upd`` ignored, shift path held at 0
-``rst_n`` while a ring request is pending           the request is dropped and ``lost`` is reported
-``ring_rst_n`` while a ring request is pending      the request completes and is reported as done
-isolate written during a line                       the line finishes through its ``m_cs_tlast`` handshake
-                                                    under any back-pressure, then ``cs_isolated`` is set
-``enc_step`` while a line streams                   overrun, as under C-scan line
-``enc_step`` in the cycle of a law's last sample    the law belongs to the line that the step closes
-``cs_pwr_good`` falling during a line               zero beats up to ``m_cs_tlast``; ``power_lost`` and
-                                                    ``isolate`` set
-=================================================== ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Ingest write and a pass read on one store bank
+     - The read goes first and the word waits in the write buffer. A word
+       that waits while the buffer holds four is written in the next cycle,
+       and no pass is issued then.
+   * - A pass and a word still in the write buffer
+     - They cannot meet. A half is ready only when all its words are written.
+   * - Ring write to a grid node during an image
+     - The access takes the next grid cycle. Pixels of that image may use the
+       old or the new node. Images started after the ring reports ``done``
+       use the new one.
+   * - Ring read of a grid node during an image
+     - The access takes the next grid cycle and returns the stored node.
+   * - Ring write to a CS_TABLE entry during law-end work
+     - The write waits for a free table cycle. A law whose work read the
+       entry first uses the old value. The order with a law ending during the
+       write is free.
+   * - Ring write to CS_GATE_A or B during a law
+     - It takes effect at the next law's first sample.
+   * - Ring write to SECTOR while sectors are in flight
+     - The order is free. Write SECTOR while ``run`` is 0 and before the next
+       ``tuser``.
+   * - Ring access to the partition while it is not ready
+     - It completes at once. A read returns 0 and a write is lost.
+   * - Ring write of 1 to a STATUS bit in the cycle of its event
+     - The bit stays set.
+   * - Ring write of 0 to ``CS_CTRL.isolate`` in the cycle of a power loss
+     - ``isolate`` is set.
+   * - Ring frame during ``rst_n``
+     - It is not executed, and the response reports ``in_reset``.
+   * - Ring frame during ``ring_rst_n``
+     - ``ring_upd`` is ignored and the shift path is held at 0.
+   * - Request frame while the previous request is pending
+     - It is not executed, and the response reports ``rejected``.
+   * - ``rst_n`` while a ring request is pending
+     - The request is dropped and ``lost`` is reported.
+   * - ``ring_rst_n`` while a ring request is pending
+     - The request completes and is reported as ``done``.
+   * - ``isolate`` written during a line
+     - The line finishes through its ``m_cs_tlast`` handshake under any
+       back-pressure, then ``cs_isolated`` is set.
+   * - ``enc_step`` while a line streams
+     - Overrun, as under C-scan line.
+   * - ``enc_step`` in the cycle of a law's last sample
+     - The law belongs to the line that the step closes.
+   * - ``cs_pwr_good`` falling during a line
+     - Zero beats up to ``m_cs_tlast``, and ``power_lost`` and ``isolate``
+       are set.
 
 Resets
 ------
@@ -352,13 +491,16 @@ Resets
 ======================= =================================================================
 Reset                   What it does
 ======================= =================================================================
-``rst_n``               clears the imaging path, registers, ring handshake and partition;
-                        halves become empty, the sector framing waits for ``tuser``
-``ring_rst_n``          clears the ring shift path only; registers and transfers survive
-``cs_pwr_good`` low     resets the partition, closes the clamps, sets ``isolate``
+``rst_n``               clears the imaging path, registers, ring handshake and partition.
+                        Halves become empty, and the sector framing waits for ``tuser``.
+``ring_rst_n``          clears the ring shift path only. Registers and transfers survive.
+``cs_pwr_good`` low     resets the partition, closes the clamps and sets ``isolate``.
 ======================= =================================================================
 
-The first access after a reset ends is served normally: a sample in the first
-cycle in which ``s_beam_tready`` is high, a ring frame at the first
-``ring_upd`` after ``ring_rst_n`` has been high for three ``ring_clk`` edges or
-``rst_n`` for three ``ring_clk`` edges.
+``rst_n`` must be low for at least three ``ring_clk`` periods (150 ns), and
+``ring_rst_n`` for at least three ``ring_clk`` edges, with both clocks
+running. The first access after a reset ends is served normally: a sample in
+the first cycle in which ``s_beam_tready`` is high, and a ring frame at the
+first ``ring_upd`` after ``ring_rst_n`` or ``rst_n`` has been high for three
+``ring_clk`` edges. Apply both resets together at power-up, because only
+``ring_rst_n`` clears ``lost``.
