@@ -91,7 +91,7 @@ synth-cscan: build/cscan/1_2_yosys.v
 place-cscan: build/cscan/3_place.odb build/cscan/timing.txt
 route-cscan: build/cscan/final.gds build/cscan/views/cscan.lef
 
-build/cscan/views/cscan.lef: build/cscan/final.odb $(call sum,flow/common/views.tcl)
+build/cscan/views/cscan.lef: build/cscan/final.odb $(call sum,flow/common/views.tcl flow/common/abstract_antenna.py)
 	for corner in slow typ fast; do $(call stage,cscan,views) VIEW_CORNER=$$corner; done
 
 # Top, on the routed partition's views
@@ -209,7 +209,7 @@ build/%/views/sdc.done: build/%/final.odb $(call sum,flow/common/mode_sdc.tcl si
 	for mode in $(modes_$*); do $(call stage,$*,mode_sdc) MODE=$$mode; done
 	touch $@
 
-build/jojoba_dsc/views/jojoba_dsc.lef: build/jojoba_dsc/final.gds $(call sum,flow/common/views.tcl)
+build/jojoba_dsc/views/jojoba_dsc.lef: build/jojoba_dsc/final.gds $(call sum,flow/common/views.tcl flow/common/abstract_antenna.py)
 	for corner in slow typ fast; do $(call stage,jojoba_dsc,views) VIEW_CORNER=$$corner; done
 
 # Own checks on the RTL

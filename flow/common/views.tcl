@@ -41,7 +41,7 @@ proc fit_obstructions_to_outline {lef} {
     set point [$corners get $index]
     lappend points [list [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]]
   }
-  if {[llength $points] <= 4} {
+  if {[llength [lsort -unique $points]] <= 4} {
     return
   }
 
@@ -102,6 +102,10 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$suffix $views/$::env(DESIG
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
   fit_obstructions_to_outline $views/$::env(DESIGN_NAME).lef
+
+  # Add the gate and diffusion areas behind each pin, which the abstract leaves out
+  exec $::env(OPENROAD_EXE) -python -exit $::env(FLOW_ROOT)/flow/common/abstract_antenna.py \
+    --odb $::env(RESULTS_DIR)/final.odb --lef $views/$::env(DESIGN_NAME).lef >@ stdout 2>@ stderr
   set ::clock_tree_built 1
   set latency [mean_clock_arrival clk]
   set output [open $views/clock_latency.txt w]
