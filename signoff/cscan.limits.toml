@@ -24,3 +24,8 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 1,100 x 435 um, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 478500

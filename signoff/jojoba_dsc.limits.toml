@@ -93,3 +93,8 @@ load_ff = 15
 figure = "image_cycles_at_8_lanes"
 value = "bench_image_cycles * bench_lanes / 8"
 max = 25300
+
+# Outline at RTL freeze: 3,045 x 2,030 um, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6181350
