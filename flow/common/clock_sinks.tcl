@@ -333,3 +333,66 @@ proc split_clock_sides {} {
   }
   puts "clock: $splits clones of clock buffers added for loads on the far side of a macro"
 }
+
+# Give the far half of a leaf net's registers a clone of its buffer, where the leaf reaches farther than a length
+# The tree builder groups a gated net's registers by position alone, and the partition's law-end gates have
+# registers on both sides of the line and table macros, so a leaf buffer reached 232 um round the stack's end and
+# its registers saw 200 ps of clock slew at typical (cscan-r8, sign-off). A clone stands at the same level of the
+# tree, so the insertion delay keeps its balance.
+proc split_clock_leaves {max_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set splits 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+
+    # Take leaf nets alone, whose loads are registers
+    lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+    set loads {}
+    set leaf 1
+    set farthest 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock] || [string match sg13g2_buf_* [[$load getMaster] getName]]
+          || [[$load getMaster] getName] eq $::env(CLOCK_GATE)} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {!$leaf || [llength $loads] < 2 || $farthest <= $max_length * $dbu} {
+      continue
+    }
+
+    # Halve the loads across their wider side and move the half farther from the buffer to a clone
+    set halves [split_by_location $loads [expr {([llength $loads] + 1) / 2}]]
+    set distances {}
+    foreach half $halves {
+      set x [expr {[::tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
+      lappend distances [list [expr {abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y)}] $x $y $half]
+    }
+    lassign [lindex [lsort -real -index 0 $distances] end] distance x y half
+    set net [add_clock_cell [$master getName] $input [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    foreach load $half {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr splits
+  }
+  puts "clock: $splits leaf buffers cloned for registers more than $max_length um away"
+}

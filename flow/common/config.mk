@@ -4,6 +4,10 @@
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_DIAMETER = 60
+# A leaf buffer whose registers reach farther than this (um) gets a clone for its far half
+export CTS_LEAF_LENGTH = 200
+# The tree builder's own legalization round obstructions, where a level keeps it
+export CTS_OBSTRUCTION_AWARE ?= 0
 export CTS_BUFFER_DISTANCE = 100
 
 # Early sinks get a branch of buffers a stage apart from the nearest tree net that is early enough, estimated at a
@@ -37,8 +41,10 @@ export ROUTE_ANTENNA_ROUNDS ?= 3
 # Repair on the routed database, on extracted wires at sign-off's scaling (flow/common/eco.tcl)
 export ECO_REPAIR ?= 1
 
-# Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst)
+# Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst), and
+# whether the repairs at global route apply it too
 export MAX_WIRE_LENGTH = 750
+export GROUTE_WIRE_LENGTH_REPAIR ?= 1
 
 # Asynchronous resets are built as trees of clusters of this buffer, behind these delay cells at the root
 export RESET_TREE_BUFFER = sg13g2_buf_8

@@ -29,13 +29,14 @@ foreach sink $early {
 }
 
 # Build the register tree
-# IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most. The tree
-# builder's own obstruction legalization is off: it joins macros and blockages that stand less than a buffer apart
-# and moves every buffer inside the joined outline to its edge, which put leaf buffers 460 to 561 um from their
-# registers in the partition's channel. Detailed placement legalizes the buffers instead.
+# IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most. Where the
+# level turns it off, the tree builder's own obstruction legalization is skipped: it joins macros and blockages that
+# stand less than a buffer apart and moves every buffer inside the joined outline to its edge, which put leaf
+# buffers 460 to 561 um from their registers in the partition's channel. Detailed placement then legalizes them.
+set obstruction [expr {$::env(CTS_OBSTRUCTION_AWARE) ? {} : {-no_obstruction_aware}}]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -no_obstruction_aware -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$obstruction -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -91,6 +92,7 @@ foreach sink $early {
 
 # Keep each ungated clock net on one side of every macro, and within IHP's fanout limit, then legalize the buffers
 split_clock_sides
+split_clock_leaves $::env(CTS_LEAF_LENGTH)
 split_clock_fanout 8
 estimate_parasitics -placement
 legalize

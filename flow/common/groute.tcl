@@ -74,11 +74,15 @@ proc incremental_repair {name repairs} {
     [expr {[sta::worst_slack_scene fast min] * 1e9}]]
 }
 
+# Buffer long wires on the routed estimate too, where the level asks for it
+# At the top the rule found 1,107 wires over the limit on routes that detour round the store's macros, and buffers
+# placed on their Steiner trees left a wire buffer driving 1.6 pF of routed wire (top-r19).
+set wire_length [expr {$::env(GROUTE_WIRE_LENGTH_REPAIR) ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
 set final_report $congestion_report
 if {$::env(GROUTE_REPAIR)} {
   for {set round 1} {$round <= $::env(GROUTE_REPAIR_ROUNDS)} {incr round} {
     incremental_repair design_$round {
-      repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+      repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
     }
     incremental_repair timing_$round {
       repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
@@ -92,13 +96,18 @@ if {$::env(GROUTE_REPAIR)} {
   # A hold buffer goes in at the driver, ahead of the whole net, and the top's last round left hold buffers driving up
   # to 708 fF of bus wire (runs/top-r18.rst).
   incremental_repair design_last {
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+    repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
   }
 }
 
 # Repair antennas on the global routes, where the level asks for it; the detailed route repairs them again
+# Its reroute can stop over capacity (GRT-0232), and the whole design is then routed again and the antenna rounds
+# after detailed routing take over.
 if {$::env(GROUTE_ANTENNA_REPAIR)} {
-  repair_antennas -iterations 5 -ratio_margin 20
+  if {[catch {repair_antennas -iterations 5 -ratio_margin 20} message]} {
+    puts "global route: antenna repair stopped ($message), so the whole design is routed again"
+    global_route -allow_congestion -congestion_report_file $final_report -verbose
+  }
 }
 check_placement -verbose
 global_connect

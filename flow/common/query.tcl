@@ -213,3 +213,22 @@ proc clock_network_nets {} {
   }
   dict values $found
 }
+
+# Split located pins {pin x y} into groups of at most a size, halving each group across its wider side
+proc split_by_location {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $pins]
+
+  # Cut at a multiple of the size, so that the groups come out full
+  set groups [expr {([llength $pins] + $size - 1) / $size}]
+  set half [expr {($groups / 2) * $size}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]
+}

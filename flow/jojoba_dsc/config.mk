@@ -82,6 +82,13 @@ export CTS_MACRO_ADVANCE = 1.0
 export PARTITION_MASTERS = cscan
 export PARTITION_LATENCY = $(CSCAN_VIEWS)/clock_latency.txt
 
+# Clock tree legalized round the macros by the tree builder, and no long-wire rule at global route
+# With the builder's legalization off, the top's first global route took 50 extra iterations, the clock network's
+# delay on the routed estimate rose from 3.4 ns to 6.2 ns, and the long-wire rule then put wire buffers in front of
+# up to 1.6 pF of detoured bus wire round the store (top-r19).
+export CTS_OBSTRUCTION_AWARE = 1
+export GROUTE_WIRE_LENGTH_REPAIR = 0
+
 # Global-route reserves by layer
 # With the tree and its repairs in, reserves of 0.65, 0.5 and 0.15 left the router in overflow after three rounds
 # of 50 iterations, at the write buffer's gap and the store's east end (runs/top-r16.rst).
