@@ -268,3 +268,125 @@ Second review
        its counter counts only beats that leave, so a line always has 64
        beats.
      - bench ``isolate``; domain-off simulation (``make gatesim``)
+
+Closure review
+--------------
+
+These rows come from reading the first routed layouts (cscan-r6 and top-r18)
+against the requirements and the sign-off reports. Each names the run or test
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - CR-01
+     - Top power was 20.1 mW, less than the store's reads alone (six
+       512x64 reads a cycle at 68.9 pJ is 47.5 mW), because sign-off
+       averaged the whole ``workload`` run, which spends 89% of its time
+       loading the grid over the ring. The IR target was met at the wrong
+       power.
+     - serious
+     - The run prints the bounds of image 0 (every lane busy, the next
+       sector streaming, C-scan on) and both sign-off configurations average
+       power over that window. The top's TopMetal2 straps are 20 um wide,
+       since VDD then read 1.06% against the top's 1.2%.
+     - ``signoff`` power and ir; ``make physical-ir`` at 1.25 times that
+       power (``doc/power.rst``)
+   * - CR-02
+     - The top's worst setup paths were bare wires: ``u_store.rd_data[163]``
+       drove 915 fF and a hold buffer in front of the same bus 708 fF, and
+       missed by 1.896 ns on one flop-to-flop hop.
+     - serious
+     - Every wire over 750 um gets a repeater, the slow corner's ``buf_4``
+       spacing (specification, floorplan section), at placement, global
+       route and ECO, and slew and load are repaired once more after the
+       last hold repair, which had put its buffers at the driver.
+     - ``signoff`` slack and electrical at the top
+   * - CR-03
+     - The flow timed both corners on nominal wires, so sign-off read setup
+       0.53 ns (partition) to 0.82 ns (top) below the flow's own figure.
+     - serious
+     - Estimates and extractions scale the capacitance by 1.12 and 0.88, and
+       vias take the LEF's resistance (``flow/common/parasitics.tcl``). Each
+       corner has its own SPEF and view.
+     - cscan-r8: sign-off's setup 0.780 ns against the flow's 0.685 ns
+   * - CR-04
+     - The partition's leaf nets reached 561 um against 60 um clusters, the
+       store's read-data registers saw 600 ps of clock slew, and port
+       registers in ``u_law_end`` were 0.77 ns after the mean.
+     - serious
+     - The tree builder's own legalization joined macros and a blockage
+       5.9 um apart into one obstruction and moved buffers to its edge. It
+       now runs without it, ungated clock buffers get a clone beyond a macro,
+       and a leaf over 200 um gets a clone for its far half.
+     - ``make physical-clock-report``; ``signoff`` clocks (cscan-r8: port
+       skew 0.333 ns)
+   * - CR-05
+     - Recovery missed by 0.325 ns (partition) and 0.462 ns (top): the
+       resets reached their pins through chains of single-strength fanout
+       buffers with up to 0.75 ns of slew.
+     - serious
+     - Each reset is stripped of those chains and built as a tree of
+       ``buf_8`` clusters of eight behind two delay cells, timed as a data
+       net by its recovery and removal checks (specification, floorplan
+       section).
+     - ``signoff`` recovery and removal (cscan-r8: recovery passes)
+   * - CR-06
+     - 1,420 SRAM BIST pins hung on one tie net, and ``u_stream.cso_tdata``
+       drove 418 fF at 3.38 ns of slew in the partition.
+     - serious
+     - Ties are grouped also where their net drives a port. The
+       ``cso_tdata`` nets were long wires to the port buffers, which the
+       750 um repeater rule now covers.
+     - ``signoff`` electrical (cscan-r8: none over)
+   * - CR-07
+     - Setup missed by 0.514 ns from ``u_law_end.cosine`` to
+       ``product_b_high`` in the partition.
+     - moderate
+     - The report shows loads, not depth: the flop drove 196 fF at 1.24 ns of
+       slew, two single-strength gates 160 fF each, and a hold cell added
+       0.67 ns. The RTL is unchanged. The path passes once the flow times at
+       sign-off's scaling and buffers long wires.
+     - cscan-r8 ``signoff`` setup (+0.780 ns at the slow corner)
+   * - CR-08
+     - CI did not run coverage, although the RTL is frozen.
+     - minor
+     - ``make ci`` runs coverage at both levels (about 18 s each).
+     - ``make ci``
+   * - CR-09
+     - The outline was computed from the netlist, so a later netlist could
+       move it under chip integration.
+     - moderate
+     - The outline scripts draw the frozen figures, whose derivation stays in
+       the specification, and sign-off holds the die area to its goal.
+     - ``signoff`` goals (die area)
+   * - CR-10
+     - ``make images`` rebuilt a finished clock tree.
+     - moderate
+     - Make 4.4 took the level's config stamp for an intermediate file, and
+       an intermediate file with a FORCE prerequisite remakes everything
+       above it. Every stamp is named and ``.NOTINTERMEDIATE`` replaces the
+       bare ``.SECONDARY``.
+     - ``make check-make`` (fails on the old rule)
+   * - CR-11
+     - Sign-off's antenna check left out the partition's inputs, whose
+       abstract had no antenna areas.
+     - moderate
+     - The partition's abstract carries the gate and diffusion areas behind
+       each pin, and the stricter antenna deck runs on the top's GDS as an
+       own check.
+     - ``make physical-antenna-strict`` (top-r18: 14 gates up to 202.8
+       inside the store's SRAMs, within the 220 that stands)
+   * - CR-12
+     - ``scan_out[23]`` missed its at-speed output budget in
+       ``scan_capture`` by 0.124 ns.
+     - minor
+     - The path is the partition's last scan flop through the clamps to the
+       pad, and is met by the repair of the routed top.
+     - ``signoff`` output setup in ``scan_capture``
