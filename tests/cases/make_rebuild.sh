@@ -28,7 +28,7 @@ rm -rf "$work"
 mkdir -p "$work/tree/scripts" "$work/tree/runs" "$work/stub/bin"
 cp "$root/Makefile" "$work/tree/"
 cp -r "$root/flow" "$root/rtl" "$root/constraints" "$root/signoff" "$work/tree/"
-cp -r "$root/scripts/physical" "$work/tree/scripts/"
+cp -r "$root/scripts/physical" "$root/scripts/handoff" "$work/tree/scripts/"
 tree=$work/tree
 
 # Apply the case to the copied Makefile
@@ -81,7 +81,10 @@ case $stage in
   groute) write "$directory/5_groute.odb" "$content" ;;
   route) write "$directory/5_route.odb" "$content" ;;
   eco) write "$directory/5_eco.odb" "$content" ;;
-  finish) write "$directory/final.odb" "$content"; write "$directory/final.v" "$content"; write "$directory/final.spef" "$content" ;;
+  finish)
+    write "$directory/final.odb" "$content"; write "$directory/final.v" "$content"
+    for spef in slow typ fast; do write "$directory/final_$spef.spef" "$content"; done ;;
+  mode_sdc) write "$directory/views/${level}_$mode.sdc" "$content" ;;
   timing) write "$directory/timing_$mode.txt" "$content" ;;
   views)
     write "$directory/views/${level}_$corner.lib" "$content"
