@@ -51,7 +51,13 @@ top-r15 (c)  4       global route        0.007     0.00       -0.112    0       
 top-r16      4       GDS                 -7.336    -467.20    -1.078    21        0      2,946,817   49%
 top-r17      4       global route        \-        \-         \-        0         \-     \-          \-
 top-r18      4       sign-off run        -1.078    -15.68     -0.056    0         0      2,889,413   49%
+top-r19      4       global route        -42.900   -2,104.48  -1.324    0         \-     \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
+
+From cscan-r8 and top-r19 on, the flow's figures are timed at sign-off's
+scaling (capacitance times 1.12 at the slow corner and 0.88 at the fast one),
+and the partition's are after the ECO stage. top-r19's row is its global
+route after the first repair round, where it was stopped (``top-r19.rst``).
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
@@ -88,6 +94,9 @@ cscan-r3   sign-off run     +0.179    0.00      -0.040    0      290,538     62%
 cscan-r4   sign-off run     -0.052    -0.05     -0.014    0      \-          \-      ``cscan-r4.rst``
 cscan-r5   GDS, views       -0.666    -2.03     +0.064    0      \-          \-      ``cscan-r5.rst``
 cscan-r6   sign-off run     +0.019    0.00      +0.099    0      \-          \-      ``cscan-r5.rst``
+cscan-r7   global route     \-        \-        \-        \-     \-          \-      ``cscan-r8.rst``
+cscan-r8   sign-off run     +0.685    0.00      +0.072    0      \-          \-      ``cscan-r8.rst``
+cscan-r9   sign-off run     +0.725    0.00      +0.055    0      \-          \-      ``cscan-r8.rst``
 ========== ================ ========= ========= ========= ====== =========== ======= =========================
 
 ``cscan_routed.png`` is the routed partition of ``cscan-r3``, with signal

@@ -4,7 +4,9 @@
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_DIAMETER = 60
-# A leaf buffer whose registers reach farther than this (um) gets a clone for its far half
+# Where a level asks for it, ungated buffers get a clone beyond a macro and a leaf buffer whose registers reach
+# farther than this (um) a clone for its far half
+export CTS_SPLIT_LEAVES ?= 1
 export CTS_LEAF_LENGTH = 200
 # The tree builder's own legalization round obstructions, where a level keeps it
 export CTS_OBSTRUCTION_AWARE ?= 0

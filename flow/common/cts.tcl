@@ -91,8 +91,10 @@ foreach sink $early {
 }
 
 # Keep each ungated clock net on one side of every macro, and within IHP's fanout limit, then legalize the buffers
-split_clock_sides
-split_clock_leaves $::env(CTS_LEAF_LENGTH)
+if {$::env(CTS_SPLIT_LEAVES)} {
+  split_clock_sides
+  split_clock_leaves $::env(CTS_LEAF_LENGTH)
+}
 split_clock_fanout 8
 estimate_parasitics -placement
 legalize

@@ -113,7 +113,13 @@ check_placement -verbose
 global_connect
 
 # Report and save
-estimate_parasitics -global_routing
+# After an incremental route that ended over capacity, the antenna repair can leave the routes unread (EST-0005), and
+# the whole design is then routed again.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "global route: the routes could not be read ($message), so the whole design is routed again"
+  global_route -allow_congestion -congestion_report_file $final_report -verbose
+  estimate_parasitics -global_routing
+}
 lassign [congestion $final_report] congested overflow
 set after [format "setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast)" \
   [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \

@@ -89,6 +89,11 @@ export PARTITION_LATENCY = $(CSCAN_VIEWS)/clock_latency.txt
 export CTS_OBSTRUCTION_AWARE = 1
 export GROUTE_WIRE_LENGTH_REPAIR = 0
 
+# No clones of clock buffers
+# With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
+# -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
+export CTS_SPLIT_LEAVES = 0
+
 # Global-route reserves by layer
 # With the tree and its repairs in, reserves of 0.65, 0.5 and 0.15 left the router in overflow after three rounds
 # of 50 iterations, at the write buffer's gap and the store's east end (runs/top-r16.rst).
