@@ -25,7 +25,7 @@ Global route
 ------------
 
 The first global route needed 50 extra iterations and a second series of
-extra iterations to reach no overflow, where top-r18's had none, and
+extra iterations to reach no overflow, where top-r18's needed one series, and
 ``repair_design`` with the 750 um rule then found 1,107 long wires and
 inserted 2,119 buffers in 1,154 nets::
 

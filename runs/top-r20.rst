@@ -11,8 +11,8 @@ The tree step cloned 21 ungated clock buffers for loads beyond a macro and 80
 leaf buffers whose registers reached over 200 um, four times the partition's
 share, since the builder's legalization had pushed the top's buffers to the
 macros' edges. The placed estimate read a mean insertion delay of 3.502 ns
-and setup +0.002 ns. The first global route then needed 50 extra iterations
-and another series of them, as top-r18's did, and read::
+and setup +0.002 ns. The first global route then needed two series of 50 extra
+iterations, where top-r18's needed one, and read::
 
     global route before repair: setup WNS -29.085 ns TNS -2894.66 ns (slow), hold WNS -8.484 ns (fast)
 
