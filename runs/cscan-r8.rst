@@ -100,3 +100,27 @@ The multiplier path ``u_law_end.cosine`` to ``product_b_high`` that missed by
 scaled those loads by 1.12 where the flow did not, so its repairs left them.
 With the flow at sign-off's scaling and long wires buffered, the path passes
 without a change to the RTL.
+
+cscan-r9: far leaves cloned
+---------------------------
+
+cscan-r9 is cscan-r8 with the far-leaf clones of commit ``32abc6c``, built
+by ``make route-top`` before the top started. The tree step cloned five leaf
+buffers whose registers reached over 200 um, and the flow's extracted figures
+after the ECO stage were setup +0.725 ns and hold +0.055 ns. The timing view
+puts the mean insertion delay at 1.271 ns.
+
+``signoff run signoff/cscan.toml`` passed 26 checks, drc and lvs among them.
+It failed on the pending rows of slack and electrical, which no longer fail
+and are removed, and on the record. Setup is +0.869 ns, hold +0.055 ns,
+recovery +1.307 ns and port skew 0.497 ns (limit 0.5). One clock pin stays
+open::
+
+    fail slew/func_cs_on/typ_1p20V_25C: 153.37 ps (at most 150), u_law_end.product_a_high[6]$_DFFE_PN0P_/CLK; 1 of 1088 pins over
+
+The clone of gate ``_6230_``'s far leaf still reaches 205 um round the macro
+stack. Two further experiments on copies of this placement did not close it:
+grouping a leaf's registers by their side of the macros put 197 ps on the
+registers of ``_6228_``, and cloning again until no leaf reached 200 um
+congested the global route, whose antenna repair then left the routes
+unread (EST-0005). Both stay out of the flow.
