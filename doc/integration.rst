@@ -25,28 +25,26 @@ Item                    Value
 ======================= ===========================================================
 die                     3,045 x 2,030 um
 notch                   x > 1,979 um and y > 1,218 um (1,066 x 812 um)
-core margin             20 um on every edge
+core margin             20 um on every edge, rounded up to whole rows and sites
+                        (core box from (20.16, 22.68) to (3,024.96, 2,007.18) um)
 partition ``cscan``     1,100 x 435 um at the core's southeast corner
-partition core margin   2 um
+partition core margin   2 um, rounded up to whole rows and sites (core box from
+                        (2.40, 3.78) to (1,097.76, 430.92) um in the partition)
 ======================= ===========================================================
 
-Each level was sized for a starting utilization of 52% of its own cells and
-macros over its own core, and the top counts the partition at its outline.
-The top's die height H solves (1.5 H - 2 m) (H - 2 m) - 0.21 H^2 = A / 0.52,
-where A is the area of cells and macros and m is the 20 um margin. The width
-is 1.5 H, and the notch starts at 0.65 of the width and 0.6 of the height,
-each rounded to 1 um. The partition's width of 1,100 um is set by the room
-east of the store, and its height is its own core area over the 1,096 um
-core width plus its margins. The cell areas of the first synthesis at four lanes
-gave these figures. ``flow/jojoba_dsc/outline.tcl`` and
+Both outlines are frozen. The specification derives them in its Floorplan
+section from the cell areas of the first synthesis at four lanes and a
+starting utilization of 52%. ``flow/jojoba_dsc/outline.tcl`` and
 ``flow/cscan/outline.tcl`` draw them as constants, so that a later netlist
-cannot move the outline, and the floorplan step prints the utilization that
-each netlist gives.
+cannot move them, and the floorplan step prints the utilization that each
+netlist gives.
 
 Runs up to top-r18 sized the outline from their own netlist, so the layout of
 top-r18 is 3,042 x 2,028 um with the notch at x > 1,977 um and y > 1,217 um.
-The coordinates below are read from that layout. The LEF of the delivered run
-is the reference for every coordinate.
+The coordinates below are read from the layout of top-r21, whose floorplan,
+macros, pins and supply taps are fixed from placement on, and those inside the
+partition from the layout of cscan-r9. The LEF of the delivered run is the
+reference for every coordinate.
 
 Macros
 ------
@@ -59,17 +57,17 @@ the only signal layer over it, running east to west. Each macro keeps a halo
 of 6 um.
 
 =========================== ======= ============ =============================================
-Instance                    Macro   Orientation  Lower-left corner, um (layout of top-r18)
+Instance                    Macro   Orientation  Lower-left corner, um (layout of top-r21)
 =========================== ======= ============ =============================================
 store banks 0 and 1         512x64  MX           (100.26, 261.66) and (985.38, 261.66)
 store banks 2 and 3         512x64  R0           (100.26, 603.00) and (985.38, 603.00)
 store banks 4 and 5         512x64  MX           (100.26, 834.66) and (985.38, 834.66)
 store banks 6 and 7         512x64  R0           (100.26, 1,176.00) and (985.38, 1,176.00)
 grid banks 0 and 1          512x64  R0           (100.26, 1,795.84) and (985.38, 1,795.84)
-``u_cscan``                 cscan   R0           (1,921.92, 22.68)
-line 0 in ``u_cscan``       64x64   MX           (253.38, 3.78) in the partition
-line 1 in ``u_cscan``       64x64   R0           (253.38, 210.20) in the partition
-table in ``u_cscan``        64x64   MX           (253.38, 286.56) in the partition
+``u_cscan``                 cscan   R0           (1,925.28, 22.68)
+line 0 in ``u_cscan``       64x64   MX           (253.38, 3.78) in the partition (cscan-r9)
+line 1 in ``u_cscan``       64x64   R0           (253.38, 210.20) in the partition (cscan-r9)
+table in ``u_cscan``        64x64   MX           (253.38, 286.56) in the partition (cscan-r9)
 =========================== ======= ============ =============================================
 
 ``flow/jojoba_dsc/macros.tcl`` places the store in two columns at x 100 and
@@ -82,8 +80,9 @@ columns 20 um below the core's north edge with their pins down. The partition
 stands flush with the core's east and south edges. ``flow/cscan/macros.tcl``
 stacks the partition's three macros 60 um short of its east edge.
 
-The block's abstract blocks every layer that the block uses over its whole
-outline, so route none of your own wires across it.
+The block's abstract obstructs every layer that the block uses over the
+whole L and leaves the notch free for the DDR2 controller. Route none of your
+own wires across the block.
 
 Pins
 ----
@@ -99,7 +98,7 @@ name order. The pin order document lists every pin with its place.
    * - Pins
      - Edge
      - Layer
-     - Stretch, um (layout of top-r18)
+     - Stretch, um (layout of top-r21)
    * - ``s_beam_*`` (20)
      - west
      - Metal3
@@ -130,6 +129,12 @@ streams leave on the east edge below the notch. ``clk`` and ``rst_n`` enter
 on the edge that faces the DDR2 controller in the notch, where the clock
 trunk starts.
 
+The pin order document was read from the layout of top-r18, before the
+outline was frozen and the straps were widened. The order is the same on the
+layout of top-r21, but there the east-edge pins lie 3 um further east,
+``clk`` and ``rst_n`` 1.92 um further east and 1 um higher, the VDD_CS taps
+3.36 um further east and the west VSS taps 10 um higher.
+
 Power
 -----
 
@@ -140,13 +145,13 @@ Every supply enters through TopMetal2 pins on the die edge. The block has no
 supply ring. Connect your chip grid to every tap.
 
 ======== ============ ======= ===================================================================
-Supply   Edge         Taps    Place, um (layout of top-r18)
+Supply   Edge         Taps    Place, um (layout of top-r21)
 ======== ============ ======= ===================================================================
 VDD      south        3       10 x 10 um pads centred at x 330, 990 and 1,590
-VDD      west         2       10 um high, centred at y 683 and 1,403
+VDD      west         2       20 um high, centred at y 683 and 1,403
 VSS      south        3       10 x 10 um pads centred at x 350, 950 and 1,610
-VSS      west         2       10 um high, centred at y 713 and 1,313
-VDD_CS   south        4       20 um wide, centred at x 2,059, 2,334, 2,609 and 2,884
+VSS      west         2       20 um high, centred at y 723 and 1,323
+VDD_CS   south        4       20 um wide, centred at x 2,063, 2,338, 2,613 and 2,888
 ======== ============ ======= ===================================================================
 
 ``flow/jojoba_dsc/pdn.tcl`` puts the south VDD and VSS taps west of the
@@ -165,16 +170,19 @@ Level                 Layer      Direction    Width   Pair spacing Pitch    Nets
 ===================== ========== ============ ======= ============ ======== ============
 top                   Metal1     horizontal   0.44 um \-           row      VDD, VSS
 top                   TopMetal1  vertical     6 um    14 um        60 um    VDD, VSS
-top                   TopMetal2  horizontal   10 um   20 um        120 um   VDD, VSS
+top                   TopMetal2  horizontal   20 um   20 um        120 um   VDD, VSS
 top, over the SRAMs   Metal5     horizontal   2 um    6 um         48 um    VDD, VSS
-top, over partition   TopMetal2  horizontal   10 um   20 um        120 um   VDD_CS, VSS
+top, over partition   TopMetal2  horizontal   20 um   20 um        120 um   VDD_CS, VSS
 partition             Metal1     horizontal   0.44 um \-           row      VDD_CS, VSS
 partition             TopMetal1  vertical     6 um    14 um        60 um    VDD_CS, VSS
 partition, SRAMs      Metal5     horizontal   2 um    4 um         20 um    VDD_CS, VSS
 ===================== ========== ============ ======= ============ ======== ============
 
 Each strap has a strap of the other net beside it, and the pair spacing is
-the gap between the two. The Metal1 rails follow the cell rows.
+the gap between the two. The Metal1 rails follow the cell rows. The top's
+TopMetal2 straps are 20 um wide, because with straps of 10 um the sustained
+workload's power took the top's VDD drop to 1.055% of its 1.2% (layout of
+top-r18), worst on the east edge below the notch.
 
 The Metal5 straps cross the SRAMs' Metal4 supply pins and leave most Metal5
 tracks to the buses. The partition's supply pins are its TopMetal1 straps,
@@ -417,7 +425,8 @@ VDD_CS off, and a partition address then reads 0.
 Scan test
 ---------
 
-Scan flops are ``sg13g2_sdfrbpq_1``, and the clock gates are
+Scan flops are ``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbpq_2`` where repair
+sized one up, and the clock gates are
 ``sg13g2_slgcp_1`` with their test enable on ``scan_en``. Each chain holds the
 flops of one clock and one power domain, 500 at most.
 
@@ -431,7 +440,8 @@ Chains          Clock       Domain   Flops each (top-r18 and cscan-r6)
 =============== =========== ======== ========================================
 
 The 24 chains hold 8,167 flops. Chains 20 to 23 are the partition's own
-chains, and their outputs pass the clamps.
+chains, and their outputs pass the clamps. The layouts of top-r21 and cscan-r9
+hold the same numbers of scan flops, 7,079 and 1,088.
 
 =============== ============= =========== ============== =============== ============
 Phase           ``test_mode`` ``scan_en`` ``clk``        ``ring_clk``    ``rst_n``
@@ -463,38 +473,60 @@ top's GDS contains the partition.
 =============== ======================================================================
 View            Contents
 =============== ======================================================================
-GDS             the routed block, with the partition's layout merged in
-LEF             abstract of each level, with pins, obstructions and the antenna gate
-                and diffusion areas of each pin
+GDS             ``final.gds``, the routed block, with the partition's layout merged in
+LEF             ``jojoba_dsc.lef`` and ``cscan.lef``, the abstract of each level with
+                pins and obstructions, and on each pin the antenna gate and diffusion
+                areas behind it (``flow/common/abstract_antenna.py``). The top's
+                obstructions are cut to its L.
 Liberty         timing model of each routed level at slow_1p08V_125C, typ_1p20V_25C
-                and fast_1p32V_m40C
-Verilog         final netlist of each level
-SPEF            parasitics of each level for the slow, typical and fast corners, from
-                one extraction with its capacitance scaled by 1.12, 1.0 and 0.88
-SDC             one set per mode (``func_cs_on``, ``func_cs_off``, ``scan_shift``,
-                ``scan_capture``), from ``constraints/``
-UPF             ``constraints/jojoba_dsc.upf``, domains ``PD_TOP`` and ``PD_CSCAN``
+                and fast_1p32V_m40C, each timed on its own corner's SPEF
+Verilog         ``final.v``, the final netlist of each level without physical-only
+                cells
+SPEF            ``final_slow.spef``, ``final_typ.spef`` and ``final_fast.spef`` of each
+                level, from one extraction with its capacitance scaled by 1.12, 1.0
+                and 0.88
+SDC             one file per mode, written resolved from the final database. The
+                top has ``func_cs_on``, ``func_cs_off``, ``scan_shift`` and
+                ``scan_capture``, and the partition all but ``func_cs_off``.
+UPF             ``jojoba_dsc.upf``, domains ``PD_TOP`` and ``PD_CSCAN``
 pin order       ``doc/pin_order.rst``
 register map    ``doc/interface.rst``
 IR maps         ``runs/ir_VDD.png``, ``runs/ir_VDD_CS.png`` and ``runs/ir_VSS.png``
 =============== ======================================================================
 
-The SDC files source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which takes the register clock pin nearest the mean
-arrival as the reference of every port budget. Your tools need that file, or
-a ``-reference_pin`` of your own in its place. No tool here reads the UPF, so
-it has not been checked by a tool.
+``flow/common/mode_sdc.tcl`` reads each mode's files from ``constraints/``
+against the routed clock tree and writes them out with ``write_sdc``, so the
+SDC sources no script and holds numbers where the constraints had variables.
+The written SDC still rests on the following:
+
+* A port budget that counts from the mean clock arrival is written as a
+  delay with ``-reference_pin`` on the register clock pin nearest that mean,
+  by its name inside the level (``u_stream.cso_tdata[10]$_DFFE_PN0P_/CLK``
+  when written from the layout of cscan-r9). Read the SDC with the level's
+  own ``final.v``, or prefix the block's instance path in a chip-level
+  netlist.
+* ``set_driving_cell`` names ``sg13g2_buf_4`` without its library, so your
+  tool must have read the kit's standard-cell Liberty.
+* The clocks are written as propagated, so time the level with its routed
+  tree and SPEF.
+
+No implementation tool here reads the UPF. ``make handoff-checks`` compares
+its clamps and their controls with both final netlists, and each abstract and
+Liberty view with the GDS and the port budgets.
 
 Measured results
 ----------------
 
 .. note::
 
-   This table holds the figures of the runs named in it. It is refreshed
-   after the final run.
+   The top's figures are those of top-r18 and are refreshed from the run of
+   record that the README names.
 
-Figures marked as estimates rest on power at the typical corner alone, the
-SRAMs' power included.
+top-r18 was built on the outline before the freeze, with TopMetal2 straps of
+10 um. Figures marked as estimates rest on power at the typical corner alone,
+the SRAMs' power included. Power and IR drop are taken over the sustained
+window of the ``workload`` run, which the power document
+(``doc/power.rst``) describes.
 
 .. list-table::
    :header-rows: 1
@@ -504,50 +536,78 @@ SRAMs' power included.
      - Target
      - Measured
      - Run
-   * - setup, every mode, slow corner
+   * - top setup, every mode, slow corner
      - slack >= 0
      - -1.896 ns, 223 endpoints
      - top-r18, ``signoff``
-   * - hold, slow and fast corners
+   * - top hold, slow and fast corners
      - slack >= 0
      - -0.030 ns, 2 scan data pins
      - top-r18, ``signoff``
-   * - recovery
+   * - top recovery
      - slack >= 0
      - -0.462 ns, 14 reset pins
      - top-r18, ``signoff``
-   * - partition setup and recovery
+   * - partition setup (slow), hold (fast) and recovery
      - slack >= 0
-     - -0.514 ns and -0.325 ns
-     - cscan-r6, ``signoff``
+     - +0.869 ns, +0.055 ns and +1.307 ns
+     - cscan-r9, ``signoff``
+   * - partition skew of port registers, slow corner
+     - 0.5 ns at most
+     - 0.497 ns
+     - cscan-r9, ``signoff``
+   * - partition clock slew, typical corner
+     - 150 ps at most
+     - 153 ps at one of 1,088 clock pins, open
+     - cscan-r9, ``signoff``
    * - flat timing across both levels
      - slack >= 0
      - setup -1.289 ns, hold -0.109 ns
      - top-r18 and cscan-r6
    * - DRC, LVS, antenna, routing
      - clean
-     - pass
-     - top-r18 and cscan-r6
-   * - static IR drop at 1.25 times the workload's power (estimate)
+     - pass at both levels
+     - top-r18 and cscan-r9, ``signoff``
+   * - stricter antenna deck on the top's GDS
+     - Ant.b ratio 220 at most
+     - 14 gates up to 202.8, all inside the store's SRAMs
+     - top-r18, ``make physical-antenna-strict``
+   * - static IR drop across both levels at 1.25 times the sustained power
+       (estimate)
      - 2%
-     - VDD 0.588%, VDD_CS 0.120%, VSS 0.582%
-     - top-r18 and cscan-r6
-   * - power of the workload, typical corner (estimate)
+     - VDD 1.480%, VDD_CS 0.133%, VSS 1.261%
+     - top-r18 and cscan-r6, ``make physical-ir``
+   * - top static IR drop at the sustained power (estimate)
+     - 1.2%
+     - VDD 1.055%, VDD_CS 0.016%, VSS 1.043%
+     - top-r18 and cscan-r6, ``signoff``
+   * - partition static IR drop at the sustained power (estimate)
+     - 0.4%
+     - VDD_CS 0.030%, VSS 0.050%
+     - cscan-r9, ``signoff``
+   * - power over the sustained window, typical corner (estimate)
      - none
-     - 20.1 mW, the partition's 3.24 mW included
-     - top-r18 and cscan-r6
+     - top 101.2 mW with the partition's 4.20 mW (cscan-r6), partition
+       alone 3.83 mW (cscan-r9)
+     - top-r18 and cscan-r6, cscan-r9, ``signoff``
    * - mean clock insertion delay at the registers, slow corner
      - none
-     - 3.180 ns
-     - top-r18
-   * - utilization over the L
+     - top 3.180 ns, partition 1.478 ns (1.271 ns in the partition's
+       timing view)
+     - top-r18, cscan-r9
+   * - utilization over the core
      - 52% at the start
-     - 52.1% at the start, 57.3% routed
-     - top-r18
+     - top 52.1% at the start and 57.3% routed over the L, partition 62.4%
+       routed
+     - top-r18, cscan-r9
+   * - partition cell area, macros aside
+     - none
+     - 140,625 um2
+     - cscan-r9, ``signoff``
    * - cells at synthesis
      - 54,000 at most
      - 38,887, partition 4,255
-     - top-r18 and cscan-r6
+     - top-r18 and cscan-r9
    * - scan shift
      - every chain shifts
      - 8,167 flops on 24 chains
@@ -566,7 +626,11 @@ SRAMs' power included.
      - ``make latency`` on RTL
 
 The top's timing reads the partition through its Liberty view, and the flat
-timing reads both final netlists. No repair ran on the routed databases of
-these runs. ``signoff/pending`` lists every open item with its cause. The
-stricter antenna deck for the partition's inputs has not been run on the
-top's GDS.
+timing reads both final netlists. No repair ran on the routed database of
+top-r18. The ECO stage repaired the extracted routes of cscan-r9. The
+partition's timing view puts its mean clock arrival 0.207 ns earlier than
+sign-off does, and the top clocks the partition's pin ahead of its own
+registers by the view's figure. Sign-off's antenna check of top-r18 read a
+partition abstract without antenna areas, which the delivered abstract now
+carries on its 109 inputs and 152 outputs (cscan-r9). ``signoff/pending``
+lists every open item with its cause.
