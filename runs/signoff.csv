@@ -1,18 +1,20 @@
 name,figure,value
 cscan,bench_image_cycles,49361
 cscan,bench_lanes,4
-cscan,cell_area_um2,145281
+cscan,bench_sustained_from_ns,3.51579e+06
+cscan,bench_sustained_to_ns,3.94492e+06
+cscan,cell_area_um2,140625
 cscan,core_area_um2,467872
 cscan,die_area_um2,478500
 cscan,excepted_endpoints,0
 cscan,exceptions,6
-cscan,hold_slack_ns,0.078356
+cscan,hold_slack_ns,0.055177
 cscan,period_ns,8.695
-cscan,power_mw,3.23712
-cscan,setup_slack_ns,-0.514365
+cscan,power_mw,3.82821
+cscan,setup_slack_ns,0.869125
 cscan,synth_cells,4255
 cscan,timed_endpoints,10964
-cscan,wire_length_um,599081
+cscan,wire_length_um,604278
 jojoba_dsc,bench_image_cycles,49361
 jojoba_dsc,bench_lanes,4
 jojoba_dsc,cell_area_um2,946765
