@@ -124,11 +124,13 @@ The test command is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-latency check and the unit benches, the flow through placement of both levels
-(which routes the partition first, since the top is placed on its views) with
-the floorplan and scan check and its failing case, and `signoff run --early` on
-each placed level. It ends with a line `N passed, M failed`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the latency check, the make rebuild check (`make check-make`, which
+builds a stub tree twice and fails if the second build runs a stage) and the
+unit benches, the flow through placement of both levels (which routes the
+partition first, since the top is placed on its views) with the floorplan and
+scan check and its failing case, and `signoff run --early` on each placed
+level. It ends with a line `N passed, M failed`.
 
 Other targets:
 
@@ -139,12 +141,18 @@ Other targets:
 | `make signoff` | `signoff run` on the partition and then the top, then the own checks below |
 | `make scan`, `make scan-fails` | shift through every chain of both final netlists, and the cases it must fail |
 | `make gatesim`, `make gatesim-fails` | four-state reset and domain-off simulations of the final netlists, and their cases |
-| `make physical-checks`, `make physical-cases` | flat timing across both levels, clock slew, IR maps, TopMetal2 spacing, the drawing grid and utilization, and their cases |
+| `make physical-checks`, `make physical-cases` | flat timing across both levels, clock slew, IR maps, TopMetal2 spacing, the drawing grid, utilization and the stricter antenna deck, and their cases |
+| `make physical-clock-report` | insertion delay, skew, slew and the longest leaf net per clock, group and corner |
+| `make physical-sram-power` | the SRAMs' clock power from the joint states of their enables |
 | `make latency`, `make unit` | latency of groups without contention; unit benches |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist and SPEF of both levels, with the constraints and the UPF, in `build/handoff` |
+| `make handoff` | GDS, LEF with pin antenna areas, Liberty and SPEF per corner, netlist and the resolved SDC of every mode of both levels, with the UPF, in `build/handoff` |
+| `make handoff-checks`, `make handoff-cases` | the pin order (`doc/pin_order.rst`), the UPF against the final netlists and layouts, and the views against the GDS and the SDC, and their cases |
 | `make images` | pictures of the placed and routed levels in `runs/` |
 
 Stages rebuild when the content of their inputs changes (`build/sums`), not
 their dates. Results go to `build/`. The power intent is
-`constraints/jojoba_dsc.upf` (IEEE 1801); no tool here reads it, so it is not
-checked. The documents are in `doc/`, the run records in `runs/`.
+`constraints/jojoba_dsc.upf` (IEEE 1801). No tool here reads it, so
+`make upf-check` traces every partition output to its always-on clamp and the
+clamp enables to the controls that it names. The documents are in `doc/`
+(specification, interface and register map, integration guide, pin order,
+power, verification and review record), the run records in `runs/`.
