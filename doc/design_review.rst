@@ -322,11 +322,14 @@ that covers it.
        registers in ``u_law_end`` were 0.77 ns after the mean.
      - serious
      - The tree builder's own legalization joined macros and a blockage
-       5.9 um apart into one obstruction and moved buffers to its edge. It
-       now runs without it, ungated clock buffers get a clone beyond a macro,
-       and a leaf over 200 um gets a clone for its far half.
-     - ``make physical-clock-report``; ``signoff`` clocks (cscan-r8: port
-       skew 0.333 ns)
+       5.9 um apart into one obstruction and moved buffers to its edge. The
+       partition's tree now runs without it, ungated clock buffers get a
+       clone beyond a macro, and a leaf over 200 um gets a clone for its far
+       half. The top keeps the builder's legalization and no clones, since
+       with either change its first global route read setup -13.7 to
+       -29.1 ns and hold down to -8.5 ns (top-r19, top-r20).
+     - ``make physical-clock-report``; ``signoff`` clocks (cscan-r9: port
+       skew 0.497 ns, one pin at 153 ps open)
    * - CR-05
      - Recovery missed by 0.325 ns (partition) and 0.462 ns (top): the
        resets reached their pins through chains of single-strength fanout
@@ -388,5 +391,6 @@ that covers it.
        ``scan_capture`` by 0.124 ns.
      - minor
      - The path is the partition's last scan flop through the clamps to the
-       pad, and is met by the repair of the routed top.
+       port. The budget stays, and the routed top is repaired at sign-off's
+       scaling by the ECO stage.
      - ``signoff`` output setup in ``scan_capture``
