@@ -10,12 +10,24 @@ single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 
 ![Routed top, run top-r18](runs/jojoba_dsc_routed.png)
 
-The design is not signed off. `make` takes both levels from RTL to a routed
-database and GDS, and `signoff` has run whole on each with `--record`: the
-partition ends `SIGNOFF OPEN` (run cscan-r6) and the top `SIGNOFF FAIL` (run
-top-r18), the top's failures being four pending rows that no longer fail and
-are removed. What stays open is listed below and in `signoff/pending`. The
-figures below come from commit `a8197f6` and the runs that it built.
+The design is not signed off, and release 1.0 has not been made. `make`
+takes both levels from RTL to a routed database and GDS. The partition's
+layout of record is cscan-r9, whose whole `signoff` run with `--record` ends
+`SIGNOFF OPEN`: 28 checks pass and one clock pin is left at 153 ps of slew
+against 150 ps. The top's last whole sign-off run is top-r18, built before
+the present flow, and ends `SIGNOFF FAIL` on the rows listed in
+`signoff/pending`. Three later runs of the top (top-r19 to top-r21) carry the
+closure changes; their records in `runs/` say how far each got. The
+partition's figures come from commit `32abc6c` and the top's from commit
+`a841bf4`.
+
+The flow now times both levels at sign-off's scaling of the wires (1.12 and
+0.88 times the capacitance) with the LEF's via resistance, builds the
+asynchronous resets as trees, buffers wires over 750 um, and repairs the
+routed database in its ECO stage, so that the partition's sign-off reads
+within 0.15 ns of the flow's own setup figure. The top's global route on this
+flow still reads setup and hold misses far beyond top-r18's before its
+repairs (`runs/top-r20.rst`), and the cause is open.
 
 ## RTL freeze
 
@@ -41,19 +53,19 @@ one RC deck (signoff scales it by 1.12 and 0.88 for the slow and fast corners).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup -0.514 ns (4 endpoints), recovery -0.325 ns (24 reset pins); hold met | cscan-r6, `signoff` |
-| Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r6, `signoff` |
-| Partition static IR drop | 0.4% | VSS 0.049%, VDD_CS 0.038% | cscan-r6, `signoff` |
-| Partition power (workload, typical) | none | 3.24 mW | cscan-r6, `signoff` |
-| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.77 ns, 309 ps (33 pins) | cscan-r6, `signoff` |
-| Partition electrical | Liberty limits | slew up to 3.38 ns at 27 pins, load up to 418 fF at 6 pins | cscan-r6, `signoff` |
+| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup +0.869 ns, hold +0.055 ns, recovery +1.307 ns | cscan-r9, `signoff` |
+| Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r9, `signoff` |
+| Partition static IR drop, sustained window | 0.4% | VSS 0.050%, VDD_CS 0.030% | cscan-r9, `signoff` |
+| Partition power (sustained window of `workload`, typical) | none | 3.83 mW (estimate: typical SRAM view) | cscan-r9, `signoff` |
+| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.497 ns; 153 ps at 1 of 1,088 pins (open) | cscan-r9, `signoff` |
+| Partition electrical | Liberty limits | none over | cscan-r9, `signoff` |
 | Top global route | no overflow | 0 | top-r18 |
 | Top detailed route, antenna, DRC, LVS | clean | 0 violations, 0 antenna nets, DRC and LVS pass | top-r18, `signoff` |
 | Top setup, hold and recovery, every mode and corner | slack >= 0 | setup -1.896 ns (223 endpoints), recovery -0.462 ns, output setup -0.124 ns, hold -0.030 ns (2 endpoints) | top-r18, `signoff` |
 | Top electrical | Liberty limits | slew over at 1,736 pins (1,420 of them on one tie net), load over at 187 pins | top-r18, `signoff` |
 | Top clocks | slew <= 150 ps at typical | 600 ps (157 of 7,079 pins) | top-r18, `signoff` |
 | Top static IR drop | 1.2% | VSS 0.223%, VDD 0.200%, VDD_CS 0.013% | top-r18, `signoff` |
-| Top power (workload, typical) | none | 20.1 mW, the partition included | top-r18, `signoff` |
+| Top power (typical) | none | 20.1 mW over the whole `workload` run; 101.2 mW over its sustained window (estimate: typical SRAM views, `doc/power.rst`) | top-r18, `signoff` |
 | Gate-level bench (signoff), both levels | every run passes from random and all-ones starts | passes | cscan-r6, top-r18, `signoff` |
 | Flat timing across both levels | slack >= 0 | setup -1.289 ns, hold -0.109 ns, 7 misses | top-r18 and cscan-r6, `make physical-flat-timing` |
 | Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | top-r18 and cscan-r6, `make scan` |
@@ -62,41 +74,43 @@ one RC deck (signoff scales it by 1.12 and 0.88 for the slow and fast corners).
 | Clock slew at every tree pin (no clock-path limit is set) | Liberty limits | within them, least margin 0.102 ns at an SRAM clock pin | top-r18, `make physical-clock-slew` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r18, `make physical-tm2` |
 | Drawing grid outside the kit's macros | 5 nm | passes | top-r18, `make physical-grid` |
-| Static IR drop across both levels, at 1.25 times the workload's power | 2% | VDD 0.588%, VDD_CS 0.120%, VSS 0.582% | top-r18 and cscan-r6, `make physical-ir`, maps in `runs/ir_*.png` (top-r16) |
+| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 1.480%, VDD_CS 0.133%, VSS 1.261% with TopMetal2 straps of 10 um (estimate) | layouts of top-r18 and cscan-r6, `make physical-ir` (`doc/power.rst`); maps in `runs/ir_*.png` are of top-r16 |
 | Utilization over the L | 52% at the start | top 52.1% at the start, 57.3% routed; partition 52.5% and 63.4% | top-r18 and cscan-r6, `make physical-utilization` |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | cscan-r6, top-r18, `signoff` |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | cscan-r9, top-r18, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
 | Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason); partition 353 of 353 and 165 of 165 | cscan-r6, top-r18, `signoff` coverage |
 | Top cells | 27,000 planned, 54,000 ceiling | 38,887 cells at synthesis | top-r18, `signoff` |
-| Partition cells | 4,000 planned, 8,000 ceiling | 4,255 cells at synthesis | cscan-r6, `signoff` |
+| Partition cells | 4,000 planned, 8,000 ceiling | 4,255 cells at synthesis | cscan-r9, `signoff` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), the interface
+Closed: the specification (`doc/spec.rst`), the interface and register map
 (`doc/interface.rst`), the review record (`doc/design_review.rst`), the RTL,
 the reference model and the testbench (eleven runs, every pixel and C-scan
 entry checked, `doc/verification.rst`), the constraints of every mode, the
-flow of both levels from RTL to GDS, and at both levels routing, antenna,
-DRC, LVS, IR, power, coverage, mutants and the gate-level bench at their
-sign-off runs. The own checks pass, flat timing aside.
+flow of both levels from RTL to GDS, the partition's timing, electrical,
+routing, antenna, DRC, LVS, IR and gate-level checks at sign-off (cscan-r9),
+and at the top routing, antenna, DRC, LVS, coverage, mutants and the
+gate-level bench (top-r18). The hand-off checks (pin order, power intent,
+views) pass on the partition and on the layout of top-r18.
 
-Open, each with its figure in `signoff/pending`: setup and recovery at both
-levels, the top's hold on two scan data pins, slew and load at both levels,
-the partition's clock skew and the clock slew of both levels' leaf nets, and
-flat timing. Three causes are known and not yet answered:
+Open, each with its figure in `signoff/pending`:
 
-* No repair runs on the routed database in these runs, and sign-off reads
-  setup 0.5 to 0.8 ns below the flow's own extracted figure, since its slow
-  corner scales the wires' RC by 1.12. The ECO stage (`flow/common/eco.tcl`)
-  can now repair a routed database; it has run only on a copy of cscan-r3's,
-  where it cleared every setup, hold, slew and load miss of the flow's
-  constraints, and `ECO_REPAIR` stays 0 at both levels.
-* One tie cell drives 1,420 BIST pins of the top's macros, because the
-  grouping of constant loads skipped a tie whose net also drives a constant
-  output (`runs/top-r18.rst`).
-* The tree builder's leaf nets reach up to 561 um from their buffers in the
-  partition, against a cluster diameter of 60 um (`runs/cscan-r5.rst`).
+* The partition's last clock pin at 153 ps of slew (cscan-r9).
+* Every timing, electrical and clock row of the top, last measured on
+  top-r18, whose flow predates the closure changes. The top's runs on the
+  present flow (top-r19 to top-r21) read setup of -13.7 to -29.1 ns and hold
+  down to -8.9 ns on their first global route, against -8.7 and -2.1 ns for
+  top-r18, with the clock network's delay at the write buffer nearly doubled
+  on the routed estimate (`runs/top-r19.rst`, `runs/top-r20.rst`). The tree
+  builder's settings were ruled out by top-r21; the via resistance that the
+  flow now takes from the LEF (20 ohm a cut against the platform's 2) is
+  under test.
+* Flat timing across the levels, and the own checks that need the top's
+  final layout on the present flow: scan, reset and domain-off simulation,
+  IR maps, hand-off views of the top and `make handoff`.
+* Release 1.0: no `make signoff` from a clean checkout has been run.
 
 The sustained workload runs at `DECIM` 4 rather than the plan's 2, so that a
 sector still outlasts an image at four lanes (design review DR-04).
