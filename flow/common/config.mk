@@ -48,6 +48,9 @@ export ECO_REPAIR ?= 1
 export MAX_WIRE_LENGTH = 750
 export GROUTE_WIRE_LENGTH_REPAIR ?= 1
 
+# Clock nets held from the repairs of placement, where a level asks for it
+export PLACE_HOLD_CLOCK_NETS ?= 1
+
 # Asynchronous resets are built as trees of clusters of this buffer, behind these delay cells at the root
 export RESET_TREE_BUFFER = sg13g2_buf_8
 export RESET_TREE_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1

@@ -76,10 +76,10 @@ buffer_ports
 group_tie_loads 8 20
 
 # Build the asynchronous resets as trees of clusters, then buffer every wire longer than the level's limit
-# The clock nets are held for the tree builder: repair buffers on them stood up to 1,297 um from their loads at the
-# top (layout of top-r18).
+# Where the level asks for it, the clock nets are held for the tree builder: repair buffers on them stood up to
+# 1,297 um from their loads at the top (layout of top-r18).
 build_reset_trees $::env(RESET_TREE_BUFFER) 8
-set clock_nets [clock_network_nets]
+set clock_nets [expr {$::env(PLACE_HOLD_CLOCK_NETS) ? [clock_network_nets] : {}}]
 foreach net $clock_nets {
   $net setDoNotTouch 1
 }

@@ -89,6 +89,13 @@ export PARTITION_LATENCY = $(CSCAN_VIEWS)/clock_latency.txt
 export CTS_OBSTRUCTION_AWARE = 1
 export GROUTE_WIRE_LENGTH_REPAIR = 0
 
+# Clock nets left to the placement's repairs
+# Held from them, the store's read-data registers on both sides of the bank rows hung on one gated tree whose
+# leaves the routes took round the banks: globally routed, a copy of top-r21's tree clocked u_store.rd_data[202] at
+# 9.73 ns at the fast corner against a mean of about 2.4 ns, and hold missed by 6.9 ns. top-r18's repair buffers split
+# those nets by place before the tree was built.
+export PLACE_HOLD_CLOCK_NETS = 0
+
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
 # -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
