@@ -103,10 +103,11 @@ Open, each with its figure in `signoff/pending`:
   present flow (top-r19 to top-r21) read setup of -13.7 to -29.1 ns and hold
   down to -8.9 ns on their first global route, against -8.7 and -2.1 ns for
   top-r18, with the clock network's delay at the write buffer nearly doubled
-  on the routed estimate (`runs/top-r19.rst`, `runs/top-r20.rst`). The tree
-  builder's settings were ruled out by top-r21; the via resistance that the
-  flow now takes from the LEF (20 ohm a cut against the platform's 2) is
-  under test.
+  on the routed estimate (`runs/top-r19.rst` to `runs/top-r21.rst`). The
+  tree builder's settings and the via resistance were ruled out. The store's
+  read-data registers on both sides of the bank rows came out 7 ns late at
+  the fast corner, because the placement now held the clock nets from the
+  repair that had split them by place in top-r18; top-r22 tests that cause.
 * Flat timing across the levels, and the own checks that need the top's
   final layout on the present flow: scan, reset and domain-off simulation,
   IR maps, hand-off views of the top and `make handoff`.
