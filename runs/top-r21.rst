@@ -28,12 +28,17 @@ clock miss::
 
 The store's read-data registers sit in the rows on both sides of the bank
 rows, under one clock gate each, and on the routed estimate their clock
-arrives 7 ns after the mean at the fast corner. In top-r18 the placement's
-repair had buffered those gated nets before the tree was built, which split
-them by place, and its first global route read hold -2.1 ns. From top-r19 on
-the placement held the clock nets from repair, so the tree builder took each
-gate's registers on both sides of the banks as one group, and its leaves were
-routed round the banks' ends.
+arrives 7 ns after the mean at the fast corner, on leaves routed round the
+banks' ends.
 
-The next run (top-r22) leaves the top's clock nets to the placement's repairs
-again (``PLACE_HOLD_CLOCK_NETS = 0``) and keeps every other change.
+Held clock nets were suspected first, since the placement had held them from
+repair since top-r19, and a run with them left to repair was started. Its
+placement inserted the same 6,132 buffers in 1,516 nets and its tree step
+read the same figures as top-r21 (mean insertion delay 3.455 ns, setup
+-0.120 ns), since ``repair_design`` leaves clock nets alone. It was stopped
+after the tree step, and the hold stays.
+
+The other change that reaches the store's channels is the 750 um rule at
+placement, which put those 6,132 buffers on 1,516 nets, where top-r18's
+placement had none. top-r22 leaves the rule out of the top's placement
+(``PLACE_WIRE_LENGTH_REPAIR = 0``).

@@ -46,6 +46,7 @@ export ECO_REPAIR ?= 1
 # Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst), and
 # whether the repairs at global route apply it too
 export MAX_WIRE_LENGTH = 750
+export PLACE_WIRE_LENGTH_REPAIR ?= 1
 export GROUTE_WIRE_LENGTH_REPAIR ?= 1
 
 # Clock nets held from the repairs of placement, where a level asks for it

@@ -83,7 +83,7 @@ set clock_nets [expr {$::env(PLACE_HOLD_CLOCK_NETS) ? [clock_network_nets] : {}}
 foreach net $clock_nets {
   $net setDoNotTouch 1
 }
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design {*}[expr {$::env(PLACE_WIRE_LENGTH_REPAIR) ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }

@@ -89,12 +89,11 @@ export PARTITION_LATENCY = $(CSCAN_VIEWS)/clock_latency.txt
 export CTS_OBSTRUCTION_AWARE = 1
 export GROUTE_WIRE_LENGTH_REPAIR = 0
 
-# Clock nets left to the placement's repairs
-# Held from them, the store's read-data registers on both sides of the bank rows hung on one gated tree whose
-# leaves the routes took round the banks: globally routed, a copy of top-r21's tree clocked u_store.rd_data[202] at
-# 9.73 ns at the fast corner against a mean of about 2.4 ns, and hold missed by 6.9 ns. top-r18's repair buffers split
-# those nets by place before the tree was built.
-export PLACE_HOLD_CLOCK_NETS = 0
+# No long-wire rule at placement either
+# With it, placement put 6,132 buffers on 1,516 nets, and from top-r19 to top-r21 the first global route read hold
+# misses of 6.9 to 8.9 ns, where the store's read-data registers were clocked 7 ns after the mean at the fast corner
+# on routes round the banks. top-r18, without the rule, read -2.1 ns (top-r22 is the test).
+export PLACE_WIRE_LENGTH_REPAIR = 0
 
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup

@@ -104,10 +104,11 @@ Open, each with its figure in `signoff/pending`:
   down to -8.9 ns on their first global route, against -8.7 and -2.1 ns for
   top-r18, with the clock network's delay at the write buffer nearly doubled
   on the routed estimate (`runs/top-r19.rst` to `runs/top-r21.rst`). The
-  tree builder's settings and the via resistance were ruled out. The store's
-  read-data registers on both sides of the bank rows came out 7 ns late at
-  the fast corner, because the placement now held the clock nets from the
-  repair that had split them by place in top-r18; top-r22 tests that cause.
+  tree builder's settings, the via resistance and the clock nets held at
+  placement were ruled out. The store's read-data registers on both sides of
+  the bank rows come out 7 ns late at the fast corner on routes round the
+  banks; top-r22 tests whether the 750 um rule's 6,132 buffers at placement
+  are the cause.
 * Flat timing across the levels, and the own checks that need the top's
   final layout on the present flow: scan, reset and domain-off simulation,
   IR maps, hand-off views of the top and `make handoff`.
