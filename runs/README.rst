@@ -103,5 +103,5 @@ cscan-r8   sign-off run     +0.685    0.00      +0.072    0      \-          \- 
 cscan-r9   sign-off run     +0.725    0.00      +0.055    0      \-          \-      ``cscan-r8.rst``
 ========== ================ ========= ========= ========= ====== =========== ======= =========================
 
-``cscan_routed.png`` is the routed partition of ``cscan-r3``, with signal
+``cscan_routed.png`` is the routed partition of ``cscan-r9``, with signal
 wires and without the power grid and fill.
