@@ -68,9 +68,9 @@ one RC deck (signoff scales it by 1.12 and 0.88 for the slow and fast corners).
 | Top power (typical) | none | 20.1 mW over the whole `workload` run; 101.2 mW over its sustained window (estimate: typical SRAM views, `doc/power.rst`) | top-r18, `signoff` |
 | Gate-level bench (signoff), both levels | every run passes from random and all-ones starts | passes | cscan-r6, top-r18, `signoff` |
 | Flat timing across both levels | slack >= 0 | setup -1.289 ns, hold -0.109 ns, 7 misses | top-r18 and cscan-r6, `make physical-flat-timing` |
-| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | top-r18 and cscan-r6, `make scan` |
-| Four-state reset | no control output unknown | passes | top-r18 and cscan-r6, `make gatesim` |
-| Domain-off simulation | no unknown, resumes after reload | passes: 10 lines, 671 beats against the model | top-r18 and cscan-r6, `make gatesim` |
+| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | netlists of top-r18 and cscan-r9, `tests/scan/run.sh` |
+| Four-state reset | no control output unknown | passes | netlists of top-r18 and cscan-r9, `tests/gatesim/run.sh reset` |
+| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes: 10 lines against the model, five power losses | netlists of top-r18 and cscan-r9, `tests/gatesim/run.sh domain_off` |
 | Clock slew at every tree pin (no clock-path limit is set) | Liberty limits | within them, least margin 0.102 ns at an SRAM clock pin | top-r18, `make physical-clock-slew` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r18, `make physical-tm2` |
 | Drawing grid outside the kit's macros | 5 nm | passes | top-r18, `make physical-grid` |
