@@ -467,12 +467,18 @@ south edge within the partition's span. TopMetal2 lines wider than 5 um keep
 grid uses Metal1, Metal5 and TopMetal1, with its supply pins on TopMetal1,
 and no VDD metal crosses it.
 
-Every signal wire longer than 750 um is given a repeater. At the slow corner
+In the partition, every signal wire longer than 750 um is given a repeater
+at placement and again at global route. At the slow corner
 a ``sg13g2_buf_4`` has about 0.11 ns of intrinsic delay, 1.09 kOhm of drive
 and 3.6 fF of input capacitance, and a routed wire has 2.07 Ohm and 0.194 fF
 per um (the nominal 0.173 fF scaled by 1.12, as sign-off scales it). The
 repeater spacing that gives the least delay per length,
-sqrt(2 (t0 + R Cin) / (r c)), is then 750 um, at about 0.52 ns per mm.
+sqrt(2 (t0 + R Cin) / (r c)), is then 750 um, at about 0.52 ns per mm. The
+top applies the rule only in its ECO stage, on extracted routes. With the
+rule, the top's placement repair put 6,132 buffers on 1,516 nets, against
+4,710 on 997 without it, and on the first global route the store's clock
+leaves arrived 7 ns late and hold missed by up to 8.9 ns (runs top-r19 to
+top-r21), where without it hold missed by 0.28 ns (run top-r22).
 
 The asynchronous resets are distributed as trees of ``sg13g2_buf_8`` cells,
 each driving at most eight loads grouped by place. They are timed as data
