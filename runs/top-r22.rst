@@ -1,0 +1,42 @@
+top-r22: no long-wire rule at the top's placement
+=================================================
+
+top-r22 is ``make route-top`` at 8 threads on commit ``a25e561``
+with ``PLACE_WIRE_LENGTH_REPAIR = 0`` at the top: its placement repair runs
+without the 750 um rule, as top-r18's did, and every other closure change
+stays (sign-off's scaling, reset trees, the ECO stage, the tie grouping, the
+frozen outline and the wider TopMetal2 straps). It ran on the views of
+cscan-r9, with synthesis, floorplan and grid taken over from top-r20.
+
+Placement and global route
+--------------------------
+
+The placement repair inserted 4,710 buffers in 997 nets, against 6,132 in
+1,516 with the rule. The tree step read a mean insertion delay of 3.457 ns
+and setup +0.002 ns. The first global route needed 12 extra iterations,
+where top-r19 to top-r21 needed two series of 50::
+
+    global route before repair: setup WNS -2.724 ns TNS -172.83 ns (slow), hold WNS -0.280 ns (fast)
+    global route: after design_1, setup WNS -1.264 ns TNS -67.90 ns (slow), hold WNS -0.280 ns (fast)
+    global route: after timing_1, setup WNS -0.610 ns TNS -2.64 ns (slow), hold WNS -0.281 ns (fast)
+    global route: after design_2, setup WNS -2.548 ns TNS -90.00 ns (slow), hold WNS -0.281 ns (fast)
+    global route: after timing_2, setup WNS -3.902 ns TNS -110.96 ns (slow), hold WNS -0.281 ns (fast)
+    global route: after design_last, setup WNS 0.146 ns TNS 0.00 ns (slow), hold WNS -0.281 ns (fast)
+
+========================= ============ ============ ============ ============
+First global route        top-r18      top-r19      top-r21      top-r22
+========================= ============ ============ ============ ============
+long-wire rule, placement no           yes          yes          no
+extra iterations          50           100          100          12
+setup before repair       -8.656 ns    -13.658 ns   -24.763 ns   -2.724 ns
+hold before repair        -2.087 ns    -1.337 ns    -8.861 ns    -0.280 ns
+========================= ============ ============ ============ ============
+
+top-r18's and top-r22's figures are on different parasitics (top-r22's at
+sign-off's scaling), so they compare loosely. The 1,422 extra buffers that the
+rule placed crowded the channels round the store, and the first global
+route's detours there took the store's clock leaves 7 ns late.
+
+Each incremental route after a repair moved setup by up to 3 ns, and the
+hold repair left 0.281 ns, which the ECO stage takes up on the extracted
+routes.
