@@ -19,7 +19,7 @@ the present flow, and ends `SIGNOFF FAIL` on the rows listed in
 `signoff/pending`. Three later runs of the top (top-r19 to top-r21) carry the
 closure changes; their records in `runs/` say how far each got. The
 partition's figures come from commit `32abc6c` and the top's from commit
-`a841bf4`.
+`a8197f6`.
 
 The flow now times both levels at sign-off's scaling of the wires (1.12 and
 0.88 times the capacitance) with the LEF's via resistance, builds the
