@@ -304,8 +304,10 @@ that covers it.
        missed by 1.896 ns on one flop-to-flop hop.
      - serious
      - Every wire over 750 um gets a repeater, the slow corner's ``buf_4``
-       spacing (specification, floorplan section), at placement, global
-       route and ECO, and slew and load are repaired once more after the
+       spacing (specification, floorplan section): in the partition at
+       placement, global route and ECO, at the top in the ECO stage alone,
+       since at its placement the rule crowded the store's channels
+       (top-r19 to top-r22). Slew and load are repaired once more after the
        last hold repair, which had put its buffers at the driver.
      - ``signoff`` slack and electrical at the top
    * - CR-03
