@@ -16,8 +16,10 @@ layout of record is cscan-r9, whose whole `signoff` run with `--record` ends
 `SIGNOFF OPEN`: 28 checks pass and one clock pin is left at 153 ps of slew
 against 150 ps. The top's last whole sign-off run is top-r18, built before
 the present flow, and ends `SIGNOFF FAIL` on the rows listed in
-`signoff/pending`. Three later runs of the top (top-r19 to top-r21) carry the
-closure changes; their records in `runs/` say how far each got. The
+`signoff/pending`. Four later runs of the top (top-r19 to top-r22) carry the
+closure changes; their records in `runs/` say how far each got. top-r22, the
+first to reach detailed routing, routed with no violation and was in its
+antenna rounds when these figures were written. The
 partition's figures come from commit `32abc6c` and the top's from commit
 `a8197f6`.
 
@@ -25,9 +27,11 @@ The flow now times both levels at sign-off's scaling of the wires (1.12 and
 0.88 times the capacitance) with the LEF's via resistance, builds the
 asynchronous resets as trees, buffers wires over 750 um, and repairs the
 routed database in its ECO stage, so that the partition's sign-off reads
-within 0.15 ns of the flow's own setup figure. The top's global route on this
-flow still reads setup and hold misses far beyond top-r18's before its
-repairs (`runs/top-r20.rst`), and the cause is open.
+within 0.15 ns of the flow's own setup figure. At the top the 750 um rule
+at placement crowded the store's channels and made the first global route
+read hold misses of up to 8.9 ns, so the top applies it in its ECO stage
+alone, and top-r22's first global route read setup -2.7 ns and hold -0.28 ns
+before repair (`runs/top-r22.rst`).
 
 ## RTL freeze
 
@@ -98,17 +102,12 @@ views) pass on the partition and on the layout of top-r18.
 Open, each with its figure in `signoff/pending`:
 
 * The partition's last clock pin at 153 ps of slew (cscan-r9).
-* Every timing, electrical and clock row of the top, last measured on
-  top-r18, whose flow predates the closure changes. The top's runs on the
-  present flow (top-r19 to top-r21) read setup of -13.7 to -29.1 ns and hold
-  down to -8.9 ns on their first global route, against -8.7 and -2.1 ns for
-  top-r18, with the clock network's delay at the write buffer nearly doubled
-  on the routed estimate (`runs/top-r19.rst` to `runs/top-r21.rst`). The
-  tree builder's settings, the via resistance and the clock nets held at
-  placement were ruled out. The store's read-data registers on both sides of
-  the bank rows come out 7 ns late at the fast corner on routes round the
-  banks; top-r22 tests whether the 750 um rule's 6,132 buffers at placement
-  are the cause.
+* Every timing, electrical and clock row of the top, last measured by
+  sign-off on top-r18, whose flow predates the closure changes. top-r19 to
+  top-r21 were stopped at global route with setup down to -29.2 ns and hold
+  down to -9.2 ns, which the 750 um rule at placement caused
+  (`runs/top-r19.rst` to `runs/top-r22.rst`). top-r22, without it, has no
+  sign-off run yet.
 * Flat timing across the levels, and the own checks that need the top's
   final layout on the present flow: scan, reset and domain-off simulation,
   IR maps, hand-off views of the top and `make handoff`.
