@@ -54,6 +54,7 @@ top-r18      4       sign-off run        -1.078    -15.68     -0.056    0       
 top-r19      4       global route        -42.900   -2,104.48  -1.324    0         \-     \-          \-
 top-r20      4       global route        -29.085   -2,894.66  -8.484    \-        \-     \-          \-
 top-r21      4       global route        -29.193   -1,701.61  -9.220    0         \-     \-          \-
+top-r22      4       detailed route      +0.146    0.00       -0.281    0         0      \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 From cscan-r8 and top-r19 on, the flow's figures are timed at sign-off's
@@ -61,7 +62,9 @@ scaling (capacitance times 1.12 at the slow corner and 0.88 at the fast one),
 and the partition's are after the ECO stage. top-r19's row is its global
 route after the first repair round, where it was stopped (``top-r19.rst``),
 top-r20's its first global route before repair (``top-r20.rst``) and
-top-r21's again after the first repair round (``top-r21.rst``).
+top-r21's again after the first repair round (``top-r21.rst``). top-r22's is
+its global route after the repairs, and its DRC the detailed router's count
+before the antenna rounds (``top-r22.rst``).
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
