@@ -40,3 +40,11 @@ route's detours there took the store's clock leaves 7 ns late.
 Each incremental route after a repair moved setup by up to 3 ns, and the
 hold repair left 0.281 ns, which the ECO stage takes up on the extracted
 routes.
+
+Detailed route
+--------------
+
+The first detailed route ended with no violation after 13 iterations, about
+20 minutes at 8 threads. The antenna check then found 280 nets over the
+ratio, and the first antenna round's route was down to 52 violations in its
+sixth iteration, at one thread, when this record was written.
