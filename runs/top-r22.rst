@@ -44,7 +44,7 @@ routes.
 Detailed route
 --------------
 
-The first detailed route ended with no violation after 13 iterations, about
+The first detailed route ended with no violation after five iterations, about
 20 minutes at 8 threads. The antenna check then found 280 nets over the
 ratio, and the first antenna round's route was down to 52 violations in its
 sixth iteration, at one thread, when this record was written.
