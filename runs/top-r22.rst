@@ -46,5 +46,7 @@ Detailed route
 
 The first detailed route ended with no violation after five iterations, about
 20 minutes at 8 threads. The antenna check then found 280 nets over the
-ratio, and the first antenna round's route was down to 52 violations in its
-sixth iteration, at one thread, when this record was written.
+ratio. The first antenna round's route took about 40 minutes, most of it on
+one thread in a few tiles that held 52 violations, and ended with none, and
+the check then found 22 nets over the ratio, for the second round, which was
+running when this record was written.
