@@ -48,5 +48,20 @@ The first detailed route ended with no violation after five iterations, about
 20 minutes at 8 threads. The antenna check then found 280 nets over the
 ratio. The first antenna round's route took about 40 minutes, most of it on
 one thread in a few tiles that held 52 violations, and ended with none, and
-the check then found 22 nets over the ratio, for the second round, which was
-running when this record was written.
+the check then found 22 nets over the ratio. The second round left 6 and
+the third 1, each routed without a violation.
+
+ECO stage
+---------
+
+The routed database, extracted in a session of its own at sign-off's
+scaling, read::
+
+    eco: routed, setup WNS -0.750 ns (slow), hold WNS 0.150 ns (slow) -0.069 ns (fast), 110 slew and 129 capacitance misses
+
+against top-r18's sign-off figures of setup -1.896 ns, hold -0.030 ns and
+slew over the limit at 1,736 pins. The first ECO round's repair buffered 26
+pins after ``repair_design``, and its detailed route, which the changed nets'
+removed wires turned into a route of the whole top (40,865 violations after
+its first iteration), was still running when this record was written. No
+sign-off run has been made on top-r22.
