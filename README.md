@@ -18,8 +18,10 @@ against 150 ps. The top's last whole sign-off run is top-r18, built before
 the present flow, and ends `SIGNOFF FAIL` on the rows listed in
 `signoff/pending`. Four later runs of the top (top-r19 to top-r22) carry the
 closure changes; their records in `runs/` say how far each got. top-r22, the
-first to reach detailed routing, routed with no violation and was in its
-antenna rounds when these figures were written. The
+first to reach detailed routing, routed with no violation, and on the flow's
+own extraction at sign-off's scaling read setup -0.750 ns and hold -0.069 ns
+before its ECO repair, which was running when these figures were written
+(sign-off read -1.896 and -0.030 ns on top-r18). The
 partition's figures come from commit `32abc6c` and the top's from commit
 `a8197f6`.
 
