@@ -63,5 +63,11 @@ against top-r18's sign-off figures of setup -1.896 ns, hold -0.030 ns and
 slew over the limit at 1,736 pins. The first ECO round's repair buffered 26
 pins after ``repair_design``, and its detailed route, which the changed nets'
 removed wires turned into a route of the whole top (40,865 violations after
-its first iteration), was still running when this record was written. No
-sign-off run has been made on top-r22.
+its first iteration), had 3,298 violations left after 45 minutes when this
+record was written. No sign-off run has been made on top-r22.
+
+At the partition the same stage rerouted its few changed nets in minutes. At
+the top the first ECO round's route costs as much as the first detailed route
+and converges more slowly, so the stage needs to keep the unchanged wires
+(the notes on metal-only ECOs: destroy only the touched nets' wires inside an
+incremental global route) before it can serve the top within a session.
