@@ -44,10 +44,11 @@ export ROUTE_ANTENNA_ROUNDS ?= 3
 export ECO_REPAIR ?= 1
 
 # Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst), and
-# whether the repairs at global route apply it too
+# whether the repairs at placement, at global route and on the routed database apply it
 export MAX_WIRE_LENGTH = 750
 export PLACE_WIRE_LENGTH_REPAIR ?= 1
 export GROUTE_WIRE_LENGTH_REPAIR ?= 1
+export ECO_WIRE_LENGTH_REPAIR ?= 1
 
 # Clock nets held from the repairs of placement, where a level asks for it
 export PLACE_HOLD_CLOCK_NETS ?= 1

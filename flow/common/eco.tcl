@@ -174,7 +174,8 @@ if {$::env(ECO_REPAIR)} {
     global_route -start_incremental
     estimate_parasitics -placement
     read_extracted
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
+    set wire_length [expr {$::env(ECO_WIRE_LENGTH_REPAIR) ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
+    repair_design -slew_margin 20 -cap_margin 20 {*}$wire_length
 
     # Buffer the pins that repair_design leaves over a limit: a load halfway from its driver, a driver beside itself
     # The resizer sizes its repeaters by each net's Steiner tree, and the routes along the table's pin edge run over

@@ -95,6 +95,12 @@ export GROUTE_WIRE_LENGTH_REPAIR = 0
 # on routes round the banks. top-r18, without the rule, read -2.1 ns (top-r22 is the test).
 export PLACE_WIRE_LENGTH_REPAIR = 0
 
+# No long-wire rule on the routed database either
+# With it, the first ECO round of top-r22 found 1,180 long wires and put 1,439 buffers on 1,293 nets, so that the
+# detailed route rerouted the whole top (40,865 violations after its first iteration) and had not ended after 45
+# minutes.
+export ECO_WIRE_LENGTH_REPAIR = 0
+
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
 # -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
