@@ -1,13 +1,13 @@
 jojoba-dsc interface
 ====================
 
-``jojoba_dsc`` is seen from outside through its ports, three AXI4-Stream
-interfaces and the registers that its configuration ring reaches. This
-document specifies all of them, with the outcome wherever two requests can
-meet on one address or resource. All signals are active high unless their
-name ends in ``_n``. Every input and output of the core domain is sampled or
-launched on the rising edge of ``clk``, and every ring signal on the rising
-edge of ``ring_clk``.
+``jojoba_dsc`` takes envelope samples from the beamformer on one AXI4-Stream
+input and sends pixel beats and C-scan lines on two AXI4-Stream outputs. You
+reach its registers through a serial configuration ring. Wherever two requests
+can meet on one address or resource, the outcome is given below. All signals
+are active high unless their name ends in ``_n``. Every input and output of the
+core domain is sampled or launched on the rising edge of ``clk``, and every
+ring signal on the rising edge of ``ring_clk``.
 
 Ports
 -----
@@ -84,7 +84,7 @@ Port            Dir   Width Description
 =============== ===== ===== ========================================================
 test_mode       in    1     0 in functional use
 scan_en         in    1     scan shift enable
-scan_in         in    24    chain inputs: 0 ring, 1 to 19 core, 20 to 23 C-scan
+scan_in         in    24    chain inputs (0 ring, 1 to 19 core, 20 to 23 C-scan)
 scan_out        out   24    chain outputs, low in functional use
 =============== ===== ===== ========================================================
 
@@ -126,10 +126,11 @@ has been issued and a sector is ready, taking the oldest ready sector. An image
 is 24,576 beats in raster order, frame addresses 0 to 24,575, with
 ``m_pix_tlast`` on the last. Clearing ``run`` lets the image in progress finish.
 
-Pixel ``(x, y)`` is computed from the sector by the grid, as the specification
-describes: bilinear interpolation of the node positions, the edge tests, and
-bilinear interpolation of the four neighbouring points with 6-bit fractions and
-the rounding ``(sum + 2048) >> 12``. A pixel outside the sector is 0.
+Pixel ``(x, y)`` is computed from the sector through the grid, as the
+specification describes. The node positions are interpolated bilinearly to
+the pixel, the result passes the edge tests, and the four neighbouring points
+are interpolated bilinearly with 6-bit fractions and the rounding
+``(sum + 2048) >> 12``. A pixel outside the sector is 0.
 
 C-scan line
 ~~~~~~~~~~~
@@ -161,15 +162,15 @@ A law belongs to the line that is accumulating in the cycle in which its last
 sample is accepted at ``s_beam`` (its ``tlast`` sample, or its sample
 256 x ``DECIM`` - 1 if cut). An ``enc_step`` in cycle ``s`` closes the line for
 every law whose last sample was accepted in cycle ``s`` or earlier. The line
-then streams, ``m_cs_tuser`` giving its line number: 0 for the first line after
-the partition's reset, one more for each line.
+then streams with its line number on ``m_cs_tuser``. The first line after the
+partition's reset is number 0, and each later line counts one more.
 
 A step that arrives while the previous line is still streaming, or while an
 earlier step still waits for law-end work, sets ``STATUS.cs_overrun`` and does
 not close the line, and the next step closes both steps' laws. The engine
-judges a step against its own stream, and the always-on slice can hold up to
-four beats, and a step reaches the engine five cycles after ``enc_step``, so
-at ``m_cs`` the rule reads as follows. A step four or more cycles before the
+judges a step against its own stream. Because the always-on slice can hold up
+to four beats and a step reaches the engine five cycles after ``enc_step``,
+the rule reads as follows at ``m_cs``. A step four or more cycles before the
 handshake of beat 59 of the streaming line is always an overrun. A step 8 or
 more cycles after the handshake of beat 63 never is. Between the two, either
 outcome may occur.
@@ -380,8 +381,9 @@ Bits  Field    Access Reset   Description
 Writing 1 is a request. Encoder steps are ignored from then on, while laws
 still accumulate. A step that already reached the partition is still taken.
 Since a ring write lands in a ``clk`` cycle that the ring does not fix, the
-outcome for a step given near the write is free. The line that is streaming, or that such a step closes, finishes
-through its ``m_cs_tlast`` handshake under any back-pressure. When the
+outcome for a step given near the write is free. The line that is streaming,
+or that such a step closes, finishes through its ``m_cs_tlast`` handshake
+under any back-pressure. When the
 partition and the always-on C-scan slice have been idle for four cycles, the
 stream clamps close and ``STATUS.cs_isolated`` sets.
 
@@ -498,9 +500,9 @@ Reset                   What it does
 ======================= =================================================================
 
 ``rst_n`` must be low for at least three ``ring_clk`` periods (150 ns), and
-``ring_rst_n`` for at least three ``ring_clk`` edges, with both clocks
-running. The first access after a reset ends is served normally: a sample in
-the first cycle in which ``s_beam_tready`` is high, and a ring frame at the
-first ``ring_upd`` after ``ring_rst_n`` or ``rst_n`` has been high for three
-``ring_clk`` edges. Apply both resets together at power-up, because only
+``ring_rst_n`` for at least three ``ring_clk`` edges, with both clocks running.
+The first access after a reset ends is served normally. This holds for a sample
+in the first cycle in which ``s_beam_tready`` is high, and for a ring frame at
+the first ``ring_upd`` after ``ring_rst_n`` or ``rst_n`` has been high for
+three ``ring_clk`` edges. Apply both resets together at power-up, because only
 ``ring_rst_n`` clears ``lost``.

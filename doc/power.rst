@@ -2,11 +2,12 @@ jojoba-dsc power and IR drop
 ============================
 
 The block draws its largest current in the sustained workload, with the C-scan
-domain on and every lane busy. Power and static IR drop are measured over that
-part of the testbench's ``workload`` run alone. Every figure on this page is
-at the typical corner (1.20 V, 25 C) in the mode ``func_cs_on``, from activity
-simulated without cell delays, so glitch power is left out. The figures are
-estimates, because they rest on the SRAMs' typical Liberty alone.
+domain on and every lane busy. Power and static IR drop are therefore measured
+over that part of the testbench's ``workload`` run alone. Every figure on this
+page was taken on the layouts of top-r18 and cscan-r6, at the typical corner
+(1.20 V, 25 C) in the mode ``func_cs_on``. The activity was simulated without
+cell delays, so glitch power is left out. The figures are estimates, because
+they rest on the SRAMs' typical Liberty alone.
 
 Sustained window
 ----------------
@@ -15,9 +16,11 @@ The ``workload`` run first loads the 825 grid nodes over the ring at 50 ns,
 which takes about 3.5 ms, and then makes one image of 49,361 cycles. Power
 averaged over the whole run is therefore mostly that of the grid load. The
 run prints the bounds of image 0 as the figures ``sustained_from_ns`` and
-``sustained_to_ns``, and both ``signoff/jojoba_dsc.toml`` and
-``signoff/cscan.toml`` name them as ``[power] from_ns`` and ``to_ns``. The
-partition is tested in the top's bench, so its window is the same.
+``sustained_to_ns``, which ``signoff/jojoba_dsc.toml`` and
+``signoff/cscan.toml`` both give as ``[power] from_ns`` and ``to_ns``. The
+partition is tested in the top's bench, so its window is the same. The table
+gives the window of the ``workload`` run behind the power figures of top-r18
+and cscan-r6.
 
 ======================= ======================================================
 Property                Value
@@ -38,9 +41,9 @@ Power
 The table compares the whole run, on which ``signoff`` judged top-r18, with
 the sustained window on the same layouts (``signoff run --only power,ir`` on
 the layouts of top-r18 and cscan-r6). The groups are those of the ``power``
-check. The macro group holds the ten SRAMs of the top and the partition,
-which counts with the power of its own run over the same window. That run was
-not a whole one, so the top's run was given its 4.20 mW as
+check. The macro group holds the ten SRAMs of the top and the partition. The
+partition counts with the power of its own run over the same window. Because
+that run was not a whole one, its 4.20 mW was passed to the top's run as
 ``power.macro_mw``.
 
 =============================== ============ ================
@@ -64,13 +67,15 @@ combinational cells from 0.04 to 0.13 mW. Its three SRAMs draw under 3 uW.
 SRAM read power
 ~~~~~~~~~~~~~~~
 
-Each store bank reads in 72% of the cycles of the window, which makes 5.7
-reads a cycle over the eight banks, and each grid SRAM reads in 26%. The
+On the layout of top-r18, each store bank reads in 72% of the cycles of the
+window, which makes 5.7 reads a cycle over the eight banks, and each grid SRAM
+reads in 26%. The
 timer takes ``A_MEN``, ``A_WEN`` and ``A_REN`` as independent when it weighs
 the clock pin's energy of each enable state. The wrapper drives ``A_MEN`` as
 ``A_REN`` or ``A_WEN``, so that reading squares the share of read cycles and
 leaves out about a third of the read energy. ``make physical-sram-power``
-computes the same clock pin power from the joint states of the enables.
+computes the same clock pin power from the joint states of the enables. The
+table gives its result on the layouts of top-r18 and cscan-r6.
 
 =========================== ============ ================ ==========
 Clock pins of SRAMs, mW     Timer        Joint states     Added
@@ -79,8 +84,9 @@ top, ten 512x64 SRAMs       33.99        49.80            15.81
 partition, three 64x64      0.00         0.08             0.08
 =========================== ============ ================ ==========
 
-With the joint states the sustained power of the block is about 117 mW.
-The ``power`` and ``ir`` checks of ``signoff`` use the timer's 101.23 mW.
+With the joint states, the sustained power of the block on the layout of
+top-r18 is about 117 mW. The ``power`` and ``ir`` checks of ``signoff`` use
+the timer's 101.23 mW.
 
 IR drop
 -------
@@ -121,7 +127,8 @@ joint states, so that estimate exceeds the top's share, while the sum of both
 levels stays within 2%.
 
 ``signoff`` judges each level at the sustained power itself, against 1.2% at
-the top and 0.4% in the partition.
+the top and 0.4% in the partition. The table gives its drop on the layouts of
+top-r18 and cscan-r6.
 
 ====== ===================== ===================== ====================
 Rail   Top, whole run        Top, window           Partition, window
@@ -136,13 +143,13 @@ joint-state power raised the worst VDD drop of ``make physical-ir`` by 5%,
 which would take this one to about 1.11%. This analysis was not run with
 that power.
 
-Note that ``make physical-ir`` finds 4.9 mV on VSS inside the partition at
-1.25 times its power, where the ``ir`` check of ``signoff`` finds 0.76 mV at
-the power itself. The two analyses feed the same 19 pins, and the cause of
-the difference has not been found.
+Note that on the layout of cscan-r6 ``make physical-ir`` finds 4.9 mV on VSS
+inside the partition at 1.25 times its power, where the ``ir`` check of
+``signoff`` finds 0.76 mV at the power itself. The two analyses feed the same
+19 pins, and the cause of the difference has not been found.
 
-To repeat the analysis, run ``signoff`` on the partition and then on the top,
-and then ``make physical-ir``. The top counts the partition with the power of
-the partition's latest whole run on the same GDS, so run the partition whole
-first. Give ``TOP_POWER`` and ``PARTITION_POWER`` to read runs whose folder is
-not ``build/signoff``.
+To repeat the analysis, you run ``signoff`` on the partition and then on the
+top, and then ``make physical-ir``. The top counts the partition with the
+power of the partition's latest whole run on the same GDS, so run the
+partition whole first. To read runs whose folder is not ``build/signoff``,
+set ``TOP_POWER`` and ``PARTITION_POWER`` to their power reports.

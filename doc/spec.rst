@@ -8,16 +8,16 @@ per encoder step. The block runs on the DDR2 controller's half-rate clock
 (``clk``, 115 MHz, 8.695 ns) in IHP SG13G2, holds 13 single-port SRAM macros and
 is hardened in two levels.
 
-Everything seen at the ports and registers is specified in the interface
-document (ports, stream rules, ring frame, register map and the outcome where
-requests meet). This document describes how the block is built: levels, units,
-pipeline, memories, clocks, resets, power and floorplan.
+What you see at the ports and registers is specified in the interface
+document, which gives the ports, the stream rules, the ring frame and the
+register map, with the outcome wherever requests meet. This document describes
+how the block is built.
 
 Levels
 ------
 
 ================ ============ ===================== ================ ===============
-Level            Module       Supply                SRAM macros      Planned cells
+Level            Module       Supply                SRAM macros      Cell budget
 ================ ============ ===================== ================ ===============
 top              jojoba_dsc   VDD (always on)       8 store, 2 grid  27,000
 partition        cscan        VDD_CS (switched)     1 table, 2 line  4,000
@@ -111,8 +111,8 @@ Each case sets a sticky status bit (see the interface document).
 
 Every sample that belongs to a law (index below 256 x ``DECIM``) is forwarded
 to the partition, registered, with its law number and first and last flags. The
-last flag marks the law's final forwarded sample: its ``tlast`` sample, or
-sample 256 x ``DECIM`` - 1 of a law that is cut.
+last flag marks the law's final forwarded sample, which is its ``tlast`` sample
+or, in a law that is cut, sample 256 x ``DECIM`` - 1.
 
 Sector store
 ~~~~~~~~~~~~
@@ -182,9 +182,9 @@ to 255 keeps its integer and has its fraction forced to 0.
 
 The horizontal stage also finds the first pass's window (below). It never
 stalls. A skid buffer of six entries, as deep as the horizontal stage and its
-three register stages with margin, sits in front of the
-coordinate register, and a registered almost-full stops new cells into the
-horizontal stage, so the issue stall never reaches back to the grid.
+three register stages with margin, sits in front of the coordinate register.
+A registered almost-full stops new cells into the horizontal stage, so the
+issue stall never reaches back to the grid.
 
 Groups and passes
 ~~~~~~~~~~~~~~~~~
@@ -216,8 +216,8 @@ Pipeline
 ===== ===== =================================================================
 Stage Cycle Work
 ===== ===== =================================================================
-S0    0     coordinate register: per-lane positions, first window, frame address
-S1    1     issue register: fit mask, pass, bank addresses drive the six macros
+S0    0     coordinate register with per-lane positions, first window and frame address
+S1    1     issue register with fit mask and pass, whose bank addresses drive six macros
 S2    2     SRAM access, ``A_DOUT`` captured at the macro pins
 S3    3     law-slot rotation at each channel's east end, window register
 S4    4     each lane selects its four neighbours and fractions
@@ -361,7 +361,7 @@ Resets
 ========== =============== =================================================== ====================
 Reset      Clears          Released                                            Minimum length
 ========== =============== =================================================== ====================
-rst_n      core, ring      two ``clk`` edges; two ``ring_clk`` edges           3 ``ring_clk`` periods
+rst_n      core, ring      two edges of each clock                             3 ``ring_clk`` periods
            handshake,
            partition
 ring_rst_n ring shift path two ``ring_clk`` edges after it rises               3 ``ring_clk`` periods
@@ -380,23 +380,25 @@ Power sequencing
 ``cs_pwr_good`` is synchronised to ``clk`` on both edges into ``pg_sync``. The
 clamp enables, the partition's reset, the partition's clock gate and the C-scan
 slice's line completion all follow ``pg_sync``, so the slice's inputs change
-only at ``clk`` edges. The partition's reset is released two ``clk`` edges after
-``pg_sync`` rises, so that its registers are cleared while its clock runs, and
-falls one edge after ``pg_sync`` falls. Register accesses to the partition wait
-for that release (``cs_ready``). So that an unknown from a domain that has just lost its
-supply cannot reach an always-on flop in the two synchroniser cycles, the
-clamps also close at once on the raw ``cs_pwr_good``, and the slice holds each
-beat for two cycles and discards it if ``pg_sync`` fell meanwhile. The beat
-counter counts only beats that leave at ``m_cs``, so a line always ends after 64
-beats.
+only at ``clk`` edges. The partition's reset is released two ``clk`` edges
+after ``pg_sync`` rises, so that its registers are cleared while its clock
+runs, and falls one edge after ``pg_sync`` falls. Register accesses to the
+partition wait for that release (``cs_ready``). So that an unknown from a
+domain that has just lost its supply cannot reach an always-on flop in the two
+synchroniser cycles, the clamps also close at once on the raw ``cs_pwr_good``,
+and the slice holds each beat for two cycles and discards it if ``pg_sync``
+fell meanwhile. The beat counter counts only beats that leave at ``m_cs``, so a
+line always ends after 64 beats.
 
-Power-down: write ``CS_CTRL.isolate``, wait for ``STATUS.cs_isolated``, remove
-VDD_CS. Power-up: VDD_CS, ``cs_pwr_good``, partition reset release, ring reload
-of the gate registers and the table, then clear ``isolate``.
+To power the domain down, you write ``CS_CTRL.isolate``, wait for
+``STATUS.cs_isolated`` and then remove VDD_CS. To power it up, you apply
+VDD_CS and wait for ``cs_pwr_good`` and the release of the partition's reset.
+You then reload the gate registers and the table over the ring and clear
+``isolate``.
 
-If ``cs_pwr_good`` falls while the clamps are open, the clamps close, hardware
-sets ``isolate``, ``STATUS.power_lost`` is set, and the slice finishes the open
-line with zero beats up to ``m_cs_tlast``.
+If ``cs_pwr_good`` falls while the clamps are open, the clamps close and the
+hardware sets ``isolate`` and ``STATUS.power_lost``. The slice then finishes
+the open line with zero beats up to ``m_cs_tlast``.
 
 Scan
 ----
@@ -413,13 +415,14 @@ partition's clock gate is on and ``cs_rst_n`` follows ``rst_n`` alone.
 Floorplan
 ---------
 
-The die is an L: a 1.5:1 rectangle less its northeast corner of 35% of the
+The die is an L, a 1.5:1 rectangle less its northeast corner of 35% of the
 width by 40% of the height, which belongs to the DDR2 controller. Each level
 is sized for 52% utilization of its own cells and macros over its own core,
 and the top counts the partition at its outline. With the cell areas of the
-first synthesis at four lanes (scan flops included) the top's die is
-3,045 x 2,030 um with the notch at x > 1,979 um and y > 1,218 um, and the
-partition is 1,100 x 435 um. The top's die height H solves
+first synthesis at four lanes (run synth-lanes, scan flops included), the
+top's die is 3,045 x 2,030 um with the notch at x > 1,979 um and
+y > 1,218 um, and the partition is 1,100 x 435 um. The top's die height H
+solves
 (1.5 H - 2 m) (H - 2 m) - 0.21 H^2 = A / 0.52 for its cells and macros of area
 A and a core margin m of 20 um, and the partition's height is its core area
 over its 1,096 um core width plus its 2 um margins. The outline is frozen at
@@ -468,17 +471,18 @@ grid uses Metal1, Metal5 and TopMetal1, with its supply pins on TopMetal1,
 and no VDD metal crosses it.
 
 In the partition, every signal wire longer than 750 um is given a repeater
-at placement and again at global route. At the slow corner
-a ``sg13g2_buf_4`` has about 0.11 ns of intrinsic delay, 1.09 kOhm of drive
+at placement and again at global route. At the slow corner a
+``sg13g2_buf_4`` has about 0.11 ns of intrinsic delay, 1.09 kOhm of drive
 and 3.6 fF of input capacitance, and a routed wire has 2.07 Ohm and 0.194 fF
 per um (the nominal 0.173 fF scaled by 1.12, as sign-off scales it). The
 repeater spacing that gives the least delay per length,
 sqrt(2 (t0 + R Cin) / (r c)), is then 750 um, at about 0.52 ns per mm. The
 top applies the rule only in its ECO stage, on extracted routes. With the
-rule, the top's placement repair put 6,132 buffers on 1,516 nets, against
-4,710 on 997 without it, and on the first global route the store's clock
-leaves arrived 7 ns late and hold missed by up to 8.9 ns (runs top-r19 to
-top-r21), where without it hold missed by 0.28 ns (run top-r22).
+rule, the top's placement repair put 6,132 buffers on 1,516 nets (run
+top-r21), against 4,710 on 997 without it (run top-r22). With the rule, the
+store's clock leaves arrived 7 ns late on the first global route and hold
+missed by up to 8.9 ns (runs top-r19 to top-r21). Without it, hold missed by
+0.28 ns (run top-r22).
 
 The asynchronous resets are distributed as trees of ``sg13g2_buf_8`` cells,
 each driving at most eight loads grouped by place. They are timed as data
@@ -502,11 +506,11 @@ wb_push            ingest   1     push a word into the write buffer
 wb_word            ingest   64    eight points
 wb_bank            ingest   3     bank ``(l mod 4) + 4 (w mod 2)``
 wb_addr            ingest   9     ``{half, l div 4, w div 2}``
-wb_room            store    1     registered: the buffer can take a push in this cycle
+wb_room            store    1     registered, high when the buffer can take a push now
 fill_half          store    1     the filling half while one fills, else an empty half
 fill_ok            store    1     a half is empty, so a sector may start
-fill_start         ingest   1     pulse: a sector starts (or restarts) in ``fill_half``
-fill_done          ingest   1     pulse: law ``LAW_COUNT - 1`` of the filling half is pushed
+fill_start         ingest   1     pulse as a sector starts (or restarts) in ``fill_half``
+fill_done          ingest   1     pulse as law ``LAW_COUNT - 1`` of the filling half is pushed
 ================== ======== ===== =======================================================
 
 The store marks the filling half ready once ``fill_done`` has come and no word
@@ -520,8 +524,8 @@ Signal             From     Width Meaning
 ================== ======== ===== =======================================================
 rd_ready           store    1     a half is ready
 rd_ready_half      store    1     the oldest ready half
-rd_take            vcoord   1     pulse: an image starts on ``rd_ready_half``
-rd_release         issue    1     pulse: the image's last pass has left the issue register
+rd_take            vcoord   1     pulse as an image starts on ``rd_ready_half``
+rd_release         issue    1     pulse as the image's last pass leaves the issue register
 rd_release_half    issue    1     its half
 ================== ======== ===== =======================================================
 
@@ -531,9 +535,9 @@ Store reads
 ================== ======== ======== ====================================================
 Signal             From     Width    Meaning
 ================== ======== ======== ====================================================
-rd_bank_en         issue    8        registered S1: read bank ``b`` in this cycle
-rd_bank_addr       issue    8 x 9    registered S1: address of each bank
-wb_stall           store    1        registered: no pass may enter S1 at the end of this cycle
+rd_bank_en         issue    8        registered in S1, read bank ``b`` in this cycle
+rd_bank_addr       issue    8 x 9    registered in S1, address of each bank
+wb_stall           store    1        registered, no pass may enter S1 at the end of this cycle
 rd_data            store    8 x 64   captured ``A_DOUT`` of each bank, valid in S3
 ================== ======== ======== ====================================================
 
@@ -554,7 +558,7 @@ cell_l1, cell_s1   vcoord   22    ``V`` of column ``c + 1``
 cell_o1            vcoord   1     outside flag of column ``c + 1``
 cell_half          vcoord   1     store half of the image
 cell_last          vcoord   1     last cell of the image
-cell_credit        hcoord   1     pulse: one cell left the receiving FIFO
+cell_credit        hcoord   1     pulse as one cell leaves the receiving FIFO
 ================== ======== ===== =======================================================
 
 The sender starts with four credits and sends only while it holds one. Either
@@ -567,16 +571,16 @@ Grid and register port
 ================== ======== ===== =======================================================
 Signal             From     Width Meaning
 ================== ======== ===== =======================================================
-grid_req           regs     1     pulse: access node ``grid_addr``
+grid_req           regs     1     pulse that requests node ``grid_addr``
 grid_write         regs     1     write when 1, read when 0
 grid_addr          regs     10    ring node index ``33 r + c``
 grid_wdata         regs     64    node word
-grid_ack           vcoord   1     pulse: the access is done
+grid_ack           vcoord   1     pulse as the access completes
 grid_rdata         vcoord   64    read data, valid with ``grid_ack``
 ================== ======== ===== =======================================================
 
-The partition's register port (``cs_reg_*``) has the same form, with a 7-bit
-address: 0 to 63 the table, 64 gate A, 65 gate B.
+The partition's register port (``cs_reg_*``) has the same form with a 7-bit
+address. Addresses 0 to 63 select the table, 64 gate A and 65 gate B.
 
 Sample stream to the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,7 +629,7 @@ cso_tvalid         out   1     line beat valid
 cso_tdata          out   64    line entry
 cso_tuser          out   16    line number
 cso_idle           out   1     no line streams and no step is pending (OR clamp)
-cso_overrun        out   1     pulse: a step arrived while a line was streaming
+cso_overrun        out   1     pulse as a step arrives while a line is streaming
 ================== ===== ===== ==========================================================
 
 A beat passes when ``cso_tvalid`` and ``cs_tready`` are both high. ``cs_tready``
@@ -639,8 +643,8 @@ Cell count
 ----------
 
 ``LANES`` was set at the first synthesis of both levels to come nearest the
-planned 27,000 cells of the top. Logic cells exclude buffers, ties and macros
-(run ``synth-lanes`` in ``runs/``).
+top's budget of 27,000 cells. The table gives the cell counts of that
+synthesis (run synth-lanes). Logic cells exclude buffers, ties and macros.
 
 =================== ============ ========= ========= =========== ===========
 Level               All cells    Buffers   Logic     Flops       Clock gates
@@ -650,10 +654,12 @@ top, ``LANES`` 4    39,000       7,695     31,294    7,128       99
 cscan               4,258        234       4,021     1,088       21
 =================== ============ ========= ========= =========== ===========
 
-Four lanes come within 16% of the plan and eight lanes are 75% over it, so
-``LANES`` is 4. The imaging core alone takes about 22,000 cells at four lanes
-and 37,000 at eight, because the horizontal stage, skid buffer, window and
-lanes all scale with the lane count. The top stays 16% above the plan with four
-lanes. No function was cut and no logic added to move the count. At four lanes an image takes about 49,350 cycles, which is 24,680
-cycles at the eight-lane rate, inside the goal of 25,300, and a sector at
-``DECIM`` 2 then waits for a free half.
+Four lanes leave the top 16% above its budget and eight lanes put it 75% over,
+so ``LANES`` is 4. The imaging core alone takes about 22,000 cells at four
+lanes and 37,000 at eight, because the horizontal stage, skid buffer, window
+and lanes all scale with the lane count. No function was cut and no logic was
+added to move the count.
+
+At four lanes an image takes about 49,350 cycles in the bench's ``workload``
+run (run synth-lanes). That is 24,680 cycles at the eight-lane rate, inside
+the goal of 25,300. A sector at ``DECIM`` 2 then waits for a free half.

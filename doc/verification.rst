@@ -1,10 +1,11 @@
 jojoba-dsc verification
 =======================
 
-The block is verified at its ports against a bit-exact reference model. The
+The block is tested at its ports against a bit-exact reference model. The
 model and the testbench were written from the specification and the interface
-document, not from the RTL, and the testbench reaches nothing inside the design.
-A separate latency bench looks inside the design to time the issue pipeline.
+document, not from the RTL, and the testbench reaches nothing inside the
+design. A separate latency bench looks inside the design to time the issue
+pipeline.
 
 Reference model
 ---------------
@@ -26,7 +27,8 @@ Part                What it computes
 =================== ==========================================================
 
 ``tb/model_check.sv`` checks the model alone against values worked by hand
-(a pixel, depths, edge tests, framing, packing, the merge). Run it with::
+(a pixel, depths, edge tests, framing, packing and the merge). You run it
+with::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module model_check \
       model/jojoba_model.sv tb/jojoba_stimulus.sv tb/model_check.sv && obj_dir/Vmodel_check
@@ -36,9 +38,10 @@ Testbench
 
 The top is ``jojoba_dsc_tb`` in ``tb/jojoba_dsc_tb.sv``. Its sequences are in
 ``tb/jojoba_dsc_tb_runs.svh``, grids and sample streams in
-``tb/jojoba_stimulus.sv``, and ``tb/axis_checker.sv`` checks the AXI4-Stream
-rules on ``s_beam``, ``m_pix`` and ``m_cs`` (a stalled beat holds, no
-``tvalid`` in reset, ``tlast`` on the last beat of an image or line).
+``tb/jojoba_stimulus.sv``. ``tb/axis_checker.sv`` checks the AXI4-Stream
+rules on ``s_beam``, ``m_pix`` and ``m_cs``. A stalled beat must hold, no
+``tvalid`` may rise in reset, and ``tlast`` must fall on the last beat of an
+image or line.
 
 Every pixel of every image and every entry of every C-scan line is compared
 with the model. Images take completed sectors in order, one image each. A law
@@ -48,79 +51,111 @@ in port cycles. Where the interface document leaves the outcome of a step free
 outcomes and settles on the one that the ports show. Ring responses are checked
 for ``in_reset``, ``lost``, ``rejected`` and ``isolated`` on every update.
 
-Each run is one ``+test=NAME`` entry. Several names separated by commas run in
-one simulation. ``+seed=N`` changes the stimulus and ``+verbose`` traces steps,
-sectors and the beats after a power loss. The signoff command adds
+You select a run with ``+test=NAME``, and several names separated by commas
+run in one simulation. ``+seed=N`` changes the stimulus, and ``+verbose``
+traces steps, sectors and the beats after a power loss. The signoff command adds
 ``+period_ns=8.695``. A run passes when its last line is ``BENCH PASS``.
 
 Runs
 ----
 
-============ ================================================================== ================
-Run          What it checks                                                     Findings
-============ ================================================================== ================
-workload     64 laws, 90 degree sector, apex 224 px above the top centre, radii DR-02, DR-04
-             0 to 608 px, C-scan on with steps, ingest at one sample a cycle,
-             ``ring_clk`` at 50 ns; prints ``FIGURE lanes`` and ``FIGURE
-             image_cycles`` and the ingest's share of cycles
-apex_top     apex on the top edge, where groups need many extra passes          DR-02
-backpressure a grid zoomed in two bands, laws 62 to 63 above pixel row 192 and  DR-02, DR-12,
-             61 to 62 below row 208, points from 254 on the top row down to 0;  DR-25
-             images 0 and 1 with ``m_pix_tready`` high, each while a sector
-             streams within one band, must lose the same cycles to forced
-             writes (within 48); images 1 and 2 begin by reading the last words
-             of a sector that ended while the image before them read those
-             banks; two images under random ``m_pix_tready`` with their beat
-             rate, the last beat of each held for 3 cycles; random
-             ``m_cs_tready`` throughout
-dr01         apex 8 px above the top centre, radii 0 to 100 px: the group at x  DR-01
-             248 to 255 of row 0 must finish
-resets       ``rst_n`` alone, ``ring_rst_n`` alone and both, each at 150 ns, in DR-08, DR-11
-             mid-traffic at a random point; each reset at 16 points of a ring
-             transfer; a frame updated during ``rst_n``; the first frame at the
-             third ring edge after release; registers and node 0 kept;
-             ``rst_n`` in each of the 6 cycles after a law's last sample, after
-             which the next line holds no entry
-regmap       reset values, every register read back, a sample of grid nodes and
-             table entries, reserved addresses, W1C and read-only bits,
-             no-operation frames, ``ring_clk`` at 50 ns
-isolate      ``CS_CTRL.isolate`` written while a line waits at beats 4, 33 and  DR-06, DR-07,
-             62 and at a free moment; ``cs_isolated`` only after ``tlast``;     DR-09
-             steps ignored while isolated; ``cs_pwr_good`` low in mid-line:
-             zero beats to ``tlast``, ``power_lost`` and isolate set, partition
-             access without power; power-up, reload while isolated, lines again
-malformed    samples before the first ``tuser``, short laws (one sample too),   DR-02
-             cut laws, a cut last law ended by the next ``tuser``, a restart in
-             mid-law, both halves busy, ``rst_n`` in mid-sector while the
-             beamformer goes on with the old sector
-short_steps  a line before any law, with every entry unwritten; LAW_COUNT 48    DR-03, DR-12
-             and 1 with pixels on the last law and the last point, steps every
-             few laws, a step in the cycle of a law's last sample, steps 1 to
-             10 cycles later, overruns in mid-line, steps in each cycle from
-             6 before the handshake of beat 59 on
-depth        depths worked by hand and typed into the bench (peak at index      DR-03
-             1000, wedge 200, cosine 0.5 gives 400; an index below the wedge
-             gives 0; cosine 1.0), and the merge of two results of a law
-test_mode    in ``test_mode`` the reset synchronisers pass ``rst_n`` straight   DR-10
-             through (a frame at the first ``ring_clk`` edge after release is
-             executed, where in functional use it reports ``in_reset``), and
-             the partition is reset by ``rst_n`` alone: gate registers survive
-             ``cs_pwr_good`` falling and rising
-============ ================================================================== ================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - What it checks
+     - Findings
+   * - workload
+     - 64 laws in a 90 degree sector, with the apex 224 px above the top
+       centre and radii of 0 to 608 px. C-scan is on with steps, the ingest
+       takes one sample a cycle and ``ring_clk`` runs at 50 ns. The run
+       prints ``FIGURE lanes``, ``FIGURE image_cycles`` and the ingest's
+       share of cycles.
+     - DR-02, DR-04
+   * - apex_top
+     - The apex on the top edge, where groups need many extra passes.
+     - DR-02
+   * - backpressure
+     - A grid zoomed in two bands, laws 62 to 63 above pixel row 192 and 61
+       to 62 below row 208, with points from 254 on the top row down to 0.
+       Images 0 and 1 run with ``m_pix_tready`` high, each while a sector
+       streams within one band, and must lose the same cycles to forced
+       writes (within 48). Images 1 and 2 begin by reading the last words of
+       a sector that ended while the image before them read those banks.
+       Two images run under random ``m_pix_tready`` with their beat rate
+       measured, and the last beat of each is held for 3 cycles.
+       ``m_cs_tready`` is random throughout.
+     - DR-02, DR-12, DR-25
+   * - dr01
+     - The apex 8 px above the top centre and radii of 0 to 100 px, where
+       the group at x 248 to 255 of row 0 must finish.
+     - DR-01
+   * - resets
+     - ``rst_n`` alone, ``ring_rst_n`` alone and both, each for 150 ns, in
+       mid-traffic at a random point. Each reset at 16 points of a ring
+       transfer, and a frame updated during ``rst_n``. The first frame at
+       the third ring edge after release, with the registers and node 0
+       kept. ``rst_n`` in each of the 6 cycles after a law's last sample,
+       after which the next line holds no entry.
+     - DR-08, DR-11
+   * - regmap
+     - Reset values, every register read back, a sample of grid nodes and
+       table entries, reserved addresses, W1C and read-only bits and
+       no-operation frames, with ``ring_clk`` at 50 ns.
+     -
+   * - isolate
+     - ``CS_CTRL.isolate`` written while a line waits at beats 4, 33 and 62
+       and at a free moment, with ``cs_isolated`` expected only after
+       ``tlast`` and steps ignored while isolated. ``cs_pwr_good`` low in
+       mid-line, which must give zero beats to ``tlast`` and set
+       ``power_lost`` and ``isolate``, and a partition access without
+       power. Then power-up, a reload while isolated, and lines again.
+     - DR-06, DR-07, DR-09
+   * - malformed
+     - Samples before the first ``tuser``, short laws (one sample too), cut
+       laws, a cut last law ended by the next ``tuser``, a restart in
+       mid-law, both halves busy, and ``rst_n`` in mid-sector while the
+       beamformer goes on with the old sector.
+     - DR-02
+   * - short_steps
+     - A line before any law, with every entry unwritten. ``LAW_COUNT`` 48
+       and 1 with pixels on the last law and the last point, and steps
+       every few laws. A step in the cycle of a law's last sample and steps
+       1 to 10 cycles later, overruns in mid-line, and steps in each cycle
+       from 6 before the handshake of beat 59 on.
+     - DR-03, DR-12
+   * - depth
+     - Depths worked by hand and typed into the bench (a peak at index
+       1000 with wedge 200 and cosine 0.5 gives 400, an index below the
+       wedge gives 0, and cosine 1.0), and the merge of two results of a
+       law.
+     - DR-03
+   * - test_mode
+     - In ``test_mode`` the reset synchronisers pass ``rst_n`` straight
+       through, so a frame at the first ``ring_clk`` edge after release is
+       executed, where in functional use it reports ``in_reset``. The
+       partition is reset by ``rst_n`` alone, and the gate registers survive
+       ``cs_pwr_good`` falling and rising.
+     - DR-10
 
 All eleven runs together take about 12 s of processor time on the RTL.
-``signoff`` measures line and branch coverage over them at both levels
-(``coverage`` check); one branch is excluded with its reason in
+The ``coverage`` check of ``signoff`` measures line and branch coverage over
+them at both levels. One branch is excluded, with its reason, in
 ``signoff/jojoba_dsc.toml``.
 
 Figures
 -------
 
+The bench prints the figures below.
+
+
 ================================= ============= =====================================
 Figure                            Value         Note
 ================================= ============= =====================================
-``lanes`` (ID register)           4
-``image_cycles`` (workload)       49,361        24,680 at eight lanes, goal 25,300
+``lanes`` (ID register)           4             sign-off bench of top-r18
+``image_cycles`` (workload)       49,361        sign-off bench of top-r18, 24,680 at
+                                                eight lanes against a goal of 25,300
 model passes (workload)           49,355        203 beyond one a group at 4 lanes
 ingest share during the image     99.98%        DECIM 4
 forced-write cycles               1,540         either band, 50,692 cycles for 49,152
@@ -160,9 +195,9 @@ The bench settles these points, which the documents leave open:
 
 * GRID and CS_TABLE keep their contents through ``rst_n``, since they are
   macros. The resets run reloads only the registers.
-* A ring response reflects the state before its update: ``done`` of the
-  previous request, and the read data of a read in the response of the next
-  update. ``done`` is checked on no-operation updates only.
+* A ring response reflects the state before its update. It carries ``done``
+  of the previous request, and the data of a read arrives in the response of
+  the next update. ``done`` is checked on no-operation updates only.
 * A ring update at the third ``ring_clk`` edge after ``rst_n`` or ``ring_rst_n``
   rises is served, and the shift path takes its first bit at that edge after a
   ring reset.
@@ -181,20 +216,24 @@ The bench settles these points, which the documents leave open:
 Mutants
 -------
 
-The signoff command draws 30 mutants over all modules and 20 in control logic
-at each level, and a mutant is caught when a run fails or hangs. The partition
-is tested through this bench as ``dut.u_cscan``. The bar is 85% of the first
-draw and 70% of the second at both levels.
+The mutant check of the signoff command (``signoff run signoff/NAME.toml
+--only mutants``) draws 30 mutants over all modules and 20 in control logic
+at each level, and a mutant is caught when a run fails or hangs. A mutant that
+a proof shows to change no output is replaced by another. The partition is
+tested through this bench as ``dut.u_cscan``. The bar is 85% of the first
+draw and 70% of the second at both levels. The figures below come from that
+check on the present bench.
 
 =========== ============= ============= ================================
-Level       All modules   Control       Run
+Level       All modules   Control       Run time
 =========== ============= ============= ================================
-jojoba_dsc  25 of 30      20 of 20      4.6 min with ``-j 4``
-cscan       25 of 30      20 of 20      2.2 min with ``-j 4``
+jojoba_dsc  27 of 30      19 of 20      3.1 min with ``-j 4``
+cscan       26 of 30      19 of 20      1.7 min with ``-j 4``
 =========== ============= ============= ================================
 
-Both levels stay one mutant short of the bar of 26. Every survivor left is
-one that the ports cannot show, or one whose effect the documents leave free.
+Both levels meet the bar. Every survivor left is one that the ports cannot
+show, or one whose effect the documents leave free. ``tb/pending`` lists each
+with its reason.
 
 These checks answer mutants that the other runs miss. Each was seen to fail on
 its mutant.
@@ -206,19 +245,19 @@ its mutant.
    * - Mutant
      - Seen at the ports as
      - Check
-   * - ``issue``: bank 4 read by every pass
+   * - Bank 4 read by every pass (``issue``)
      - Words for bank 4 wait for forced writes while the window leaves that
        bank free, so the band on laws 61 to 63 costs 255 cycles more than
        the band on laws 62 to 64.
      - ``backpressure``, band comparison
-   * - ``write_buffer``: a half marked ready while its words wait (DR-25)
+   * - A half marked ready while its words wait (``write_buffer``, DR-25)
      - The next image starts behind the last one and reads stale points of
        law 63 in its first rows.
      - ``backpressure``, images 1 and 2
-   * - ``pixel_writer``: ``m_pix_tlast`` lost while a beat waits
+   * - ``m_pix_tlast`` lost while a beat waits (``pixel_writer``)
      - ``tlast`` falls on frame address 24,575 while the beat stalls.
      - ``backpressure``, last beat held for 3 cycles
-   * - ``cscan_stream``: reads past entry 63
+   * - Reads past entry 63 (``cscan_stream``)
      - A step taken 1 to 3 cycles before the handshake of beat 59 lands as
        the last read of the line wraps to entry 0, and the next line's beat 0
        carries the old entry.
@@ -226,15 +265,19 @@ its mutant.
 
 The survivors below change nothing that the ports can show in an RTL
 simulation under the documented inputs, or change only what the documents
-leave free.
+leave free. The Draw column gives the level and the mutant's number in the
+check's ``mutants.csv``. The ``cscan_out`` row comes from an earlier draw,
+which the present draws do not repeat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 16 58
 
    * - Mutant
+     - Draw
      - Reason
-   * - ``power_seq``: register port clamp never closes
+   * - Register port clamp never closes (``power_seq``)
+     - jojoba_dsc 4
      - While ``pg_sync`` is low the partition is held in reset, and its
        acknowledge, read data and idle outputs then equal the clamped values.
        The open clamp differs only in the two cycles between the fall of
@@ -243,70 +286,100 @@ leave free.
        acknowledge time of a partition access free, so a read caught by the
        power loss may return its data or 0. The domain-off simulation of the
        final netlist is the check that shows the unknown.
-   * - ``cscan_out``: the slice takes a beat only when it is empty
+   * - Half 0 ignores its queued words (``write_buffer``)
+     - jojoba_dsc 94, control
+     - The buffer is first in, first out, and a sector of at least 32 words
+       passes through a buffer of eight. A queued word of half 0 therefore
+       stands behind a word of half 0 in the write register, except in the
+       cycle after it enters an empty buffer. That cycle comes two cycles
+       before the half can be marked done, so the half never becomes ready
+       earlier. A probe in a copy of the RTL found no cycle in which the
+       change acts in any of the eleven runs.
+   * - The slice takes a beat only when it is empty (``cscan_out``)
+     - earlier draw
      - A line then leaves at one beat in three cycles and the slice holds
        fewer beats. The interface document gives ``m_cs`` no rate and leaves
        the outcome of a step free from beat 59 to 8 cycles after beat 63. The
        RTL sends a line in 64 consecutive cycles while ``m_cs_tready`` is
        high, and the workload can check that once the specification states
        it.
-   * - ``ingest``: bit 13 of a held word set
+   * - Bit 13 of a held word set (``ingest``)
+     - jojoba_dsc 12
      - A held word is pushed only while ``wb_room`` is low, which needs eight
-       words in the buffer.
-   * - ``ring_node``: first stage of the acknowledge synchroniser not reset
+       words in the buffer. From four words on, the buffer writes a word in
+       every cycle and takes at most one, so it never fills.
+   * - First stage of the acknowledge synchroniser not reset (``ring_node``)
+     - jojoba_dsc 23
      - The flop takes ``ack_toggle``, which ``rst_n`` holds at 0, at every
        ``ring_clk`` edge of the reset, and ``rst_n`` lasts at least three
        ``ring_clk`` periods.
-   * - ``cscan_regs``: ``request`` not reset
+   * - ``request`` not reset (``cscan_regs``)
+     - cscan 8
      - The partition's reset lasts two clocked edges after ``pg_sync`` rises,
        and at those edges ``request`` takes ``cs_reg_req``, which the register
        file holds low until ``cs_ready``. A run of 40 partition reads cut by
        a power loss and started again at its return did not show it.
-   * - ``cscan_samples``: ``sample_last`` not reset (control draw)
+   * - ``sample_last`` not reset (``cscan_samples``)
+     - cscan 98, control
      - The two clocked edges of the partition's reset clear it from
        ``cs_smp_valid``, which is low while the partition is in reset.
-   * - ``cscan_law_end``: bit 3 of the step count inverted
+   * - Bit 3 of the step count inverted (``cscan_law_end``)
+     - cscan 13
      - The count runs 8, 1, 10, 3 and so on to 11, twelve values as before,
        so the multiply still takes 12 cycles.
-   * - ``cscan_regs``: write data taken in every cycle
+   * - Write data taken in every cycle (``cscan_regs``)
+     - cscan 21
      - The register file holds ``cs_reg_wdata`` from the request to the
        acknowledge, so the word taken is the same.
-   * - ``cscan_lines``: ``accumulating`` not reset
+   * - ``accumulating`` not reset (``cscan_lines``)
+     - cscan 28
      - Both lines are built alike and start empty, so starting on the other
        one changes nothing at the ports.
 
 Gate-level checks
 -----------------
 
-These run on the final netlists of both levels (``make scan``, ``make
-gatesim``), and each has cases in ``tests/cases`` that it must fail (``make
-scan-fails``, ``make gatesim-fails``).
+These checks run on the final netlists of both levels (``make scan`` and
+``make gatesim``). Each has cases in ``tests/cases`` that it must fail
+(``make scan-fails`` and ``make gatesim-fails``).
 
-* ``tests/scan``: a tracer follows every chain from ``scan_in`` through scan
-  data pins, buffers, delay cells, the clamps and the gates that hold the
-  scan outputs low outside test mode, and lists any scan flop on no chain or
-  on two; a Verilator bench then shifts a pseudo-random pattern through every
-  chain in ``test_mode`` and checks each output against the input delayed by
-  the traced length. The cases tie one flop's scan enable low, swap two flops'
-  scan data, and tie the partition's reset bypass low (DR-10).
-* ``tests/gatesim``: two Icarus runs of the top netlist with the partition's
-  netlist inside. The copied cell models give every flop and latch a
-  clock-to-Q delay of 0.1 ns, since the zero-delay clock tree otherwise lets a
-  flop behind more clock buffers than its driver take the driver's new value. ``reset``: every flop starts unknown, both resets are held
-  for 150 ns, and no control output, partition control input or clamp
-  output may stay unknown after release. ``domain_off``: every net and flop
-  inside ``u_cscan`` is forced unknown while ``cs_pwr_good`` falls one or
-  three cycles before the supply, in the same cycle, and in mid-line; no top
-  output and no flop outside the partition may become unknown; then power,
-  power-good, reset release and a ring reload, and the C-scan lines are
-  replayed against the reference model (DR-07, DR-28). The cases remove the
-  reset of a control flop and open the stream and register-port clamps.
+Scan shift
+~~~~~~~~~~
+
+In ``tests/scan`` a tracer follows every chain from ``scan_in`` through scan
+data pins, buffers, delay cells, the clamps and the gates that hold the scan
+outputs low outside test mode. It lists any scan flop that is on no chain or
+on two. A Verilator bench then shifts a pseudo-random pattern through every
+chain in ``test_mode`` and checks each output against the input delayed by
+the traced length. The cases tie one flop's scan enable low, swap the scan
+data of two flops, and tie the partition's reset bypass low (DR-10).
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/gatesim`` makes two Icarus runs of the top netlist with the
+partition's netlist inside. The copied cell models give every flop and latch
+a clock-to-Q delay of 0.1 ns. Without it, the zero-delay clock tree lets a
+flop that sits behind more clock buffers than its driver take the driver's
+new value.
+
+* In ``reset``, every flop starts unknown and both resets are held for
+  150 ns. No control output, partition control input or clamp output may
+  stay unknown after release.
+* In ``domain_off``, every net and flop inside ``u_cscan`` is forced unknown
+  while ``cs_pwr_good`` falls one or three cycles before the supply, in the
+  same cycle, and in mid-line. No top output and no flop outside the
+  partition may become unknown. Power, power-good, the reset release and a
+  ring reload follow, and the C-scan lines are replayed against the
+  reference model (DR-07, DR-28).
+
+The cases remove the reset of a control flop and open the stream and
+register-port clamps.
 
 Not checked here
 ----------------
 
-The layout checks of ``scripts/physical`` are listed in the README. The beat rate of ``m_cs`` is not
-checked, because the documents give none. The bench does not assert inside the
-design that every pass issues a lane (DR-01), because it reaches nothing inside
-``dut``; the RTL carries that assertion.
-
+The layout checks of ``scripts/physical`` are listed in the README. The beat
+rate of ``m_cs`` is not checked, because the documents give none. The bench
+does not assert inside the design that every pass issues a lane (DR-01),
+because it reaches nothing inside ``dut``. The RTL carries that assertion.
