@@ -41,7 +41,9 @@ export GROUTE_ANTENNA_REPAIR ?= 1
 export ROUTE_ANTENNA_ROUNDS ?= 3
 
 # Repair on the routed database, on extracted wires at sign-off's scaling (flow/common/eco.tcl)
+# The router stops after 20 iterations, past the 16 that the partition's slowest clean route took.
 export ECO_REPAIR ?= 1
+export ECO_ROUTE_ITERATIONS ?= 20
 
 # Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst), and
 # whether the repairs at placement, at global route and on the routed database apply it

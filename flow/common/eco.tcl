@@ -120,10 +120,10 @@ proc marker_neighbours {report} {
 # Route the nets without wires, then route the neighbours of any markers left afresh, up to twice
 # A net rerouted past a macro's pin edge can settle in a short with the macro's supply pins that the router keeps to
 # its last iteration, and the router clears it once the nets beside it are routed again. The router therefore stops
-# after 20 iterations, past the 16 that the partition's slowest clean route took.
+# after a level's number of iterations.
 proc route_changed {} {
   set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
-  set route_args [list -verbose 1 -output_drc $drc_report -droute_end_iter 20]
+  set route_args [list -verbose 1 -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   detailed_route {*}$route_args -or_seed 1
   for {set retry 1} {$retry <= 2} {incr retry} {
     set nets [marker_neighbours $drc_report]

@@ -101,6 +101,11 @@ export PLACE_WIRE_LENGTH_REPAIR = 0
 # minutes.
 export ECO_WIRE_LENGTH_REPAIR = 0
 
+# Six router iterations on the routed database, then the neighbours of the markers left
+# After its six multithreaded iterations the ECO route of top-r22 ran its guide-tile iterations on one thread, 14
+# minutes each, while the violations fell from 86 to 78.
+export ECO_ROUTE_ITERATIONS = 6
+
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
 # -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
