@@ -312,11 +312,12 @@ run or test that checks it.
      - serious
      - Every wire over 750 um, the slow corner's ``buf_4`` spacing
        (specification, Floorplan), gets a repeater. The partition applies
-       the rule at placement, global route and ECO, and the top in its ECO
-       stage alone, because at the top's placement the rule crowded the
-       store's channels (top-r19 to top-r22). Slew and load are repaired
-       once more after the last hold repair, which had put its buffers at
-       the driver.
+       the rule at placement, global route and ECO. The top applies it
+       nowhere, because at its placement the rule crowded the store's
+       channels (top-r19 to top-r21) and in its ECO stage it buffered 1,293
+       nets, so that the whole top was routed again (top-r22). Slew and load
+       are repaired once more after the last hold repair, which had put its
+       buffers at the driver.
      - The ``slack`` and ``electrical`` checks of ``signoff`` at the top.
    * - CR-03
      - The flow timed both corners on nominal wires, so sign-off read setup
@@ -408,6 +409,9 @@ run or test that checks it.
        ``scan_capture`` by 0.124 ns (top-r18).
      - minor
      - The path is the partition's last scan flop through the clamps to the
-       port. The budget stays, and the routed top is repaired at sign-off's
-       scaling by the ECO stage.
+       port. The tester strobes ``scan_out`` in shift cycles alone, the first
+       time a 50 ns shift period after the capture edge, so in capture the
+       core chains' outputs are timed within one ``clk`` period of the
+       capture edge (``constraints/jojoba_dsc/capture/scan_out.sdc``), and
+       the integration guide gives the strobe.
      - Output setup in ``scan_capture`` in ``signoff``.

@@ -477,12 +477,14 @@ and 3.6 fF of input capacitance, and a routed wire has 2.07 Ohm and 0.194 fF
 per um (the nominal 0.173 fF scaled by 1.12, as sign-off scales it). The
 repeater spacing that gives the least delay per length,
 sqrt(2 (t0 + R Cin) / (r c)), is then 750 um, at about 0.52 ns per mm. The
-top applies the rule only in its ECO stage, on extracted routes. With the
-rule, the top's placement repair put 6,132 buffers on 1,516 nets (run
-top-r21), against 4,710 on 997 without it (run top-r22). With the rule, the
-store's clock leaves arrived 7 ns late on the first global route and hold
-missed by up to 8.9 ns (runs top-r19 to top-r21). Without it, hold missed by
-0.28 ns (run top-r22).
+top applies the rule at none of its stages, and its long wires are repaired
+by their slew, load and setup. With the rule, the top's placement repair put
+6,132 buffers on 1,516 nets (run top-r21), against 4,710 on 997 without it
+(run top-r22). With the rule, the store's clock leaves arrived 7 ns late on
+the first global route and hold missed by up to 8.9 ns (runs top-r19 to
+top-r21). Without it, hold missed by 0.28 ns (run top-r22). In the ECO stage
+the rule buffered 1,293 nets of the routed top, whose detailed route then
+started over on the whole top (run top-r22).
 
 The asynchronous resets are distributed as trees of ``sg13g2_buf_8`` cells,
 each driving at most eight loads grouped by place. They are timed as data
