@@ -124,3 +124,14 @@ grouping a leaf's registers by their side of the macros put 197 ps on the
 registers of ``_6228_``, and cloning again until no leaf reached 200 um
 congested the global route, whose antenna repair then left the routes
 unread (EST-0005). Both stay out of the flow.
+
+A third experiment split a long leaf's registers by their side of the
+macros before halving them, on a copy of this placement built at four
+threads, so its tree differs from cscan-r9's in detail. The flow's figures
+after the ECO stage were setup +0.580 ns and hold +0.051 ns, and
+``scripts/physical/clock_report.sh`` on that layout read the far pins of
+``_6230_`` within 150 ps. A register on a net of gate ``_6228_`` that drives
+both buffers and the register (``clknet_2_1_0__3065_``, 220 um), which the
+leaf split leaves alone, then saw 267 ps at typical, against 154 ps for the
+worst pin of cscan-r9 on the same report. The change stays out of the flow.
+
