@@ -7,7 +7,7 @@ through its routed layouts. Each row gives the failing case, its severity,
 the change made to the design or the reason for none, and the test or run
 that checks it. Bench runs are named by their ``+test=`` argument (see the
 verification document). Rows whose check is still open are listed in
-``signoff/pending`` or ``tb/pending``.
+``signoff/pending``.
 
 Ordinary operation
 ------------------

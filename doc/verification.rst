@@ -232,8 +232,8 @@ cscan       26 of 30      19 of 20      1.7 min with ``-j 4``
 =========== ============= ============= ================================
 
 Both levels meet the bar. Every survivor left is one that the ports cannot
-show, or one whose effect the documents leave free. ``tb/pending`` lists each
-with its reason.
+show, or one whose effect the documents leave free. ``signoff/pending`` lists
+each with its reason.
 
 These checks answer mutants that the other runs miss. Each was seen to fail on
 its mutant.

@@ -103,8 +103,8 @@ export ECO_WIRE_LENGTH_REPAIR = 0
 
 # Six router iterations on the routed database, then the neighbours of the markers left
 # After its six multithreaded iterations the ECO route of top-r22 ran its guide-tile iterations on one thread, 14
-# minutes each, while the violations fell from 86 to 78.
-export ECO_ROUTE_ITERATIONS = 6
+# minutes each, while the violations fell from 86 to 78. The router counts its iterations from 0.
+export ECO_ROUTE_ITERATIONS = 5
 
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
