@@ -106,6 +106,12 @@ export ECO_WIRE_LENGTH_REPAIR = 0
 # minutes each, while the violations fell from 86 to 78. The router counts its iterations from 0.
 export ECO_ROUTE_ITERATIONS = 5
 
+# No repair on the routed database
+# The ECO route of top-r22 did not converge round the store's read bus. After six iterations 89 violations were
+# left, and after the 535 nets beside them were routed again, 300, most of them shorts on rd_data nets between the
+# banks. The routed database therefore goes to sign-off as routed.
+export ECO_REPAIR = 0
+
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
 # -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
