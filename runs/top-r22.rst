@@ -60,14 +60,47 @@ scaling, read::
     eco: routed, setup WNS -0.750 ns (slow), hold WNS 0.150 ns (slow) -0.069 ns (fast), 110 slew and 129 capacitance misses
 
 against top-r18's sign-off figures of setup -1.896 ns, hold -0.030 ns and
-slew over the limit at 1,736 pins. The first ECO round's repair buffered 26
-pins after ``repair_design``, and its detailed route, which the changed nets'
-removed wires turned into a route of the whole top (40,865 violations after
-its first iteration), had 3,298 violations left after 45 minutes when this
-record was written. No sign-off run has been made on top-r22.
+slew over the limit at 1,736 pins. Three ECO attempts were made on this
+database. None finished a round, and the top now goes to sign-off as routed
+(``ECO_REPAIR = 0`` in ``flow/jojoba_dsc/config.mk``).
 
-At the partition the same stage rerouted its few changed nets in minutes. At
-the top the first ECO round's route costs as much as the first detailed route
-and converges more slowly, so the stage needs to keep the unchanged wires
-(the notes on metal-only ECOs: destroy only the touched nets' wires inside an
-incremental global route) before it can serve the top within a session.
+The first attempt applied the 750 um rule in the ECO stage::
+
+    [INFO RSZ-0037] Found 1180 long wires.
+    [INFO RSZ-0038] Inserted 1439 buffers in 1293 nets.
+
+The detailed route then started over on the whole top (40,865 violations
+after its first iteration, 3,298 after 45 minutes) and was stopped. The
+second attempt left the rule out (``ECO_WIRE_LENGTH_REPAIR = 0``). Its
+repair inserted 170 buffers in 257 nets for slew and load, 11 for setup and
+29 for hold, and on the estimates setup reached +0.049 ns and hold +0.050 ns.
+Its route fell from 12,018 violations to 89 in six multithreaded
+iterations, and then ran guide-tile iterations on one thread, 14 minutes
+each, for 86 and then 78 violations, so it was stopped too. The third
+attempt stopped the router after those six iterations and routed the
+markers' neighbours again::
+
+    eco: routing 535 neighbours of markers afresh
+    [INFO DRT-0199]   Number of violations = 300.
+    eco: routing 708 neighbours of markers afresh
+
+Of the 300 violations, 226 were shorts and 74 spacing errors, 150 of them
+within one 200 um square at x 1,600 to 1,800 um and y 1,000 to 1,200 um,
+between the store's banks, on ``rd_data`` nets and the repair's buffers on
+them. Rerouting more nets widened the failure instead of clearing it, so the
+attempt was stopped before its antenna rounds.
+
+===================================== ============ ============ ============
+ECO attempt on top-r22                first        second       third
+===================================== ============ ============ ============
+long-wire rule                        yes          no           no
+router iterations                     20           20           6
+nets changed by the repair            1,293+       about 330    about 330
+violations when stopped               3,298        78           300
+===================================== ============ ============ ============
+
+The routed database of top-r22 is clean (no routing violation, one antenna
+net), so the top's sign-off run takes it as routed, and the setup, hold,
+slew and load misses above stay open. A repair at the top would need room
+for its buffers along the read bus, where the third attempt's violations
+gathered.
