@@ -65,6 +65,15 @@ foreach inst [$block getInsts] {
 # Stitch the scan chains by location
 source $::env(FLOW_ROOT)/flow/common/scan.tcl
 
+# Hold the partitions' output nets from every repair
+# A buffer between a partition's output and its clamp stands on VDD with a floating input while VDD_CS is off, and
+# the hold repair of top-r22 put 26 delay cells there (make upf-check).
+set partition_nets [partition_output_nets]
+foreach net $partition_nets {
+  $net setDoNotTouch 1
+}
+puts "place: [llength $partition_nets] partition output nets held from repair"
+
 # Buffer ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports

@@ -214,6 +214,22 @@ proc clock_network_nets {} {
   dict values $found
 }
 
+# Nets that the level's partitions drive
+proc partition_output_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(PARTITION_MASTERS)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 # Split located pins {pin x y} into groups of at most a size, halving each group across its wider side
 proc split_by_location {pins size} {
   if {[llength $pins] <= $size} {

@@ -67,9 +67,11 @@ proc fit_obstructions_to_outline {lef} {
   }
 
   # Replace each obstruction over the whole bounding box by the slabs
+  # An obstruction can reach past the die, as the top's reach 5 um below it.
   set box [$block getDieArea]
-  set whole [format "RECT %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set die [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  lassign $die die_x1 die_y1 die_x2 die_y2
+  set whole [format "RECT %.3f %.3f %.3f %.3f ;" {*}$die]
   puts "views: outline of [llength $points] corners, bounding box $whole"
   set input [open $lef]
   set lines [split [read $input] "\n"]
@@ -78,7 +80,7 @@ proc fit_obstructions_to_outline {lef} {
   set output [open $lef w]
   foreach line $lines {
     if {[regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$} $line -> indent x1 y1 x2 y2]
-        && [format "RECT %.3f %.3f %.3f %.3f ;" $x1 $y1 $x2 $y2] eq $whole} {
+        && $x1 <= $die_x1 && $y1 <= $die_y1 && $x2 >= $die_x2 && $y2 >= $die_y2} {
       foreach slab $slabs {
         puts $output [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$slab]
       }
