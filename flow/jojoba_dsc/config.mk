@@ -22,9 +22,10 @@ export GROUTE_REPAIR_ROUNDS = 2
 
 # Antennas are repaired after detailed routing only: on the global routes the repair's reroute of 1,056 nets ran
 # for over 40 minutes (runs/top-r16.rst)
-# One round after detailed routing left 59 nets over the ratio (runs/top-r16.rst)
+# One round after detailed routing left 59 nets over the ratio (runs/top-r16.rst), and three left one, which
+# sign-off read at a ratio of 286 against 200 (top-r22)
 export GROUTE_ANTENNA_REPAIR = 0
-export ROUTE_ANTENNA_ROUNDS = 3
+export ROUTE_ANTENNA_ROUNDS = 4
 include $(ROOT)/flow/common/config.mk
 
 # Synthesis
