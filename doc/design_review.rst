@@ -409,9 +409,9 @@ run or test that checks it.
        ``scan_capture`` by 0.124 ns (top-r18).
      - minor
      - The path is the partition's last scan flop through the clamps to the
-       port. The tester strobes ``scan_out`` in shift cycles alone, the first
-       time a 50 ns shift period after the capture edge, so in capture the
-       core chains' outputs are timed within one ``clk`` period of the
-       capture edge (``constraints/jojoba_dsc/capture/scan_out.sdc``), and
-       the integration guide gives the strobe.
+       port. The 40% budget stays. A zero output budget in capture, on the
+       grounds that the tester strobes ``scan_out`` in shift cycles alone,
+       failed sign-off's ``sdc`` check, which wants a budget above zero
+       (top-r22). The flow now times at sign-off's scaling and repairs the
+       path at global route.
      - Output setup in ``scan_capture`` in ``signoff``.

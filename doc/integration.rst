@@ -458,12 +458,6 @@ stand. VDD_CS must be on. Pulse one clock in each capture, because the paths
 between ``clk`` and ``ring_clk`` have no hold check. Outside ``test_mode``
 every ``scan_out`` bit is held at 0.
 
-Strobe ``scan_out`` in shift cycles only. After a capture pulse, strobe the
-first bit ahead of the first shift edge, not sooner than one shift period
-after the capture edge. Sign-off times the core chains' outputs in capture
-within one ``clk`` period of the capture edge (a zero output budget), and in
-shift against 20 ns of the 50 ns period.
-
 The SRAM macros are on no chain, and their BIST inputs are tied inactive, so
 scan does not test the memory arrays. No test patterns have been generated.
 ``make scan`` shifts a pattern through every chain of the final netlists and

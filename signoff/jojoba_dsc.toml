@@ -29,28 +29,15 @@ sdc = ["constraints/jojoba_dsc/scan_shift.sdc", "constraints/jojoba_dsc/clocks.s
 name = "scan_capture"
 sdc = ["constraints/jojoba_dsc/scan_capture.sdc", "constraints/jojoba_dsc/clocks.sdc", "constraints/jojoba_dsc/boundary.sdc",
        "constraints/jojoba_dsc/beam.sdc", "constraints/jojoba_dsc/pixel.sdc", "constraints/jojoba_dsc/cscan_stream.sdc",
-       "constraints/jojoba_dsc/ring.sdc", "constraints/jojoba_dsc/scan.sdc", "constraints/jojoba_dsc/asynchronous.sdc",
-       "constraints/jojoba_dsc/capture/scan_out.sdc"]
+       "constraints/jojoba_dsc/ring.sdc", "constraints/jojoba_dsc/scan.sdc", "constraints/jojoba_dsc/asynchronous.sdc"]
 
 # Port budgets in the modes that the specification leaves open
 # The scan ports take 40% of the period outside shift, as they take 20 ns of 50 while shifting.
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func_cs_on", "func_cs_off"]
+modes = ["func_cs_on", "func_cs_off", "scan_capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = ["scan_in*", "scan_en"]
-modes = ["scan_capture"]
-input_pct = [0.0, 40.0]
-
-# The tester strobes scan_out in shift cycles alone, a 50 ns shift period after the capture edge at the soonest, so in
-# capture the output has the whole clk period.
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["scan_capture"]
-output_ns = [0.0, 0.0]
 
 # The functional ports keep their budgets while the chains shift.
 [[timing.port]]
