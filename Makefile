@@ -180,16 +180,33 @@ include scripts/physical/physical.mk
 include scripts/handoff/handoff.mk
 
 # Sign-off: the signoff command on the partition and then the top, then the own checks of the final layouts
+# Every step runs even where one before it fails, so that one run shows every miss, and the last line lists the
+# steps that failed. The top's run reads the partition's report, and the IR maps read the top's power.
 .PHONY: signoff signoff-cscan signoff-top own-checks handoff
 signoff-cscan: build/cscan/final.gds build/cscan/views/cscan.lef
 	signoff run signoff/cscan.toml | tee build/signoff_cscan.txt
 
-signoff-top: build/jojoba_dsc/final.gds signoff-cscan
+signoff-top: build/jojoba_dsc/final.gds build/cscan/final.gds build/cscan/views/cscan.lef
 	signoff run signoff/jojoba_dsc.toml | tee build/signoff_jojoba_dsc.txt
 
-own-checks: signoff-top latency scan scan-fails gatesim gatesim-fails physical-checks physical-cases
+own_checks = latency scan scan-fails gatesim gatesim-fails physical-flat-timing physical-clock-slew physical-ir \
+	physical-tm2 physical-utilization physical-grid physical-antenna-strict $(physical_cases)
 
-signoff: signoff-cscan signoff-top own-checks
+own-checks:
+	rm -f build/own_checks_failed.txt
+	for step in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> build/own_checks_failed.txt; \
+	done
+	if [ -s build/own_checks_failed.txt ]; then echo "own checks failed: $$(tr '\n' ' ' < build/own_checks_failed.txt)"; exit 1; fi
+	echo "own checks passed: $(words $(own_checks)) steps"
+
+signoff:
+	rm -f build/signoff_failed.txt
+	for step in signoff-cscan signoff-top own-checks; do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> build/signoff_failed.txt; \
+	done
+	if [ -s build/signoff_failed.txt ]; then echo "signoff failed: $$(tr '\n' ' ' < build/signoff_failed.txt)"; exit 1; fi
+	echo "signoff: every step passed or is open"
 
 # Hand-off views for chip integration, collected in build/handoff: GDS, abstract, Liberty and SPEF by corner, netlist,
 # the SDC of every mode and the power intent

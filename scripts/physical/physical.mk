@@ -77,9 +77,11 @@ physical-utilization:
 		--out $(PHYSICAL_OUT)
 
 # Prove that each check fails on its bad case, for the reason that the case gives
-physical-cases: physical-case-flat-timing physical-case-clock-slew physical-case-ir physical-case-ir-window \
+physical_cases = physical-case-flat-timing physical-case-clock-slew physical-case-ir physical-case-ir-window \
 	physical-case-sram-power physical-case-tm2 physical-case-utilization physical-case-grid \
 	physical-case-antenna-strict physical-case-abstract-antenna physical-case-clock-report
+
+physical-cases: $(physical_cases)
 
 physical-case-flat-timing:
 	mkdir -p $(PHYSICAL_OUT)/cases
