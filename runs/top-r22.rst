@@ -104,3 +104,55 @@ net), so the top's sign-off run takes it as routed, and the setup, hold,
 slew and load misses above stay open. A repair at the top would need room
 for its buffers along the read bus, where the third attempt's violations
 gathered.
+
+Sign-off (run top-r22)
+----------------------
+
+``signoff run signoff/jojoba_dsc.toml --record`` on the routed database,
+with the ECO stage passing it on unrepaired, took 43 minutes at six cores
+and ended ``SIGNOFF FAIL``. 23 checks passed, among them routing, LVS, IR,
+power, the gate-level bench and recovery, which top-r18 missed by 0.462 ns.
+Sign-off's setup figure equals the flow's extracted one (-0.750 ns), so the
+flow now times at sign-off's scaling::
+
+    fail setup/func_cs_on/slow_1p08V_125C: -0.74986 ns (at least 0), u_imaging.u_window.window_tag[71]$_DFFE_PP_/Q to u_imaging.u_lane[1].select_11[0]$_DFFE_PP_/D; 61 of 15138 endpoints miss, by 11.92 ns in all
+    fail hold/func_cs_on/fast_1p32V_m40C: -0.068626 ns (at least 0), u_imaging.u_skid.slot[2][121]$_DFFE_PP_/Q to u_imaging.u_window.window_points[17]$_DFFE_PP_/SCD; 6 of 14976 endpoints miss
+    fail capacitance/func_cs_on/slow_1p08V_125C: 129 pins over; worst fanout846/X 470.9 fF (at most 300), u_store.rd_data[416]$_DFFE_PP_/Q 466.2 fF (at most 300)
+    fail slew/func_cs_on/typ_1p20V_25C: 680.68 ps (at most 150), u_store.rd_data[216]$_DFFE_PP_/CLK; 152 of 7079 pins over
+    fail nets: 1 nets break an antenna rule: net6796 on Metal3 at _42693__bank4/B1 (ratio 285.96, at most 200.00)
+    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (1443.84, 1617.17) in jojoba_dsc
+    fail output_delay/scan_capture: scan_out[10], scan_out[11], scan_out[12] and 20 more: [0, 0] ns against the mean clock arrival at slow_1p08V_125C (max above 0)
+
+The last line is the zero output budget that the project tried for
+``scan_out`` in capture, which sign-off's ``sdc`` check rejects, so the 40%
+budget was restored. Power over the sustained window is 100.49 mW.
+
+The own checks on this layout (``make scan``, ``make gatesim``, the physical
+checks and ``make upf-check``) found:
+
+* scan shift, four-state reset and domain-off simulation pass
+* flat timing misses 7 times, worst setup -0.910 ns and hold -0.104 ns
+* the stricter antenna deck finds 6 gates over the allowance, worst ratio
+  500.6, four of them just north of the partition
+* ``make upf-check`` fails: 26 of the partition's 152 outputs reach a hold
+  delay cell on VDD before their clamp
+* the top's abstract was not written, since its obstructions reach 5 um below
+  the die and the outline cut looked for the die's exact box
+
+The partition's output nets are now held from repair, the outline cut takes
+any obstruction that covers the die, and the top has a fourth antenna round.
+These changes go into top-r23.
+
+=========================== ============ ============
+Sign-off figure             top-r18      top-r22
+=========================== ============ ============
+setup (slow)                -1.896 ns    -0.750 ns
+hold (fast)                 -0.030 ns    -0.069 ns
+recovery                    -0.462 ns    passes
+slew over (slow)            1,736 pins   109 pins
+load over 300 fF (slow)     187 pins     129 pins
+clock slew (typical)        600 ps       681 ps
+antenna nets                0            1
+power, sustained window     101.2 mW     100.5 mW
+=========================== ============ ============
+
