@@ -189,16 +189,22 @@ signoff-cscan: build/cscan/final.gds build/cscan/views/cscan.lef
 signoff-top: build/jojoba_dsc/final.gds build/cscan/final.gds build/cscan/views/cscan.lef
 	signoff run signoff/jojoba_dsc.toml | tee build/signoff_jojoba_dsc.txt
 
-own_checks = latency scan scan-fails gatesim gatesim-fails physical-flat-timing physical-clock-slew physical-ir \
-	physical-tm2 physical-utilization physical-grid physical-antenna-strict $(physical_cases)
+# The stricter antenna deck takes over half an hour on the top's GDS, so it runs beside the other checks
+own_checks_antenna = physical-antenna-strict physical-case-antenna-strict
+own_checks_other = latency scan scan-fails gatesim gatesim-fails physical-flat-timing physical-clock-slew physical-ir \
+	physical-tm2 physical-utilization physical-grid $(filter-out $(own_checks_antenna),$(physical_cases))
 
+.PHONY: own-checks-antenna own-checks-other
 own-checks:
 	rm -f build/own_checks_failed.txt
-	for step in $(own_checks); do \
-	  $(MAKE) --no-print-directory $$step || echo $$step >> build/own_checks_failed.txt; \
-	done
+	$(MAKE) --no-print-directory -j 2 own-checks-antenna own-checks-other
 	if [ -s build/own_checks_failed.txt ]; then echo "own checks failed: $$(tr '\n' ' ' < build/own_checks_failed.txt)"; exit 1; fi
-	echo "own checks passed: $(words $(own_checks)) steps"
+	echo "own checks passed: $(words $(own_checks_antenna) $(own_checks_other)) steps"
+
+own-checks-antenna own-checks-other: own-checks-%:
+	for step in $(own_checks_$*); do \
+	  $(MAKE) --no-print-directory -j 1 $$step || echo $$step >> build/own_checks_failed.txt; \
+	done
 
 signoff:
 	rm -f build/signoff_failed.txt

@@ -35,7 +35,12 @@ proc protect_partition_nets {} {
         set diode [odb::dbInst_create $block $master "partition_antenna_[incr count]"]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
+
+        # Connect the cell through the net's dont-touch mark, which placement sets on a partition's outputs
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $held
       }
     }
   }

@@ -1,8 +1,14 @@
 # Detailed route
 source $::env(FLOW_ROOT)/flow/common/checks.tcl
+source $::env(FLOW_ROOT)/flow/common/query.tcl
 source $::env(FLOW_ROOT)/flow/common/libraries.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_groute.odb
+
+# Release the partitions' output nets, which no repair changes from here on, so that antenna repair can reach them
+foreach net [partition_output_nets] {
+  $net setDoNotTouch 0
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(FLOW_ROOT)/flow/common/parasitics.tcl
