@@ -129,11 +129,8 @@ streams leave on the east edge below the notch. ``clk`` and ``rst_n`` enter
 on the edge that faces the DDR2 controller in the notch, where the clock
 trunk starts.
 
-The pin order document was read from the layout of top-r18, before the
-outline was frozen and the straps were widened. The order is the same on the
-layout of top-r21, but there the east-edge pins lie 3 um further east,
-``clk`` and ``rst_n`` 1.92 um further east and 1 um higher, the VDD_CS taps
-3.36 um further east and the west VSS taps 10 um higher.
+The pin order document is read from the layout of top-r23, the top of
+release 1.0.
 
 Power
 -----
@@ -161,6 +158,15 @@ straps nearest a third and two thirds of the die height. The VDD_CS taps sit at 
 three eighths, five eighths and seven eighths of the partition's span and run
 on TopMetal2 up to its lowest VDD_CS strap. No VDD metal crosses the
 partition, and no supply enters from the east or the north.
+
+.. warning::
+
+   On the layout of top-r23 the via between TopMetal1 and TopMetal2 at each
+   south VDD and VSS tap reaches 5 um below the die, so six TopMetal2 shapes
+   of 5.82 x 5 um (174.6 um2 in all) lie outside the outline and outside the
+   abstract (``make views-check-top``). Keep 5 um clear of other TopMetal2
+   below the south edge at x 327 to 333, 347 to 353, 947 to 953, 987 to 993,
+   1,587 to 1,593 and 1,607 to 1,613 um until the taps are redrawn.
 
 Grid
 ~~~~
