@@ -318,7 +318,9 @@ run or test that checks it.
        nets, so that the whole top was routed again (top-r22). Slew and load
        are repaired once more after the last hold repair, which had put its
        buffers at the driver.
-     - The ``slack`` and ``electrical`` checks of ``signoff`` at the top.
+     - The ``slack`` and ``electrical`` checks of ``signoff`` at the top,
+       which stay open in top-r23 with setup -1.033 ns and 127 pins over
+       their load limit on the read bus (``signoff/pending``).
    * - CR-03
      - The flow timed both corners on nominal wires, so sign-off read setup
        0.53 ns (partition, cscan-r6) to 0.82 ns (top, top-r18) below the
@@ -344,7 +346,8 @@ run or test that checks it.
        -29.1 ns and hold down to -8.5 ns (top-r19, top-r20).
      - ``make physical-clock-report`` and the ``clocks`` check of
        ``signoff``. In cscan-r9 the port skew is 0.497 ns, and one pin stays
-       open at 153 ps.
+       open at 153 ps. In top-r23 the port skew is 0.298 ns, and 136 pins
+       under the store's read-data clock gates stay open at up to 468 ps.
    * - CR-05
      - Recovery missed by 0.325 ns in the partition (cscan-r6) and 0.462 ns
        at the top (top-r18), because the resets reached their pins through
@@ -354,7 +357,8 @@ run or test that checks it.
        ``buf_8`` clusters of eight behind two delay cells, timed as a data
        net by its recovery and removal checks (specification, floorplan
        section).
-     - Recovery and removal in ``signoff``. Recovery passes in cscan-r8.
+     - Recovery and removal in ``signoff``. Recovery passes in cscan-r8 and
+       at the top from top-r22 on.
    * - CR-06
      - 1,420 SRAM BIST pins hung on one tie net (top-r18), and
        ``u_stream.cso_tdata`` drove 418 fF at 3.38 ns of slew in the
@@ -414,4 +418,5 @@ run or test that checks it.
        failed sign-off's ``sdc`` check, which wants a budget above zero
        (top-r22). The flow now times at sign-off's scaling and repairs the
        path at global route.
-     - Output setup in ``scan_capture`` in ``signoff``.
+     - Output setup in ``scan_capture`` in ``signoff``, +1.278 ns on
+       ``scan_out[23]`` in top-r23, where every output meets its budget.

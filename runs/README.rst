@@ -54,7 +54,8 @@ top-r18      4       sign-off run        -1.078    -15.68     -0.056    0       
 top-r19      4       global route        -42.900   -2,104.48  -1.324    0         \-     \-          \-
 top-r20      4       global route        -29.085   -2,894.66  -8.484    \-        \-     \-          \-
 top-r21      4       global route        -29.193   -1,701.61  -9.220    0         \-     \-          \-
-top-r22      4       detailed route      +0.146    0.00       -0.281    0         0      \-          \-
+top-r22      4       sign-off run        +0.146    0.00       -0.281    0         0      \-          \-
+top-r23      4       sign-off run        +0.131    0.00       -0.360    0         0      \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 From cscan-r8 and top-r19 on, the flow's figures are timed at sign-off's
@@ -62,9 +63,11 @@ scaling (capacitance times 1.12 at the slow corner and 0.88 at the fast one),
 and the partition's are after the ECO stage. top-r19's row is its global
 route after the first repair round, where it was stopped (``top-r19.rst``),
 top-r20's its first global route before repair (``top-r20.rst``) and
-top-r21's again after the first repair round (``top-r21.rst``). top-r22's is
-its global route after the repairs, and its DRC the detailed router's count
-before the antenna rounds (``top-r22.rst``).
+top-r21's again after the first repair round (``top-r21.rst``). The rows of
+top-r22 and top-r23 are their global routes after the repairs, and their DRC
+the detailed router's count (``top-r22.rst``, ``top-r23.rst``). top-r23 is
+the top of release 1.0, built again from a clean checkout by the release run
+(``release-1.0.rst``).
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
@@ -73,15 +76,18 @@ the top built by ``make`` from a clean stage chain, with its whole sign-off
 run (``top-r18.rst``). ``top-r17`` was stopped at global route
 (``top-r17.rst``).
 
-``top-r15`` is the state of the flow. Its row (c) is the same scripts run from
-a clean checkout, with ``constraints/`` as committed and both levels
-synthesised afresh, and is the figure of record. ``top-r13`` was not
-reproduced that way (``ci-reproduce.rst``), since the C-scan slice's slack
-depended on buffer chains that the repair builds, which ``top-r15`` shortens.
-The pictures ``jojoba_dsc_placed.png`` (cell density in 20 um bins) and
+``top-r15`` (c) is the same scripts as ``top-r15`` run from a clean
+checkout, with ``constraints/`` as committed and both levels synthesised
+afresh. ``top-r13`` was not reproduced that way (``ci-reproduce.rst``),
+since the C-scan slice's slack depended on buffer chains that the repair
+builds, which ``top-r15`` shortens.
+
+The pictures ``jojoba_dsc_placed.png`` (cell density in 20 um bins),
 ``jojoba_dsc_congestion.png`` (horizontal use from 50% of capacity, with the
-router's markers where a cell of the routing grid overflows) are of the clean
-run of ``top-r15``.
+router's markers where a cell of the routing grid overflows) and
+``jojoba_dsc_routed.png`` are of ``top-r23``. The IR maps ``ir_VDD.png``,
+``ir_VDD_CS.png`` and ``ir_VSS.png`` are of the release run's layouts
+(``top-r23`` and ``cscan-r9``) at 1.25 times the sustained workload's power.
 
 Partition runs
 --------------
