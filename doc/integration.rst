@@ -525,14 +525,13 @@ Measured results
 
 .. note::
 
-   The top's figures are those of top-r18 and are refreshed from the run of
-   record that the README names.
+   The figures are those of release 1.0 (``runs/release-1.0.rst``), whose
+   layouts are top-r23 and cscan-r9.
 
-top-r18 was built on the outline before the freeze, with TopMetal2 straps of
-10 um. Figures marked as estimates rest on power at the typical corner alone,
-the SRAMs' power included. Power and IR drop are taken over the sustained
-window of the ``workload`` run, which the power document
-(``doc/power.rst``) describes.
+Figures marked as estimates rest on power at the typical corner alone, the
+SRAMs' power included. Power and IR drop are taken over the sustained window
+of the ``workload`` run, which the power document (``doc/power.rst``)
+describes.
 
 .. list-table::
    :header-rows: 1
@@ -544,16 +543,28 @@ window of the ``workload`` run, which the power document
      - Run
    * - top setup, every mode, slow corner
      - slack >= 0
-     - -1.896 ns, 223 endpoints
-     - top-r18, ``signoff``
-   * - top hold, slow and fast corners
+     - -1.033 ns, 67 endpoints, open
+     - top-r23, ``signoff``
+   * - top hold, every corner
      - slack >= 0
-     - -0.030 ns, 2 scan data pins
-     - top-r18, ``signoff``
-   * - top recovery
+     - -0.002 ns on one scan data pin, open
+     - top-r23, ``signoff``
+   * - top recovery and removal
      - slack >= 0
-     - -0.462 ns, 14 reset pins
-     - top-r18, ``signoff``
+     - pass
+     - top-r23, ``signoff``
+   * - top port budgets and port skew
+     - budgets met, skew 0.5 ns at most
+     - pass, skew 0.298 ns
+     - top-r23, ``signoff``
+   * - top clock slew, typical corner
+     - 150 ps at most
+     - 468 ps at 136 of 7,079 clock pins, open
+     - top-r23, ``signoff``
+   * - top slew and load
+     - Liberty limits
+     - 92 pins over in slew and 127 in load at the slow corner, open
+     - top-r23, ``signoff``
    * - partition setup (slow), hold (fast) and recovery
      - slack >= 0
      - +0.869 ns, +0.055 ns and +1.307 ns
@@ -568,60 +579,55 @@ window of the ``workload`` run, which the power document
      - cscan-r9, ``signoff``
    * - flat timing across both levels
      - slack >= 0
-     - setup -1.289 ns, hold -0.109 ns
-     - top-r18 and cscan-r6
+     - setup -1.182 ns, hold -0.037 ns, open
+     - top-r23 and cscan-r9
    * - DRC, LVS, antenna, routing
      - clean
      - pass at both levels
-     - top-r18 and cscan-r9, ``signoff``
+     - top-r23 and cscan-r9, ``signoff``
    * - stricter antenna deck on the top's GDS
      - Ant.b ratio 220 at most
-     - 14 gates up to 202.8, all inside the store's SRAMs
-     - top-r18, ``make physical-antenna-strict``
+     - 4 gates over, worst ratio 372.4, just north of the partition, open
+     - top-r23, ``make physical-antenna-strict``
    * - static IR drop across both levels at 1.25 times the sustained power
        (estimate)
      - 2%
-     - VDD 1.480%, VDD_CS 0.133%, VSS 1.261%
-     - top-r18 and cscan-r6, ``make physical-ir``
+     - VDD 0.787%, VDD_CS 0.054%, VSS 0.783%
+     - top-r23 and cscan-r9, ``make physical-ir``
    * - top static IR drop at the sustained power (estimate)
      - 1.2%
-     - VDD 1.055%, VDD_CS 0.016%, VSS 1.043%
-     - top-r18 and cscan-r6, ``signoff``
+     - VDD 0.629%, VSS 0.626%, VDD_CS 0.013%
+     - top-r23, ``signoff``
    * - partition static IR drop at the sustained power (estimate)
      - 0.4%
      - VDD_CS 0.030%, VSS 0.050%
      - cscan-r9, ``signoff``
    * - power over the sustained window, typical corner (estimate)
      - none
-     - top 101.2 mW with the partition's 4.20 mW (cscan-r6), partition
-       alone 3.83 mW (cscan-r9)
-     - top-r18 and cscan-r6, cscan-r9, ``signoff``
+     - top 100.4 mW with the partition's 3.83 mW, of which macros 38.0 mW
+       and the clock network 32.8 mW
+     - top-r23 and cscan-r9, ``signoff``
    * - mean clock insertion delay at the registers, slow corner
      - none
-     - top 3.180 ns, partition 1.478 ns (1.271 ns in the partition's
+     - top 3.351 ns, partition 1.478 ns (1.271 ns in the partition's
        timing view)
-     - top-r18, cscan-r9
-   * - utilization over the core
-     - 52% at the start
-     - top 52.1% at the start and 57.3% routed over the L, partition 62.4%
-       routed
-     - top-r18, cscan-r9
-   * - partition cell area, macros aside
-     - none
-     - 140,625 um2
-     - cscan-r9, ``signoff``
+     - top-r23, cscan-r9
    * - cells at synthesis
      - 54,000 at most
      - 38,887, partition 4,255
-     - top-r18 and cscan-r9
+     - top-r23 and cscan-r9
    * - scan shift
      - every chain shifts
      - 8,167 flops on 24 chains
-     - top-r18 and cscan-r6
+     - top-r23 and cscan-r9
    * - domain-off simulation
      - no unknown, resumes after reload
-     - pass, 10 lines after power loss and reload
-     - top-r18 and cscan-r6
+     - pass, lines again after power loss and reload
+     - top-r23 and cscan-r9
+   * - power intent, clamps before any always-on load
+     - every partition output
+     - 152 of 152
+     - top-r23, ``make upf-check``
    * - image throughput at the eight-lane rate
      - 25,300 cycles at most
      - 24,680 cycles
@@ -631,12 +637,29 @@ window of the ``workload`` run, which the power document
      - 8 cycles, 9 for the first group of a paired beat
      - ``make latency`` on RTL
 
+The IR maps of the release run (``runs/ir_VDD.png``, ``runs/ir_VDD_CS.png``
+and ``runs/ir_VSS.png``) are static, at 1.25 times the sustained workload's
+power, against ideal supplies at the taps of each level (the top's TopMetal2
+taps, and the partition's TopMetal1 pins for its own share). At the sustained
+power itself sign-off reads the top's worst VDD drop, 7.55 mV, at
+(2,580.7, 963.6) um and its worst VSS drop, 7.52 mV, at (2,668.5, 1,043.1) um,
+both in the east part below the notch, the farthest from the taps.
+
+======== ======== ======= ========= ========= ===============================
+Level    Supply   Taps    Power     Worst     Share of the 2% budget
+======== ======== ======= ========= ========= ===============================
+top      VDD      5       121.0 mW  9.44 mV   0.787%, of 1.50% for the top
+top      VSS      5       126.0 mW  9.40 mV   0.783%, of 1.50% for the top
+top      VDD_CS   4       4.79 mW   0.20 mV   0.017%, of 1.50% for the top
+cscan    VDD_CS   18      4.79 mW   0.44 mV   0.037%, of 0.50% for the partition
+cscan    VSS      19      4.79 mW   0.75 mV   0.063%, of 0.50% for the partition
+======== ======== ======= ========= ========= ===============================
+
 The top's timing reads the partition through its Liberty view, and the flat
 timing reads both final netlists. No repair ran on the routed database of
-top-r18. The ECO stage repaired the extracted routes of cscan-r9. The
+top-r23. The ECO stage repaired the extracted routes of cscan-r9. The
 partition's timing view puts its mean clock arrival 0.207 ns earlier than
 sign-off does, and the top clocks the partition's pin ahead of its own
-registers by the view's figure. Sign-off's antenna check of top-r18 read a
-partition abstract without antenna areas, which the delivered abstract now
-carries on its 109 inputs and 152 outputs (cscan-r9). ``signoff/pending``
+registers by the view's figure. The partition's abstract carries the antenna
+areas of its 109 inputs and 152 outputs (cscan-r9). ``signoff/pending``
 lists every open item with its cause.

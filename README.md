@@ -8,32 +8,26 @@ into one C-scan line per encoder step. It runs at 115 MHz in IHP SG13G2 with 13
 single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 `cscan` (a hardened partition on the switched VDD_CS).
 
-![Routed top, run top-r18](runs/jojoba_dsc_routed.png)
+![Routed top, run top-r23](runs/jojoba_dsc_routed.png)
 
-The design is not signed off, and release 1.0 has not been made. `make`
-takes both levels from RTL to a routed database and GDS. The partition's
-layout of record is cscan-r9, whose whole `signoff` run with `--record` ends
-`SIGNOFF OPEN`: 28 checks pass and one clock pin is left at 153 ps of slew
-against 150 ps. The top's last whole sign-off run is top-r18, built before
-the present flow, and ends `SIGNOFF FAIL` on the rows listed in
-`signoff/pending`. Four later runs of the top (top-r19 to top-r22) carry the
-closure changes; their records in `runs/` say how far each got. top-r22, the
-first to reach detailed routing, routed with no violation, and on the flow's
-own extraction at sign-off's scaling read setup -0.750 ns and hold -0.069 ns
-before its ECO repair, which was running when these figures were written
-(sign-off read -1.896 and -0.030 ns on top-r18). The
-partition's figures come from commit `32abc6c` and the top's from commit
-`a8197f6`.
+This is release 1.0, made by one `make signoff` from a clean checkout of
+commit `003f758` (`runs/release-1.0.rst`). The design is not signed off.
+The partition's run (cscan-r9) ends `SIGNOFF OPEN` with one clock pin at
+153 ps of slew against 150 ps. The top's run (top-r23) ends `SIGNOFF OPEN`,
+with setup -1.033 ns, hold -0.002 ns, slew and load misses on the store's
+read bus, and clock slew up to 468 ps under the store's read-data clock
+gates. Every open item is listed with its figure and cause in
+`signoff/pending`. Routing, antenna, DRC, LVS, IR drop, power, the
+gate-level bench, coverage and mutants pass at both levels.
 
-The flow now times both levels at sign-off's scaling of the wires (1.12 and
+The flow times both levels at sign-off's scaling of the wires (1.12 and
 0.88 times the capacitance) with the LEF's via resistance, builds the
-asynchronous resets as trees, buffers wires over 750 um, and repairs the
-routed database in its ECO stage, so that the partition's sign-off reads
-within 0.15 ns of the flow's own setup figure. At the top the 750 um rule
-at placement crowded the store's channels and made the first global route
-read hold misses of up to 8.9 ns, so the top applies it in its ECO stage
-alone, and top-r22's first global route read setup -2.7 ns and hold -0.28 ns
-before repair (`runs/top-r22.rst`).
+asynchronous resets as trees, and repairs the partition's routed database in
+its ECO stage, so that the flow's extracted setup figure is sign-off's at
+the top and within 0.15 ns of it in the partition. At the top the 750 um repeater rule crowded the store's channels
+at placement (top-r19 to top-r21), and an ECO repair of the routed top did
+not converge round the store's read bus (top-r22), so the top goes to
+sign-off as routed.
 
 ## RTL freeze
 
@@ -53,41 +47,47 @@ accesses to the partition wait for that release (`cs_ready`).
 
 ## Targets and results
 
-Figures come from the run named beside them; `runs/README.rst` lists every run.
-Timing figures rest on the SRAMs' Liberty views at each corner and the flow's
-one RC deck (signoff scales it by 1.12 and 0.88 for the slow and fast corners).
+Figures come from the release run (`runs/release-1.0.rst`): the partition's
+layout is cscan-r9 and the top's top-r23, each rebuilt from the clean
+checkout. `runs/README.rst` lists every run. Timing figures rest on the
+SRAMs' Liberty views at each corner and the flow's one RC deck, which
+signoff scales by 1.12 and 0.88 for the slow and fast corners. Power figures
+rest on the SRAMs' typical view alone and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup +0.869 ns, hold +0.055 ns, recovery +1.307 ns | cscan-r9, `signoff` |
 | Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r9, `signoff` |
 | Partition static IR drop, sustained window | 0.4% | VSS 0.050%, VDD_CS 0.030% | cscan-r9, `signoff` |
-| Partition power (sustained window of `workload`, typical) | none | 3.83 mW (estimate: typical SRAM view) | cscan-r9, `signoff` |
+| Partition power, sustained window, typical | none | 3.83 mW (estimate) | cscan-r9, `signoff` |
 | Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.497 ns; 153 ps at 1 of 1,088 pins (open) | cscan-r9, `signoff` |
 | Partition electrical | Liberty limits | none over | cscan-r9, `signoff` |
-| Top global route | no overflow | 0 | top-r18 |
-| Top detailed route, antenna, DRC, LVS | clean | 0 violations, 0 antenna nets, DRC and LVS pass | top-r18, `signoff` |
-| Top setup, hold and recovery, every mode and corner | slack >= 0 | setup -1.896 ns (223 endpoints), recovery -0.462 ns, output setup -0.124 ns, hold -0.030 ns (2 endpoints) | top-r18, `signoff` |
-| Top electrical | Liberty limits | slew over at 1,736 pins (1,420 of them on one tie net), load over at 187 pins | top-r18, `signoff` |
-| Top clocks | slew <= 150 ps at typical | 600 ps (157 of 7,079 pins) | top-r18, `signoff` |
-| Top static IR drop | 1.2% | VSS 0.223%, VDD 0.200%, VDD_CS 0.013% | top-r18, `signoff` |
-| Top power (typical) | none | 20.1 mW over the whole `workload` run; 101.2 mW over its sustained window (estimate: typical SRAM views, `doc/power.rst`) | top-r18, `signoff` |
-| Gate-level bench (signoff), both levels | every run passes from random and all-ones starts | passes | cscan-r6, top-r18, `signoff` |
-| Flat timing across both levels | slack >= 0 | setup -1.289 ns, hold -0.109 ns, 7 misses | top-r18 and cscan-r6, `make physical-flat-timing` |
-| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | netlists of top-r18 and cscan-r9, `tests/scan/run.sh` |
-| Four-state reset | no control output unknown | passes | netlists of top-r18 and cscan-r9, `tests/gatesim/run.sh reset` |
-| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes: 10 lines against the model, five power losses | netlists of top-r18 and cscan-r9, `tests/gatesim/run.sh domain_off` |
-| Clock slew at every tree pin (no clock-path limit is set) | Liberty limits | within them, least margin 0.102 ns at an SRAM clock pin | top-r18, `make physical-clock-slew` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r18, `make physical-tm2` |
-| Drawing grid outside the kit's macros | 5 nm | passes | top-r18, `make physical-grid` |
-| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 1.480%, VDD_CS 0.133%, VSS 1.261% with TopMetal2 straps of 10 um (estimate) | layouts of top-r18 and cscan-r6, `make physical-ir` (`doc/power.rst`); maps in `runs/ir_*.png` are of top-r16 |
-| Utilization over the L | 52% at the start | top 52.1% at the start, 57.3% routed; partition 52.5% and 63.4% | top-r18 and cscan-r6, `make physical-utilization` |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | cscan-r9, top-r18, `signoff` |
+| Top global route | no overflow | 0 | top-r23 |
+| Top detailed route, antenna, DRC, LVS | clean | 0 violations, 0 antenna nets, DRC and LVS pass | top-r23, `signoff` |
+| Top setup and hold, every mode and corner | slack >= 0 | setup -1.033 ns (67 of 15,145 endpoints), hold -0.002 ns (1 scan data pin) (open) | top-r23, `signoff` |
+| Top recovery and removal | slack >= 0 | pass | top-r23, `signoff` |
+| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.359 ns at `scan_out[22]` in `scan_capture` (`scan_out[23]` +1.278 ns) | top-r23, `signoff` |
+| Top electrical | Liberty limits | slew over at 92 pins, load over at 127 pins, on the store's read bus (open) | top-r23, `signoff` |
+| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.298 ns; 468 ps at 136 of 7,079 pins (open) | top-r23, `signoff` |
+| Top static IR drop, sustained window | 1.2% | VDD 0.629%, VSS 0.626%, VDD_CS 0.013% | top-r23, `signoff` |
+| Top power, sustained window, typical | none | 100.4 mW: macros 38.0, clock 32.8, sequential 19.2, combinational 10.5 (estimate) | top-r23, `signoff` |
+| Gate-level bench, both levels | every run passes from random and all-ones starts | passes | cscan-r9, top-r23, `signoff` |
+| Flat timing across both levels | slack >= 0 | setup -1.182 ns, hold -0.037 ns, 7 misses (open) | top-r23 and cscan-r9, `make physical-flat-timing` |
+| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | top-r23 and cscan-r9, `make scan` |
+| Four-state reset | no control output unknown | passes | top-r23 and cscan-r9, `make gatesim` |
+| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r23 and cscan-r9, `make gatesim` |
+| Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, none behind a buffer | top-r23 and cscan-r9, `make upf-check` |
+| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.787%, VSS 0.783%, VDD_CS 0.054% (estimate) | top-r23 and cscan-r9, `make physical-ir` |
+| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | 4 gates over 220, worst 372.4, just north of the partition (open) | top-r23, `make physical-antenna-strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r23, `make physical-tm2` |
+| Drawing grid outside the kit's macros | 5 nm | passes | top-r23, `make physical-grid` |
+| Utilization | 52% at the start | top 52.0% at the start and 56.7% routed, partition 52.5% and 62.4% | top-r23 and cscan-r9, `make physical-utilization` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, partition 26 of 30 and 19 of 20 | top-r23, cscan-r9, `signoff` |
+| Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason), partition 353 of 353 and 165 of 165 | top-r23, cscan-r9, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
-| Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason); partition 353 of 353 and 165 of 165 | cscan-r6, top-r18, `signoff` coverage |
-| Top cells | 27,000 planned, 54,000 ceiling | 38,887 cells at synthesis | top-r18, `signoff` |
-| Partition cells | 4,000 planned, 8,000 ceiling | 4,255 cells at synthesis | cscan-r9, `signoff` |
+| Top cells | 27,000 budgeted, 54,000 ceiling | 38,887 at synthesis | top-r23, `signoff` |
+| Partition cells | 4,000 budgeted, 8,000 ceiling | 4,255 at synthesis | cscan-r9, `signoff` |
 
 ## What is closed and what is open
 
@@ -96,26 +96,33 @@ Closed: the specification (`doc/spec.rst`), the interface and register map
 the reference model and the testbench (eleven runs, every pixel and C-scan
 entry checked, `doc/verification.rst`), the constraints of every mode, the
 flow of both levels from RTL to GDS, the partition's timing, electrical,
-routing, antenna, DRC, LVS, IR and gate-level checks at sign-off (cscan-r9),
-and at the top routing, antenna, DRC, LVS, coverage, mutants and the
-gate-level bench (top-r18). The hand-off checks (pin order, power intent,
-views) pass on the partition and on the layout of top-r18.
+routing, antenna, DRC, LVS, IR and gate-level checks (cscan-r9), the top's
+routing, antenna, DRC, LVS, IR, recovery, port budgets, coverage, mutants
+and gate-level bench (top-r23), the power intent against the final netlists,
+the pin order (`doc/pin_order.rst`) and the integration guide
+(`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending`:
 
-* The partition's last clock pin at 153 ps of slew (cscan-r9).
-* Every timing, electrical and clock row of the top, last measured by
-  sign-off on top-r18, whose flow predates the closure changes. top-r19 to
-  top-r21 were stopped at global route with setup down to -29.2 ns and hold
-  down to -9.2 ns, which the 750 um rule at placement caused
-  (`runs/top-r19.rst` to `runs/top-r22.rst`). top-r22, without it, has no
-  sign-off run yet.
-* Flat timing across the levels, and the own checks that need the top's
-  final layout on the present flow: scan, reset and domain-off simulation,
-  IR maps, hand-off views of the top and `make handoff`.
-* Release 1.0: no `make signoff` from a clean checkout has been run.
+* The partition's last clock pin at 153 ps of slew (cscan-r9), after three
+  changes to the leaf clones that each left another pin over the limit
+  (`runs/cscan-r8.rst`).
+* The top's setup (-1.033 ns) and hold (-0.002 ns), and the slew and load
+  misses on the store's read bus, which the 750 um rule would take up but
+  which at the top's placement crowded the store's channels (top-r19 to
+  top-r21), and which the ECO stage could not repair without an unconverged
+  route (top-r22).
+* The top's clock slew under the store's read-data clock gates (468 ps).
+* Flat timing across the levels (setup -1.182 ns, hold -0.037 ns), which
+  follows the top's timing.
+* Four gates just north of the partition over the stricter antenna deck's
+  allowance (worst ratio 372.4), where signoff's antenna check passes.
+* The south VDD and VSS taps of the top, whose TopMetal1 to TopMetal2 vias
+  reach 5 um below the die (`make views-check-top`, `doc/integration.rst`).
+* The surviving mutants, none of which the ports show under the documented
+  inputs.
 
-The sustained workload runs at `DECIM` 4 rather than the plan's 2, so that a
+The sustained workload runs at `DECIM` 4 rather than 2, so that a
 sector still outlasts an image at four lanes (design review DR-04).
 
 ## Tools
@@ -155,7 +162,7 @@ Other targets:
 |---|---|
 | `make route-cscan` | the partition to GDS, with its LEF and a Liberty view per corner, each written in a session of its own |
 | `make route-top` | the top to GDS, on the partition's views |
-| `make signoff` | `signoff run` on the partition and then the top, then the own checks below |
+| `make signoff` | `signoff run` on the partition and then the top, then the own checks below, every step even where one before it fails, with the failed steps on its last line |
 | `make scan`, `make scan-fails` | shift through every chain of both final netlists, and the cases it must fail |
 | `make gatesim`, `make gatesim-fails` | four-state reset and domain-off simulations of the final netlists, and their cases |
 | `make physical-checks`, `make physical-cases` | flat timing across both levels, clock slew, IR maps, TopMetal2 spacing, the drawing grid, utilization and the stricter antenna deck, and their cases |
