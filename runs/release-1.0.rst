@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 is one ``make signoff`` from a clean checkout of commit
 ``003f758``, in an empty build folder and with an empty ``HOME``. It built
 both levels from RTL to GDS, ran ``signoff`` on the partition and then on
-the top, and ran every own check, at eight threads.
+the top, and ran every own check, at eight threads, in 3 hours 15 minutes.
 
 The partition came out as cscan-r9, with the same figures, and the top as
 top-r23, which the same commit had built in the working build. The block is
@@ -41,7 +41,10 @@ Own checks
 ----------
 
 The own checks ran on the release's final netlists and layouts. Every
-check's failing case failed as it must.
+check's failing case failed as it must. The run ended with::
+
+    own checks failed: physical-antenna-strict physical-flat-timing
+    signoff failed: own-checks
 
 ============================== ============================================================
 Check                          Result
