@@ -11,7 +11,8 @@ single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 ![Routed top, run top-r23](runs/jojoba_dsc_routed.png)
 
 This is release 1.0, made by one `make signoff` from a clean checkout of
-commit `003f758` (`runs/release-1.0.rst`). The design is not signed off.
+commit `003f758` (`runs/release-1.0.rst`), and the commits after it change
+records and documents only. The design is not signed off.
 The partition's run (cscan-r9) ends `SIGNOFF OPEN` with one clock pin at
 153 ps of slew against 150 ps. The top's run (top-r23) ends `SIGNOFF OPEN`,
 with setup -1.033 ns, hold -0.002 ns, slew and load misses on the store's
@@ -24,10 +25,10 @@ The flow times both levels at sign-off's scaling of the wires (1.12 and
 0.88 times the capacitance) with the LEF's via resistance, builds the
 asynchronous resets as trees, and repairs the partition's routed database in
 its ECO stage, so that the flow's extracted setup figure is sign-off's at
-the top and within 0.15 ns of it in the partition. At the top the 750 um repeater rule crowded the store's channels
-at placement (top-r19 to top-r21), and an ECO repair of the routed top did
-not converge round the store's read bus (top-r22), so the top goes to
-sign-off as routed.
+the top and within 0.15 ns of it in the partition. At the top the 750 um
+repeater rule crowded the store's channels at placement (top-r19 to
+top-r21), and an ECO repair of the routed top did not converge round the
+store's read bus (top-r22), so the top goes to sign-off as routed.
 
 ## RTL freeze
 
