@@ -163,8 +163,9 @@ partition, and no supply enters from the east or the north.
 
    On the layout of top-r23 the via between TopMetal1 and TopMetal2 at each
    south VDD and VSS tap reaches 5 um below the die, so six TopMetal2 shapes
-   of 5.82 x 5 um (174.6 um2 in all) lie outside the outline and outside the
-   abstract (``make views-check-top``). Keep 5 um clear of other TopMetal2
+   of 5.82 x 5 um (174.6 um2 in all) and six TopMetal1 shapes of 6 x 4.77 um
+   lie outside the outline and outside the abstract (``make
+   views-check-top``). Keep 5 um clear of other TopMetal1 and TopMetal2
    below the south edge at x 327 to 333, 347 to 353, 947 to 953, 987 to 993,
    1,587 to 1,593 and 1,607 to 1,613 um until the taps are redrawn.
 

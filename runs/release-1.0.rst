@@ -72,3 +72,26 @@ From the IR check's table::
     cscan       VDD_CS     18      4.79      0.44    0.037     0.50
 
 The maps are ``ir_VDD.png``, ``ir_VDD_CS.png`` and ``ir_VSS.png``.
+
+Hand-off
+--------
+
+``make handoff`` then built the views of both levels in the same folder in
+1 minute 39 seconds: GDS, netlist, SPEF at each corner, LEF, Liberty at each
+corner, the SDC of every mode and the UPF. ``make -k handoff-checks`` read
+them::
+
+    PIN ORDER PASS: 259 pin shapes on the specification's edges
+    UPF CHECK PASS: 152 clamps on every partition output, on the UPF's controls, none inside the partition
+    VIEWS CHECK PASS: cscan
+    FAIL outline: abstract 3045.0 x 2030.0 um, layout from (0.000, -5.000) to (3045.000, 2030.000)
+    VIEWS TIMING PASS: every budgeted arc of 3 views within its port budget, 9 ports with a difference written down
+    VIEWS CHECK FAIL: jojoba_dsc obstructions outline
+
+The top's outline fails because the via of each south VDD and VSS tap
+reaches 5 um below the die on TopMetal1 and TopMetal2 (``signoff/pending``,
+``doc/integration.rst``). The top's Liberty arcs meet every port budget that
+the SDC assumes, and the nine ports without a budgeted arc (the supplies,
+the resets and ``cs_pwr_good`` under ``set_max_delay``, the test controls
+and the constant ``m_pix_tuser[15]``) are listed by the check.
+

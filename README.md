@@ -100,8 +100,9 @@ flow of both levels from RTL to GDS, the partition's timing, electrical,
 routing, antenna, DRC, LVS, IR and gate-level checks (cscan-r9), the top's
 routing, antenna, DRC, LVS, IR, recovery, port budgets, coverage, mutants
 and gate-level bench (top-r23), the power intent against the final netlists,
-the pin order (`doc/pin_order.rst`) and the integration guide
-(`doc/integration.rst`).
+the pin order (`doc/pin_order.rst`), the integration guide
+(`doc/integration.rst`) and the hand-off views, which `make handoff` built
+in the release folder and whose check passes but for the top's outline.
 
 Open, each with its figure and cause in `signoff/pending`:
 
