@@ -303,7 +303,9 @@ run or test that checks it.
        since VDD then read 1.06% on the layout of top-r18 against the top's
        1.2%.
      - The ``power`` and ``ir`` checks of ``signoff``, and ``make
-       physical-ir`` at 1.25 times that power (``doc/power.rst``).
+       physical-ir`` at 1.25 times that power (``doc/power.rst``). In
+       release 1.0 the top draws 100.4 mW over the window and drops 0.787%
+       on VDD at 1.25 times that power.
    * - CR-02
      - The top's worst setup paths in top-r18 were bare wires.
        ``u_store.rd_data[163]`` drove 915 fF and a hold buffer in front of
@@ -407,7 +409,8 @@ run or test that checks it.
        separate check.
      - ``make physical-antenna-strict``, which found 14 gates up to a ratio
        of 202.8 inside the store's SRAMs on top-r18, within the limit of
-       220 that stands.
+       220 that stands. On top-r23 it finds 4 gates over 220 just north of
+       the partition, worst 372.4, which stay open in ``signoff/pending``.
    * - CR-12
      - ``scan_out[23]`` missed its at-speed output budget in
        ``scan_capture`` by 0.124 ns (top-r18).
