@@ -45,6 +45,7 @@ build/%/1_2_yosys.v: $(call sum,flow/%/config.mk flow/common/synth.tcl $(wildcar
 
 # Files that every own stage reads
 common = flow/common/checks.tcl flow/common/query.tcl flow/common/libraries.tcl flow/common/parasitics.tcl \
+	flow/common/layer_rc.tcl \
 	flow/common/config.mk flow/%/config.mk
 
 # Own stages, each saving a database

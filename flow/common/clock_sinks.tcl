@@ -334,6 +334,56 @@ proc split_clock_sides {} {
   puts "clock: $splits clones of clock buffers added for loads on the far side of a macro"
 }
 
+# Move each leaf buffer whose registers reach farther than a length to the centre of its registers
+# With the tree builder's obstruction legalization, the buffers of the store's read-data clock gates stood at the
+# edges of the banks' joined outline, and their leaf nets ran up to 796 um to registers in the channels between the
+# banks, with 468 ps of clock slew at typical (top-r23, sign-off). The detailed placement that follows finds each
+# moved buffer a legal site beside its registers, and the longer net above it is driven by a buffer of the tree.
+proc move_far_leaves {max_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+    set leaf 1
+    set farthest 0
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {[$load isBlock] || [string match sg13g2_buf_* [$load getName]] || [$load getName] eq $::env(CLOCK_GATE)} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+      incr x_sum $x
+      incr y_sum $y
+      incr count
+    }
+    if {!$leaf || !$count || $farthest <= $max_length * $dbu} {
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    $inst setLocation [expr {$x_sum / $count - $width / 2}] [expr {$y_sum / $count - $height / 2}]
+    incr moved
+  }
+  puts "clock: $moved leaf buffers moved to the centre of registers more than $max_length um away"
+}
+
 # Give the far half of a leaf net's registers a clone of its buffer, where the leaf reaches farther than a length
 # The tree builder groups a gated net's registers by position alone, and the partition's law-end gates have
 # registers on both sides of the line and table macros, so a leaf buffer reached 232 um round the stack's end and

@@ -8,6 +8,8 @@ export CTS_CLUSTER_DIAMETER = 60
 # farther than this (um) a clone for its far half
 export CTS_SPLIT_LEAVES ?= 1
 export CTS_LEAF_LENGTH = 200
+# Where a level asks for it, a leaf buffer whose registers reach farther than CTS_LEAF_LENGTH moves to their centre
+export CTS_MOVE_FAR_LEAVES ?= 0
 # The tree builder's own legalization round obstructions, where a level keeps it
 export CTS_OBSTRUCTION_AWARE ?= 0
 export CTS_BUFFER_DISTANCE = 100
@@ -44,6 +46,9 @@ export ROUTE_ANTENNA_ROUNDS ?= 3
 # The router stops after 20 iterations, past the 16 that the partition's slowest clean route took.
 export ECO_REPAIR ?= 1
 export ECO_ROUTE_ITERATIONS ?= 20
+
+# Estimated wire RC of the routing layers: the platform's, or fitted to a routed top's extraction (layer_rc.tcl)
+export LAYER_RC ?= platform
 
 # Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst), and
 # whether the repairs at placement, at global route and on the routed database apply it

@@ -90,6 +90,11 @@ foreach sink $early {
   hang_early_sink $moved $measured $advance [[$block findBTerm [dict get $clock_port $moved]] getNet]
 }
 
+# Move the leaf buffers that stand far from their registers, where the level asks for it
+if {$::env(CTS_MOVE_FAR_LEAVES)} {
+  move_far_leaves $::env(CTS_LEAF_LENGTH)
+}
+
 # Keep each ungated clock net on one side of every macro, and within IHP's fanout limit, then legalize the buffers
 if {$::env(CTS_SPLIT_LEAVES)} {
   split_clock_sides

@@ -36,32 +36,66 @@ proc set_via_resistance {} {
   }
 }
 
-# Set the estimated wire RC of each loaded corner from the platform's figures, and the vias from the LEF
-proc set_corner_rc {} {
-  set input [open $::env(PLATFORM_DIR)/setRC.tcl]
+# Wire RC settings of an RC file, as {command resistance capacitance} for each wire line
+proc read_wire_rc {file} {
+  set input [open $file]
   set lines [split [read $input] "\n"]
   close $input
-  set wires 0
-  foreach name [sta::scenes] {
-    set scale [dict get $::capacitance_scale $name]
-    foreach line $lines {
-      if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -(?:signal|clock)) -resistance (\S+) -capacitance (\S+)\s*$} \
-          $line -> command resistance capacitance]} {
-        {*}$command -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $name
-        incr wires
-      } elseif {[regexp {^\s*set_layer_rc -via} $line]} {
-        continue
-      } elseif {[regexp {^\s*[^#\s]} $line]} {
-        error "unread line in the platform's RC settings: $line"
-      }
+  set settings {}
+  foreach line $lines {
+    if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -(?:signal|clock)) -resistance (\S+) -capacitance (\S+)\s*$} \
+        $line -> command resistance capacitance]} {
+      lappend settings [list $command $resistance $capacitance]
+    } elseif {[regexp {^\s*set_layer_rc -via} $line]} {
+      continue
+    } elseif {[regexp {^\s*[^#\s]} $line]} {
+      error "unread line in the RC settings of $file: $line"
     }
   }
-  if {$wires < 2 * [llength [sta::scenes]]} {
-    error "found only $wires wire RC settings in the platform's RC file"
+  return $settings
+}
+
+# Set the estimated wire RC of each loaded corner, and the vias from the LEF
+# Where a level sets LAYER_RC to fitted, the routing layers take the figures fitted to the extraction of a routed top
+# (layer_rc.tcl), and the rest the platform's. The platform gives Metal5 0.086 fF/um, where the extraction of top-r23
+# gave 0.205 and that of cscan-r9 0.200, so the repairs at global route see the top's longest nets, most of them on
+# Metal5, at 40% of their load. With the fitted figures the top's global route ended at -4.46 ns on its estimate, since
+# its repairs moved the write buffer's bus onto detours of over 1 pF, so both levels keep the platform's figures for
+# now (runs/top-r24.rst).
+proc set_corner_rc {} {
+  set settings [dict create]
+  foreach setting [read_wire_rc $::env(PLATFORM_DIR)/setRC.tcl] {
+    dict set settings [lindex $setting 0] [lrange $setting 1 2]
+  }
+  set fitted 0
+  if {$::env(LAYER_RC) eq "fitted"} {
+    foreach setting [read_wire_rc $::env(FLOW_ROOT)/flow/common/layer_rc.tcl] {
+      if {![dict exists $settings [lindex $setting 0]]} {
+        error "the fitted RC names a layer that the platform's RC file does not: [lindex $setting 0]"
+      }
+      dict set settings [lindex $setting 0] [lrange $setting 1 2]
+      incr fitted
+    }
+    if {$fitted < 4} {
+      error "found only $fitted fitted layer RC settings in layer_rc.tcl"
+    }
+  } elseif {$::env(LAYER_RC) ne "platform"} {
+    error "LAYER_RC is $::env(LAYER_RC), neither platform nor fitted"
+  }
+  if {[dict size $settings] < 2} {
+    error "found only [dict size $settings] wire RC settings in the platform's RC file"
+  }
+  foreach name [sta::scenes] {
+    set scale [dict get $::capacitance_scale $name]
+    dict for {command values} $settings {
+      lassign $values resistance capacitance
+      {*}$command -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $name
+    }
   }
   set_via_resistance
   puts "parasitics: wire capacitance scaled by corner ([join [lmap name [sta::scenes] {
-    format "%s %.2f" $name [dict get $::capacitance_scale $name]}] {, }]), vias at the LEF's resistance"
+    format "%s %.2f" $name [dict get $::capacitance_scale $name]}] {, }]), $fitted routing layers fitted to\
+    extraction, vias at the LEF's resistance"
 }
 
 # Write a nominal SPEF as one SPEF for each corner, with its capacitance scaled

@@ -118,6 +118,13 @@ export ECO_REPAIR = 0
 # -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
 export CTS_SPLIT_LEAVES = 0
 
+# Leaf buffers moved to their registers
+# The tree builder's obstruction legalization left 80 leaf nets over 200 um, the read-data clock gates' up to 796 um
+# long, with 468 ps of clock slew at typical (top-r23). Without that legalization they fell to 16, but on the same
+# estimates the global route's first timing repair stopped over capacity (GRT-0232) and setup read -9.6 ns after its
+# second round, against -2.5 ns with it, so the tree keeps it and only the far leaves move (runs/top-r24.rst).
+export CTS_MOVE_FAR_LEAVES = 1
+
 # Global-route reserves by layer
 # With the tree and its repairs in, reserves of 0.65, 0.5 and 0.15 left the router in overflow after three rounds
 # of 50 iterations, at the write buffer's gap and the store's east end (runs/top-r16.rst).

@@ -71,6 +71,20 @@ proc top_via {net} {
   error "no TopMetal1 to TopMetal2 via on [$net getName]"
 }
 
+# Lowest and highest y of a via's shapes about its origin, in database units
+proc via_extent {via} {
+  set low {}
+  set high {}
+  foreach box [$via getBoxes] {
+    lappend low [$box yMin]
+    lappend high [$box yMax]
+  }
+  if {$low eq ""} {
+    error "via [$via getName] has no shapes"
+  }
+  list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
+}
+
 # Draw a tap: its shapes on the net and a block pin on its TopMetal2 shape
 proc add_tap {net shapes pin_rect} {
   set swire [odb::dbSWire_create $net ROUTED]
@@ -109,7 +123,9 @@ set dbu [$block getDbUnitsPerMicron]
 set tap_width [expr {20 * $dbu}]
 
 # South pads of VDD and VSS sit on TopMetal1 straps 20 um apart, so they are narrower than the straps' pitch
-# Pads of 20 um touched their neighbours of the other net, a short that signoff found in run top-r16.
+# Pads of 20 um touched their neighbours of the other net, a short that signoff found in run top-r16. Each pad is as
+# tall as the grid's TopMetal1 to TopMetal2 via, whose lowest shape sits on the die edge: a via centred on a pad of
+# 10 um reached 5 um below the die in top-r23 (make views-check-top).
 set pad_width [expr {10 * $dbu}]
 set die_height_dbu [[$block getDieArea] yMax]
 set partition_west [$partition_box xMin]
@@ -133,13 +149,14 @@ foreach name {VDD VSS} {
     }
   }
   set via [top_via $net]
-  set pad_height [expr {10 * $dbu}]
+  lassign [via_extent $via] via_low via_high
+  set pad_height [expr {max(10 * $dbu, $via_high - $via_low)}]
   foreach strap [nearest $south 0 [list [expr {$partition_west / 6}] [expr {$partition_west / 2}] [expr {5 * $partition_west / 6}]]] {
     lassign $strap x1 y1 x2 y2
     set middle [expr {($x1 + $x2) / 2}]
     set pad [list [expr {$middle - $pad_width / 2}] 0 [expr {$middle + $pad_width / 2}] $pad_height]
     add_tap $net [list [list wire $tm1 $x1 0 $x2 [expr {$y1 + $pad_height}]] [list wire $tm2 {*}$pad] \
-      [list via $via $middle [expr {$pad_height / 2}]]] $pad
+      [list via $via $middle [expr {-$via_low}]]] $pad
   }
 }
 

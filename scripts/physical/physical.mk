@@ -25,7 +25,7 @@ layouts = --top-odb $(TOP_ODB) --partition-odb $(PARTITION_ODB)
 .PHONY: physical-cases physical-case-flat-timing physical-case-clock-slew physical-case-ir physical-case-tm2
 .PHONY: physical-case-utilization physical-case-grid physical-case-antenna-strict physical-case-abstract-antenna
 .PHONY: physical-case-ir-window physical-sram-power physical-case-sram-power
-.PHONY: physical-clock-report physical-case-clock-report
+.PHONY: physical-clock-report physical-case-clock-report layer-rc physical-case-layer-rc
 
 physical-checks: physical-flat-timing physical-clock-slew physical-ir physical-tm2 physical-utilization physical-grid \
 	physical-antenna-strict
@@ -79,7 +79,7 @@ physical-utilization:
 # Prove that each check fails on its bad case, for the reason that the case gives
 physical_cases = physical-case-flat-timing physical-case-clock-slew physical-case-ir physical-case-ir-window \
 	physical-case-sram-power physical-case-tm2 physical-case-utilization physical-case-grid \
-	physical-case-antenna-strict physical-case-abstract-antenna physical-case-clock-report
+	physical-case-antenna-strict physical-case-abstract-antenna physical-case-clock-report physical-case-layer-rc
 
 physical-cases: $(physical_cases)
 
@@ -170,3 +170,20 @@ physical-case-abstract-antenna:
 		--lef $(PHYSICAL_OUT)/cases/abstract_antenna_no_pins.lef > $(PHYSICAL_OUT)/cases/abstract_antenna_case.log 2>&1
 	cat $(PHYSICAL_OUT)/cases/abstract_antenna_case.log
 	grep -q "^ABSTRACT ANTENNA FAIL: .* has no pin in MACRO cscan" $(PHYSICAL_OUT)/cases/abstract_antenna_case.log
+
+# Fit the routing layers' wire RC to a routed top's extraction, for the flow's estimates
+# flow/common/layer_rc.tcl is committed; run this on a routed top and name its run to write it again.
+LAYER_RC_RUN ?= top-r23
+LAYER_RC_DEF ?= build/jojoba_dsc/6_final.def
+LAYER_RC_SPEF ?= build/jojoba_dsc/eco.spef
+layer-rc:
+	scripts/physical/fit_layer_rc.py --def $(LAYER_RC_DEF) --spef $(LAYER_RC_SPEF) --run $(LAYER_RC_RUN) \
+		--out flow/common/layer_rc.tcl
+
+# The fit stops on a SPEF whose capacitance is not in picofarad
+physical-case-layer-rc:
+	mkdir -p $(PHYSICAL_OUT)/cases
+	! scripts/physical/fit_layer_rc.py --def $(LAYER_RC_DEF) --spef tests/cases/layer_rc_femtofarad.spef \
+		--run case --out $(PHYSICAL_OUT)/cases/layer_rc.tcl > $(PHYSICAL_OUT)/cases/layer_rc_case.log 2>&1
+	cat $(PHYSICAL_OUT)/cases/layer_rc_case.log
+	grep -q "^fit_layer_rc: .* is not in pF" $(PHYSICAL_OUT)/cases/layer_rc_case.log
