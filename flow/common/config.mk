@@ -46,9 +46,14 @@ export ROUTE_ANTENNA_ROUNDS ?= 3
 # The router stops after 20 iterations, past the 16 that the partition's slowest clean route took.
 export ECO_REPAIR ?= 1
 export ECO_ROUTE_ITERATIONS ?= 20
+# Rounds of repair and route, and whether the repair may add buffers (else setup is repaired by sizing alone)
+export ECO_ROUNDS ?= 3
+export ECO_BUFFERING ?= 1
 
 # Estimated wire RC of the routing layers: the platform's, or fitted to a routed top's extraction (layer_rc.tcl)
 export LAYER_RC ?= platform
+# Where a level asks for it, a last pass at global route resizes cells on the fitted layer RC
+export GROUTE_FITTED_SIZING ?= 0
 
 # Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst), and
 # whether the repairs at placement, at global route and on the routed database apply it

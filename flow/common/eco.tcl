@@ -158,7 +158,7 @@ if {$::env(ECO_REPAIR)} {
   remove_fillers
   set dbu [$block getDbUnitsPerMicron]
   set eco_buffer sg13g2_buf_4
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set rounds $round
     set placed {}
     set cells [dict create]
@@ -175,14 +175,16 @@ if {$::env(ECO_REPAIR)} {
     estimate_parasitics -placement
     read_extracted
     set wire_length [expr {$::env(ECO_WIRE_LENGTH_REPAIR) ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
-    repair_design -slew_margin 20 -cap_margin 20 {*}$wire_length
+    if {$::env(ECO_BUFFERING)} {
+      repair_design -slew_margin 20 -cap_margin 20 {*}$wire_length
+    }
 
     # Buffer the pins that repair_design leaves over a limit: a load halfway from its driver, a driver beside itself
     # The resizer sizes its repeaters by each net's Steiner tree, and the routes along the table's pin edge run over
     # twice as long, so it leaves those nets as they were. A buffer beside a macro's pins crowds the routes that
     # reach them, so a load's buffer stands halfway. Ports and the nets that they drive are left to the level above.
     set buffered {}
-    foreach violation [limit_violations] {
+    foreach violation [expr {$::env(ECO_BUFFERING) ? [limit_violations] : {}}] {
       set pin [sta::find_pin [lindex $violation 1]]
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} {
@@ -212,7 +214,9 @@ if {$::env(ECO_REPAIR)} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     puts "eco: round $round, [llength $buffered] pins buffered after repair_design"
-    repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05
+    # Where the level asks for no new buffers, setup is repaired by sizing and pin swaps alone
+    set sizing [expr {$::env(ECO_BUFFERING) ? {} : {-skip_buffering -skip_gate_cloning -skip_buffer_removal}}]
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 {*}$sizing
     repair_timing -hold -verbose -hold_margin 0.05
 
     # Legalize the new and resized cells around the others, held in place

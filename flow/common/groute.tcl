@@ -100,6 +100,27 @@ if {$::env(GROUTE_REPAIR)} {
   }
 }
 
+# Size the cells once more on the layer RC fitted to extraction, where the level asks for it
+# The platform's RC file gives Metal5 0.086 fF/um where top-r23's extraction gave 0.205, so the repairs above size the
+# drivers of long nets for as little as 40% of their load, and top-r23's extracted setup read 1.16 ns worse than its
+# last global route. Buffering on the fitted figures crowded the store's channels (x2 in runs/top-r24.rst), so this
+# pass only resizes cells and swaps pins, then repairs hold, on the fitted figures.
+if {$::env(GROUTE_FITTED_SIZING)} {
+  set ::env(LAYER_RC) fitted
+  set_corner_rc
+  estimate_parasitics -global_routing
+  puts [format "global route: on the fitted layer RC, setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast)" \
+    [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \
+    [expr {[sta::worst_slack_scene fast min] * 1e9}]]
+  incremental_repair fitted_sizing {
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    if {$::env(GROUTE_HOLD_REPAIR)} {
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    }
+  }
+}
+
 # Repair antennas on the global routes, where the level asks for it; the detailed route repairs them again
 # Its reroute can stop over capacity (GRT-0232), and the whole design is then routed again and the antenna rounds
 # after detailed routing take over.

@@ -65,6 +65,46 @@ foreach inst [$block getInsts] {
 # Stitch the scan chains by location
 source $::env(FLOW_ROOT)/flow/common/scan.tcl
 
+# Place each partition output's clamp just outside the partition's pin
+# The placer stood the clamp of cso_tdata[46] 350 um from its pin in top-r23, and the stricter antenna deck found the
+# clamp's input at a ratio of 372 on the Metal3 wire between them, since the partition's driver joins that wire only
+# on a higher metal (make physical-antenna-strict). Legalization then finds each clamp a site beside its pin.
+set clamps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(PARTITION_MASTERS)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      set width [[$cell getMaster] getWidth]
+      set height [[$cell getMaster] getHeight]
+      set gap [expr {2 * $::env(MACRO_HALO) * [$block getDbUnitsPerMicron]}]
+      set x [expr {$pin_x - $width / 2}]
+      set y [expr {$pin_y - $height / 2}]
+      set edges [list [list north [expr {[$box yMax] - $pin_y}]] [list south [expr {$pin_y - [$box yMin]}]] \
+        [list west [expr {$pin_x - [$box xMin]}]] [list east [expr {[$box xMax] - $pin_x}]]]
+      switch [lindex [lsort -integer -index 1 $edges] 0 0] {
+        north {set y [expr {[$box yMax] + $gap}]}
+        south {set y [expr {[$box yMin] - $gap - $height}]}
+        west {set x [expr {[$box xMin] - $gap - $width}]}
+        east {set x [expr {[$box xMax] + $gap}]}
+      }
+      $cell setLocation $x $y
+      incr clamps
+    }
+  }
+}
+puts "place: $clamps partition output loads moved beside their pins"
+
 # Hold the partitions' output nets from every repair
 # A buffer between a partition's output and its clamp stands on VDD with a floating input while VDD_CS is off, and
 # the hold repair of top-r22 put 26 delay cells there (make upf-check).

@@ -90,6 +90,11 @@ export PARTITION_LATENCY = $(CSCAN_VIEWS)/clock_latency.txt
 export CTS_OBSTRUCTION_AWARE = 1
 export GROUTE_WIRE_LENGTH_REPAIR = 0
 
+# A last sizing pass at global route on the layer RC fitted to extraction
+# On top-r24's tree the fitted figures read setup -0.889 ns after the last repair on the platform's (+0.163 ns), and
+# the pass resized 71 cells and added 240 hold buffers for +0.177 ns and hold +0.098 ns (x7 in runs/top-r24.rst).
+export GROUTE_FITTED_SIZING = 1
+
 # No long-wire rule at placement either
 # With it, placement put 6,132 buffers on 1,516 nets, and from top-r19 to top-r21 the first global route read hold
 # misses of 6.9 to 8.9 ns, where the store's read-data registers were clocked 7 ns after the mean at the fast corner
