@@ -123,6 +123,28 @@ proc check_supplies {} {
   puts "supplies: every supply pin connected"
 }
 
+# Fail on a signal input of a cell that no net reaches
+# A repair that stops part-way can leave a pin it had taken off its net: in top-r25 the setup repair at global route
+# stopped on ODB-0373 while it swapped the pins of two scan_out clamps, whose enables stayed undriven.
+proc check_inputs {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      if {$count < 20} {
+        puts "unconnected input: [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      incr count
+    }
+  }
+  if {$count} {
+    error "$count cell inputs are not connected"
+  }
+  puts "inputs: every cell input connected"
+}
+
 # Read SDC files in order and fail on a name that matches nothing
 proc read_constraints {files} {
   foreach file $files {

@@ -60,6 +60,7 @@ proc incremental_repair {name repairs} {
   if {[catch {uplevel #0 $repairs} message]} {
     puts "global route: the repairs of $name stopped ($message)"
   }
+  check_inputs
   legalize
   set report $::env(REPORTS_DIR)/congestion_$name.rpt
   file delete $report

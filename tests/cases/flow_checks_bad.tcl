@@ -59,4 +59,18 @@ expect_failure supplies {
   check_supplies
 }
 
+# Take one cell's signal input off its net
+set cut 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {!$cut && [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      set cut 1
+    }
+  }
+}
+expect_failure inputs {
+  check_inputs
+}
+
 puts "flow check cases: every check failed on its bad input"
