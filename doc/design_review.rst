@@ -330,9 +330,16 @@ run or test that checks it.
      - serious
      - Estimates and extractions scale the capacitance by 1.12 and 0.88, and
        vias take the LEF's resistance (``flow/common/parasitics.tcl``). Each
-       corner has its own SPEF and view.
+       corner has its own SPEF and view. The top's last global route still
+       read setup 1.16 ns kinder than its extraction in top-r23, because the
+       platform gives Metal5 0.086 fF/um where the extraction gives 0.205
+       (``make layer-rc``, fitted on top-r23's routes). Buffering on the
+       fitted figures crowded the store's channels (x2 in
+       ``runs/top-r24.rst``), so the top sizes its cells once more on them
+       at the end of its global route and buffers on the platform's.
      - Run cscan-r8, where sign-off read setup 0.780 ns against the flow's
-       0.685 ns.
+       0.685 ns. At the top, the experiments of ``runs/top-r24.rst`` and the
+       run top-r25.
    * - CR-04
      - The partition's leaf nets reached 561 um against 60 um clusters
        (cscan-r6), the store's read-data registers saw 600 ps of clock slew

@@ -457,7 +457,9 @@ placement only, because repair and clock buffers join no group. The write
 buffer sits between the store columns, because its write register drives the
 address and data inputs of all eight banks. The store's capture flops and a
 copy of each bank's address and enable gates are placed within 25 um of their
-macro's pins.
+macro's pins. After global placement each partition output's clamp moves just
+outside the partition's pin that drives it, so that no long wire reaches a
+clamp's input from a driver that joins it only on the pin's metal.
 
 The beam pins lie on the west edge, the pixel pins on the east edge from
 y 720 to just below the notch and the C-scan pins below them, the ring,

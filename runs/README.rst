@@ -56,7 +56,15 @@ top-r20      4       global route        -29.085   -2,894.66  -8.484    \-      
 top-r21      4       global route        -29.193   -1,701.61  -9.220    0         \-     \-          \-
 top-r22      4       sign-off run        +0.146    0.00       -0.281    0         0      \-          \-
 top-r23      4       sign-off run        +0.131    0.00       -0.360    0         0      \-          \-
+top-r24      4       sign-off run        +0.163    0.00       +0.097    0         0      \-          \-
+top-r25      4       sign-off run        -0.377    -3.36      +0.086    0         0      \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
+
+From top-r22 on, WNS, TNS and hold are the last global route's, after its
+repairs. top-r25's are on the layer RC fitted to extraction, the others' on
+the platform's, which reads long Metal5 nets at 40% of their extracted load.
+The experiments x1 to x7 on top-r23's placement, which chose top-r24's and
+top-r25's changes, are in ``top-r24.rst``.
 
 From cscan-r8 and top-r19 on, the flow's figures are timed at sign-off's
 scaling (capacitance times 1.12 at the slow corner and 0.88 at the fast one),

@@ -1,9 +1,9 @@
 top-r24: far clock leaves moved, south taps inside the die
 ==========================================================
 
-top-r24 is the top of release 1.1, built by ``make signoff`` from a clean
-checkout of commit ``01bb3a6``. It is top-r23's flow with two changes that
-top-r23's sign-off run and hand-off checks asked for:
+top-r24 is the top built by ``make signoff`` from a clean checkout of
+commit ``01bb3a6``. It is top-r23's flow with two changes that top-r23's
+sign-off run and hand-off checks asked for:
 
 * the clock tree moves each leaf buffer whose registers reach farther than
   200 um to the centre of its registers (``CTS_MOVE_FAR_LEAVES``)
@@ -12,9 +12,9 @@ top-r23's sign-off run and hand-off checks asked for:
 
 Before the run, top-r23's routed layout was read once more to find why the
 flow's last global route read setup +0.131 ns and the extracted routes
--1.033 ns, and five experiments (x1 to x5 below) were run on top-r23's
-placement and routed database. Their folders were scratch folders; the
-figures below are from their logs.
+-1.033 ns, and experiments x1 to x7 below were run on top-r23's placement
+and routed database. Their folders were scratch folders; the figures below
+are from their logs. x6 and x7 led to top-r25 (``top-r25.rst``).
 
 Why the global route's estimate was kind
 ----------------------------------------
@@ -129,3 +129,55 @@ Metal3, all in the store's channel between its two columns of banks
 (x 935 to 951 um), on ``net1430``, the clock net ``clknet_1_1_1__30212_``,
 ``u_store.u_wbuf.slot_word[58]`` and ``net7118``. x5 was stopped in its
 antenna round, and the top keeps ``ECO_REPAIR = 0``.
+
+x6 placed top-r23's floorplan with each partition output's clamp moved
+beside its pin before legalization. On top-r23's placement the 152 clamps
+stood a median 224 um and at most 588 um from their partition pins; on x6's
+a median 16 um and at most 21 um. Setup after the placement's repair read
++0.012 ns against top-r23's +0.003 ns.
+
+x7 ran x3's tree through the global route with a last pass on the fitted
+figures (``GROUTE_FITTED_SIZING = 1``), which resizes cells and swaps pins
+but adds no repeater, then repairs hold::
+
+    x7 global route: after design_last, setup WNS 0.163 ns TNS 0.00 ns (slow), hold WNS 0.097 ns (fast)
+    x7 global route: on the fitted layer RC, setup WNS -0.889 ns TNS -13.26 ns (slow), hold WNS -0.018 ns (fast)
+    x7 global route: after fitted_sizing, setup WNS 0.177 ns TNS 0.00 ns (slow), hold WNS 0.098 ns (fast)
+
+The pass resized 71 cells up and put in 240 hold buffers, and the
+incremental route after it ended without overflow.
+
+The run
+-------
+
+``make signoff`` on a clean checkout of ``01bb3a6`` took 2 hours 44
+minutes at eight threads and ended with exit status 2. The partition came
+out as cscan-r9 again. The top's tree, global route and routes::
+
+    clock tree: setup WNS 0.002 ns (slow), hold WNS 0.100 ns (fast), latency 3.460 ns
+    global route: 0 congested grid cells, overflow 0; before repair setup WNS -3.409 ns TNS -158.99 ns (slow), hold WNS -0.360 ns (fast); after repair setup WNS 0.163 ns TNS 0.00 ns (slow), hold WNS 0.097 ns (fast)
+    detailed route: 0 routing violations, no antenna violations
+    eco: setup WNS -0.755 ns (slow), hold WNS 0.186 ns (slow) 0.028 ns (fast), 98 slew and 127 capacitance misses; no repair
+
+The antenna rounds found 294, 14 and 1 nets over the ratio and left none.
+Sign-off of the top::
+
+    SIGNOFF FAIL jojoba_dsc (not signed off): 25 passed; failed: record; open: slack, clocks, electrical, levels; not applicable: lock, frozen, rebuilt, faults
+    fail setup/func_cs_on/slow_1p08V_125C: -0.75525 ns (at least 0), u_imaging.u_window.window_tag[71]$_DFFE_PP_/Q to u_imaging.u_lane[1].select_11[0]$_DFFE_PP_/D; 55 of 15140 endpoints miss, by 13.17 ns in all
+    fail slew/func_cs_on/typ_1p20V_25C: 203.1 ps (at most 150), u_regs.sticky[1]$_DFF_PN0_/CLK; 3 of 7079 pins over
+    fail slew/func_cs_on/slow_1p08V_125C: 98 pins over; worst u_imaging.u_issue.rd_bank_addr[37]$_DFFE_PN0P_/SCD 3.228 ns (at most 2.507)
+    fail capacitance/func_cs_on/slow_1p08V_125C: 127 pins over; worst u_store.u_wbuf.write_word[37]$_DFFE_PP_/Q 508.5 fF (at most 300)
+    fail setup_slack_ns: -0.75525, recorded as -1.0334 (within 0.174)
+
+Hold now passes at every corner (+0.028 ns at the fast corner). The store's
+read-data registers see 37 to 44 ps of clock slew at typical, against up to
+683 ps in top-r23 (``make physical-clock-report``). The three pins left
+over 150 ps hang on ``clknet_4_2_1_clk_regs``, a net of the register tree
+that drives buffers as well as registers and runs 1,031 um, so the far-leaf
+move does not take it. The record check fails because ``runs/signoff.csv``
+held top-r23's figures.
+
+The own checks passed but for flat timing (7 misses, worst setup -0.929 ns
+and hold -0.015 ns) and the stricter antenna deck (4 gates over 220, worst
+370.6, at the same two clamps north of the partition as in top-r23).
+top-r25 (``top-r25.rst``) supersedes this run as release 1.1.
