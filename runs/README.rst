@@ -75,7 +75,10 @@ top-r21's again after the first repair round (``top-r21.rst``). The rows of
 top-r22 and top-r23 are their global routes after the repairs, and their DRC
 the detailed router's count (``top-r22.rst``, ``top-r23.rst``). top-r23 is
 the top of release 1.0, built again from a clean checkout by the release run
-(``release-1.0.rst``).
+(``release-1.0.rst``). top-r24 is the top of release 1.1, built by its
+release run from a clean checkout (``release-1.1.rst``), and top-r25 a
+second clean-checkout run of a later commit, whose netlist had two undriven
+clamp enables (``top-r25.rst``).
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
@@ -93,9 +96,9 @@ builds, which ``top-r15`` shortens.
 The pictures ``jojoba_dsc_placed.png`` (cell density in 20 um bins),
 ``jojoba_dsc_congestion.png`` (horizontal use from 50% of capacity, with the
 router's markers where a cell of the routing grid overflows) and
-``jojoba_dsc_routed.png`` are of ``top-r23``. The IR maps ``ir_VDD.png``,
-``ir_VDD_CS.png`` and ``ir_VSS.png`` are of the release run's layouts
-(``top-r23`` and ``cscan-r9``) at 1.25 times the sustained workload's power.
+``jojoba_dsc_routed.png`` are of ``top-r24``. The IR maps ``ir_VDD.png``,
+``ir_VDD_CS.png`` and ``ir_VSS.png`` are of release 1.1's layouts
+(``top-r24`` and ``cscan-r9``) at 1.25 times the sustained workload's power.
 
 Partition runs
 --------------

@@ -21,10 +21,11 @@ Sign-off
 The lock check had nothing to compare in the release folder. The top's
 record failed because ``runs/signoff.csv`` held top-r23's figures: setup
 -0.755 ns against -1.033 ns recorded, and 6,366 excepted endpoints against
-6,384. ``signoff run signoff/jojoba_dsc.toml --record --only ...`` in the
-release folder then wrote top-r24's figures of the slack, exception,
-constraint, power, placement, size, routing and parasitics checks to
-``runs/signoff.csv``, which holds them from this release on.
+6,384. Two runs of ``signoff run signoff/jojoba_dsc.toml --record --only``
+in the release folder, one on the slack, constrained and exceptions checks
+and one on the power, placement, size, routing and parasitics checks, then
+wrote those checks' figures from top-r24's layout to ``runs/signoff.csv``.
+The bench figures there come from the RTL, which did not change.
 
 ========================== ============================ ============================
 Figure                     cscan-r9                     top-r24
@@ -103,8 +104,8 @@ order case, which moves ``m_cs_tvalid`` onto the notch's east face, put it
 2 um west of that face, so the check also failed its outline item and
 reported the case as not failing as expected. The case failed the same way
 on top-r23's layout, so it had not been run since the outline item came in.
-The case now finds the face from the die's outline (commit after this
-release), and fails east and south alone on top-r23's layout.
+The case now finds the face from the die's outline (commit ``e35cc4c``),
+and fails east and south alone on top-r23's layout.
 
 After the release
 -----------------

@@ -82,13 +82,70 @@ structure                   passes       passes       2 undriven
 
 The layout of top-r25 is not a release, because of the undriven enables.
 
+Own checks
+----------
+
+The run took 2 hours 34 minutes and ended with::
+
+    own checks failed: scan gatesim physical-flat-timing
+
+The scan shift found chains 20 and 21 wrong (171 and 178 of 345 bits),
+which leave through ``scan_out[0]`` and ``scan_out[1]``, and the four-state
+reset and domain-off simulations found those two clamps' outputs unknown::
+
+    ERROR: clamp output unknown without power: u_clamp.u_scan_out.g_bit[0].u_and (cycle 1468, 12768.508 ns)
+    ERROR: clamp output unknown without power: u_clamp.u_scan_out.g_bit[1].u_and (cycle 1468, 12768.508 ns)
+
+so both caught the undriven enables as well. Flat timing missed 7 times,
+worst setup -0.278 ns and hold -0.012 ns. The stricter antenna deck passed
+on top-r25's GDS, with the clamps beside their pins::
+
+    ANTENNA STRICT PASS: worst metal ratio 206.7, allowed 220 against the limit of 200, 12 gates over the limit
+
+The clock slew, IR (VDD 0.778%, VSS 0.774%, VDD_CS 0.054% at 1.25 times
+the power), TopMetal2 spacing, utilization (top 56.7%), drawing grid and
+latency checks passed, and every failing case failed as it must.
+
 Fix
 ---
 
-Commit ``4c710d4`` holds each clamp of a partition output from repair with
-its net, until the detailed route releases both, and runs ``check_inputs``
-(``flow/common/checks.tcl``) after each repair round of the global route,
-which stops the stage on any cell input without a net. The flow checks'
-bad inputs (``make check-flow-fails``) cut one cell input, which the check
-fails. On top-r25's ``5_groute.odb`` it names the two clamp enables; on
-top-r24's databases it passes.
+Commit ``4c710d4`` held each clamp of a partition output from repair with
+its net, and added ``check_inputs`` (``flow/common/checks.tcl``), which stops
+the global route after any repair round that leaves a cell input without a
+net. The flow checks' bad inputs (``make check-flow-fails``) cut one cell
+input, which the check fails. On top-r25's ``5_groute.odb`` it names the two
+clamp enables; on top-r24's databases it passes.
+
+x8 placed top-r25's floorplan with that commit, and the placement's repair
+stopped::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net clamp_en_stream
+
+since it could not buffer the clamps' enable net with the clamps held. The
+next commit therefore holds the nets alone again, and keeps the top's setup
+repairs from swapping pins (``REPAIR_PIN_SWAP = 0``), which is the move that
+reconnects a clamp's pins.
+
+x9 then ran that flow from top-r25's floorplan through the global route, at
+seven threads. Neither round of setup repair stopped, and every cell input
+stayed connected::
+
+    inputs: every cell input connected
+    global route: after timing_1, setup WNS -0.094 ns TNS -0.43 ns (slow), hold WNS -0.278 ns (fast)
+    global route: after design_last, setup WNS 0.012 ns TNS 0.00 ns (slow), hold WNS -0.278 ns (fast)
+    global route: on the fitted layer RC, setup WNS -1.025 ns TNS -24.32 ns (slow), hold WNS -0.023 ns (fast)
+    global route: after fitted_sizing, setup WNS -9.350 ns TNS -376.74 ns (slow), hold WNS 0.096 ns (fast)
+
+The sizing pass on the fitted figures resized 72 cells, and after its hold
+repair and incremental route the write buffer's ``head[2]`` register drove
+0.995 pF and the path to ``write_word[38]`` read -9.350 ns. In top-r25 the
+same pass had ended at -0.377 ns. Since one of two runs of the pass broke
+the write buffer's nets and the cause was not found, the top turns the pass
+off again (``GROUTE_FITTED_SIZING = 0``). The hold miss left on the
+platform's figures is the scan data pin of ``u_vcoord.cell_s0[19]``, which
+the repair could not mend in top-r23 either.
+
+The flow as it stands after these commits (clamps beside their pins, no pin
+swaps, the input check, no fitted pass) has run through the global route
+only, in x9 up to its last platform round; it has not been routed in detail
+or signed off.

@@ -54,6 +54,8 @@ export ECO_BUFFERING ?= 1
 export LAYER_RC ?= platform
 # Where a level asks for it, a last pass at global route resizes cells on the fitted layer RC
 export GROUTE_FITTED_SIZING ?= 0
+# Whether the setup repairs may swap the pins of a gate
+export REPAIR_PIN_SWAP ?= 1
 
 # Longest wire that a repair leaves unbuffered (um), from the slow corner's buf_4 delay per mm (doc/spec.rst), and
 # whether the repairs at placement, at global route and on the routed database apply it

@@ -122,7 +122,7 @@ puts [format "clock: mean register insertion delay %.3f ns (slow)" $latency]
 # Repair setup, then hold with some margin at both corners
 # A hold repair that reaches the resizer's buffer limit (RSZ-0060) keeps the buffers that it has placed, and the
 # later repairs and the ECO stage take up what it left.
-repair_timing -setup -verbose
+repair_timing -setup -verbose {*}[pin_swap]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose} message]} {
   puts "clock tree: hold repair stopped ($message)"
 }

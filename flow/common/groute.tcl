@@ -86,7 +86,7 @@ if {$::env(GROUTE_REPAIR)} {
       repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
     }
     incremental_repair timing_$round {
-      repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+      repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) {*}[pin_swap]
       if {$::env(GROUTE_HOLD_REPAIR)} {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
       }
@@ -115,7 +115,7 @@ if {$::env(GROUTE_FITTED_SIZING)} {
     [expr {[sta::worst_slack_scene fast min] * 1e9}]]
   incremental_repair fitted_sizing {
     repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) \
-      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}[pin_swap]
     if {$::env(GROUTE_HOLD_REPAIR)} {
       repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
     }

@@ -108,20 +108,11 @@ puts "place: $clamps partition output loads moved beside their pins"
 # Hold the partitions' output nets from every repair
 # A buffer between a partition's output and its clamp stands on VDD with a floating input while VDD_CS is off, and
 # the hold repair of top-r22 put 26 delay cells there (make upf-check).
-# Their clamps are held too: a repair at global route that swapped a clamp's pins onto a held net stopped part-way on
-# ODB-0373 and left the enables of two scan_out clamps undriven in top-r25.
 set partition_nets [partition_output_nets]
-set held_clamps 0
 foreach net $partition_nets {
   $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr held_clamps
-    }
-  }
 }
-puts "place: [llength $partition_nets] partition output nets and $held_clamps clamps held from repair"
+puts "place: [llength $partition_nets] partition output nets held from repair"
 
 # Buffer ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -157,7 +148,7 @@ legalize
 if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
   foreach pass {first second third} {
     estimate_parasitics -placement
-    repair_timing -setup -verbose
+    repair_timing -setup -verbose {*}[pin_swap]
 
     # Shorten each chain of single-load buffers that the repair strung, keeping its last buffer
     # The repair stacks such chains in one spot, and a chain of 30 cost a C-scan path 2.6 ns once legalized.

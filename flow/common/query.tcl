@@ -248,3 +248,10 @@ proc split_by_location {pins size} {
   concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [split_by_location [lrange $sorted $half end] $size]
 }
+
+# Arguments that keep the setup repair from swapping pins, where the level asks for it
+# A pin swap on a clamp of a held partition output net stops on ODB-0373 with the clamp's enable taken off its net,
+# which left two scan_out clamps undriven in top-r25.
+proc pin_swap {} {
+  expr {$::env(REPAIR_PIN_SWAP) ? {} : {-skip_pin_swap}}
+}

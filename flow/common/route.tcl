@@ -5,15 +5,9 @@ source $::env(FLOW_ROOT)/flow/common/libraries.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/5_groute.odb
 
-# Release the partitions' output nets and their clamps, which no repair changes from here on, so that antenna repair
-# can reach them
+# Release the partitions' output nets, which no repair changes from here on, so that antenna repair can reach them
 foreach net [partition_output_nets] {
   $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      [$iterm getInst] setDoNotTouch 0
-    }
-  }
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -90,10 +90,18 @@ export PARTITION_LATENCY = $(CSCAN_VIEWS)/clock_latency.txt
 export CTS_OBSTRUCTION_AWARE = 1
 export GROUTE_WIRE_LENGTH_REPAIR = 0
 
-# A last sizing pass at global route on the layer RC fitted to extraction
-# On top-r24's tree the fitted figures read setup -0.889 ns after the last repair on the platform's (+0.163 ns), and
-# the pass resized 71 cells and added 240 hold buffers for +0.177 ns and hold +0.098 ns (x7 in runs/top-r24.rst).
-export GROUTE_FITTED_SIZING = 1
+# No last sizing pass at global route on the layer RC fitted to extraction
+# On top-r24's tree the pass resized 71 cells and added 240 hold buffers for +0.177 ns on the fitted figures (x7 in
+# runs/top-r24.rst), and top-r25 came out at -0.119 ns extracted. On x9's placement, with the clamps beside their pins
+# and no pin swaps, the write buffer's head register drove 0.995 pF after the pass and its incremental route, and
+# setup read -9.350 ns (runs/top-r25.rst), so the pass stays off until the cause is found.
+export GROUTE_FITTED_SIZING = 0
+
+# No pin swaps in the setup repairs
+# The top holds its partition output nets from repair, and a pin swap on a clamp of such a net stopped on ODB-0373 with
+# the clamp's enable taken off its net, which left two scan_out clamps undriven in top-r25 (runs/top-r25.rst). Holding
+# the clamps themselves stopped the placement's repair, which could not buffer their enable nets (RSZ-3006).
+export REPAIR_PIN_SWAP = 0
 
 # No long-wire rule at placement either
 # With it, placement put 6,132 buffers on 1,516 nets, and from top-r19 to top-r21 the first global route read hold
