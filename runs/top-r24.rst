@@ -1,8 +1,8 @@
 top-r24: far clock leaves moved, south taps inside the die
 ==========================================================
 
-top-r24 is the top built by ``make signoff`` from a clean checkout of
-commit ``01bb3a6``. It is top-r23's flow with two changes that top-r23's
+top-r24 is the top of release 1.1, built by ``make signoff`` from a clean
+checkout of commit ``01bb3a6``. It is top-r23's flow with two changes that top-r23's
 sign-off run and hand-off checks asked for:
 
 * the clock tree moves each leaf buffer whose registers reach farther than
@@ -180,4 +180,5 @@ held top-r23's figures.
 The own checks passed but for flat timing (7 misses, worst setup -0.929 ns
 and hold -0.015 ns) and the stricter antenna deck (4 gates over 220, worst
 370.6, at the same two clamps north of the partition as in top-r23).
-top-r25 (``top-r25.rst``) supersedes this run as release 1.1.
+This run is release 1.1 (``release-1.1.rst``), where the hand-off checks
+also passed, the top's outline among them.

@@ -190,6 +190,7 @@ Other targets:
 | `make physical-checks`, `make physical-cases` | flat timing across both levels, clock slew, IR maps, TopMetal2 spacing, the drawing grid, utilization and the stricter antenna deck, and their cases |
 | `make physical-clock-report` | insertion delay, skew, slew and the longest leaf net per clock, group and corner |
 | `make physical-sram-power` | the SRAMs' clock power from the joint states of their enables |
+| `make layer-rc` | each routing layer's wire RC fitted to a routed top's extraction, written to `flow/common/layer_rc.tcl` (read when a level sets `LAYER_RC = fitted` or `GROUTE_FITTED_SIZING = 1`) |
 | `make latency`, `make unit` | latency of groups without contention; unit benches |
 | `make handoff` | GDS, LEF with pin antenna areas, Liberty and SPEF per corner, netlist and the resolved SDC of every mode of both levels, with the UPF, in `build/handoff` |
 | `make handoff-checks`, `make handoff-cases` | the pin order (`doc/pin_order.rst`), the UPF against the final netlists and layouts, and the views against the GDS and the SDC, and their cases |
