@@ -40,9 +40,10 @@ unconnected. A last sizing pass at global route on wire figures fitted to
 the extraction (the platform reads Metal5 at 0.086 fF/um, the extraction at
 0.205) took top-r25 to setup -0.119 ns at one endpoint, but broke the write
 buffer's nets in the next trial (x9, -9.350 ns at global route), so it is
-off. top-r25 itself left two clamp enables undriven, which the pin-swap
-change prevents; the flow as it stands has run through the global route
-only.
+off. top-r25 itself left two clamp enables undriven when a pin swap on a
+clamp stopped part-way; with no pin swaps no repair stopped in x9, and the
+input check would stop the stage if one did. The flow as it stands has run
+through the global route only.
 
 ## RTL freeze
 
