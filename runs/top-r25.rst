@@ -145,7 +145,11 @@ off again (``GROUTE_FITTED_SIZING = 0``). The hold miss left on the
 platform's figures is the scan data pin of ``u_vcoord.cell_s0[19]``, which
 the repair could not mend in top-r23 either.
 
-The flow as it stands after these commits (clamps beside their pins, no pin
-swaps, the input check, no fitted pass) has run through the global route
-only, in x9 up to its last platform round; it has not been routed in detail
-or signed off.
+x10 ran the global route of the flow as it stands after these commits
+(clamps beside their pins, no pin swaps, the input check, no fitted pass)
+on x9's tree::
+
+    global route: 0 congested grid cells, overflow 0; before repair setup WNS -2.988 ns TNS -184.15 ns (slow), hold WNS -0.279 ns (fast); after repair setup WNS 0.012 ns TNS 0.00 ns (slow), hold WNS -0.278 ns (fast)
+
+with every cell input connected after each round. That flow has not been
+routed in detail or signed off.
