@@ -89,14 +89,14 @@ proc register_latency {} {
 }
 
 # New buffer or delay cell at a point, between a driving net and a new net, which it returns
-proc add_clock_cell {master_name input x y} {
+proc add_clock_cell {master_name input x y {prefix clock_early}} {
   set block [ord::get_db_block]
   set index [incr ::early_sink_count]
   set master [[ord::get_db] findMaster $master_name]
-  set cell [odb::dbInst_create $block $master "clock_early_$index"]
+  set cell [odb::dbInst_create $block $master "${prefix}_$index"]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "clock_early_net_$index"]
+  set output [odb::dbNet_create $block "${prefix}_net_$index"]
   $output setSigType CLOCK
   foreach iterm [$cell getITerms] {
     if {[$iterm isInputSignal]} {
@@ -382,6 +382,113 @@ proc move_far_leaves {max_length} {
     incr moved
   }
   puts "clock: $moved leaf buffers moved to the centre of registers more than $max_length um away"
+}
+
+# Move each register that an inner net of the tree clocks from farther than a length to a leaf near it
+# The tree builder hung a few registers on the level-4 nets of the register tree, beside the buffers of the next
+# level: u_regs.sticky[1] stood 967 um from the buffer of clknet_4_2_1_clk_regs, and it and two more registers there
+# saw up to 203 ps of clock slew at typical (top-r24, sign-off). A leaf is a net whose loads are all registers, below
+# the same tree root through buffers alone, so the register keeps its clock gate, and it stays at the leaves' level.
+# Where no leaf's buffer stands within the length, the register gets a buffer of its own beside it, of the master
+# of the inner net's buffers, on the inner net, which is a leaf of the same level.
+proc move_far_registers {max_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set own 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+
+    # Take inner nets alone, which drive a buffer of the tree as well as registers
+    set far {}
+    set buffers 0
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$load getName]]} {
+        incr buffers
+        set buffer_master [$load getName]
+        continue
+      }
+      if {[$load isBlock] || [$load getName] eq $::env(CLOCK_GATE) || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $max_length * $dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {!$buffers || ![llength $far]} {
+      continue
+    }
+
+    # Find the root of the net's tree through buffers, and the leaves below it
+    # An early sink's branch is no leaf, and a leaf's loads are registers' clock pins alone.
+    set root $net
+    while {[set up [net_driver $root]] ne "NULL" && [string match sg13g2_buf_* [[[$up getInst] getMaster] getName]]} {
+      set root [[[$up getInst] findITerm A] getNet]
+    }
+    set leaves {}
+    foreach candidate [tree_nets $root] {
+      lassign $candidate leaf pin x y
+      if {[net_driver $leaf] eq "NULL" || [string match clock_early_* [$leaf getName]]} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master getName] eq $::env(CLOCK_GATE) || [[$iterm getMTerm] getName] ne "CLK"} {
+          set loads -1
+          break
+        }
+        incr loads
+      }
+      if {$loads > 0} {
+        lappend leaves [list $leaf $x $y]
+      }
+    }
+    if {![llength $leaves]} {
+      error "the clock net [$net getName] has registers far away and no leaf in its tree"
+    }
+
+    # Hang each far register on the leaf whose buffer stands nearest to it, or on a buffer of its own
+    foreach register $far {
+      lassign $register iterm x y
+      set best {}
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $leaf_net $distance]
+        }
+      }
+      lassign $best leaf_net distance
+      if {$distance > $max_length * $dbu} {
+        set leaf_net [add_clock_cell $buffer_master $net $x $y clock_far]
+        set distance 0
+        incr own
+      }
+      $iterm disconnect
+      $iterm connect $leaf_net
+      puts [format "clock: %s moved from %s to %s, %.0f um from its buffer" [[$iterm getInst] getName] \
+        [$net getName] [$leaf_net getName] [expr {double($distance) / $dbu}]]
+      incr moved
+    }
+  }
+  puts "clock: $moved registers moved from inner nets of the tree to leaves from more than $max_length um away,\
+    $own of them on buffers of their own"
 }
 
 # Give the far half of a leaf net's registers a clone of its buffer, where the leaf reaches farther than a length

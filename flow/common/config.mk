@@ -10,6 +10,9 @@ export CTS_SPLIT_LEAVES ?= 1
 export CTS_LEAF_LENGTH = 200
 # Where a level asks for it, a leaf buffer whose registers reach farther than CTS_LEAF_LENGTH moves to their centre
 export CTS_MOVE_FAR_LEAVES ?= 0
+# Where a level asks for it, a register that an inner net of the tree clocks from farther than CTS_LEAF_LENGTH moves
+# to the nearest leaf of its tree
+export CTS_MOVE_FAR_REGISTERS ?= 0
 # The tree builder's own legalization round obstructions, where a level keeps it
 export CTS_OBSTRUCTION_AWARE ?= 0
 export CTS_BUFFER_DISTANCE = 100

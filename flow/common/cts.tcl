@@ -90,6 +90,11 @@ foreach sink $early {
   hang_early_sink $moved $measured $advance [[$block findBTerm [dict get $clock_port $moved]] getNet]
 }
 
+# Move the registers that hang far away on inner nets of the tree to its leaves, where the level asks for it
+if {$::env(CTS_MOVE_FAR_REGISTERS)} {
+  move_far_registers $::env(CTS_LEAF_LENGTH)
+}
+
 # Move the leaf buffers that stand far from their registers, where the level asks for it
 if {$::env(CTS_MOVE_FAR_LEAVES)} {
   move_far_leaves $::env(CTS_LEAF_LENGTH)

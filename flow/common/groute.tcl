@@ -120,6 +120,18 @@ if {$::env(GROUTE_FITTED_SIZING)} {
       repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
     }
   }
+
+  # Route the whole design again, since the incremental route after the pass can detour the nets that it reroutes
+  # In x9 it took u_store.u_wbuf.head[2] round 5.8 mm of route guides, against 1.0 mm before the pass, so that the
+  # register drove 0.995 pF and setup read -9.350 ns; in x11 the whole route after the pass had no overflow
+  # (runs/top-r26.rst).
+  set ::final_report $::env(REPORTS_DIR)/congestion_fitted_route.rpt
+  file delete $::final_report
+  global_route -allow_congestion -congestion_report_file $::final_report -verbose
+  estimate_parasitics -global_routing
+  puts [format "global route: routed again, setup WNS %.3f ns TNS %.2f ns (slow), hold WNS %.3f ns (fast)" \
+    [expr {[sta::worst_slack_scene slow max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}] \
+    [expr {[sta::worst_slack_scene fast min] * 1e9}]]
 }
 
 # Repair antennas on the global routes, where the level asks for it; the detailed route repairs them again

@@ -92,9 +92,11 @@ export GROUTE_WIRE_LENGTH_REPAIR = 0
 
 # No last sizing pass at global route on the layer RC fitted to extraction
 # On top-r24's tree the pass resized 71 cells and added 240 hold buffers for +0.177 ns on the fitted figures (x7 in
-# runs/top-r24.rst), and top-r25 came out at -0.119 ns extracted. On x9's placement, with the clamps beside their pins
-# and no pin swaps, the write buffer's head register drove 0.995 pF after the pass and its incremental route, and
-# setup read -9.350 ns (runs/top-r25.rst), so the pass stays off until the cause is found.
+# runs/top-r24.rst), and top-r25 came out at -0.119 ns extracted. On x9's placement the incremental route after the
+# pass took the write buffer's u_store.u_wbuf.head[2] round 5.8 mm of route guides, against 1.0 mm before the pass,
+# so that it drove 0.995 pF and setup read -9.350 ns; x11 met the same detours (-8.312 ns), and routing the whole
+# design again after the pass cured them but left setup at -0.899 ns on the fitted figures, against -1.080 ns before
+# the pass, with a new 0.223 pF route on an a221oi_1 (runs/top-r26.rst). The pass therefore stays off.
 export GROUTE_FITTED_SIZING = 0
 
 # No pin swaps in the setup repairs
@@ -137,6 +139,11 @@ export CTS_SPLIT_LEAVES = 0
 # estimates the global route's first timing repair stopped over capacity (GRT-0232) and setup read -9.6 ns after its
 # second round, against -2.5 ns with it, so the tree keeps it and only the far leaves move (runs/top-r24.rst).
 export CTS_MOVE_FAR_LEAVES = 1
+
+# Registers on the register tree's inner nets moved to its leaves
+# The tree builder hung a few registers on the level-4 nets of the register tree, up to 967 um from their buffer, and
+# three of them saw up to 203 ps of clock slew at typical against 150 ps (top-r24, sign-off).
+export CTS_MOVE_FAR_REGISTERS = 1
 
 # Global-route reserves by layer
 # With the tree and its repairs in, reserves of 0.65, 0.5 and 0.15 left the router in overflow after three rounds
