@@ -57,6 +57,8 @@ export ECO_BUFFERING ?= 1
 export LAYER_RC ?= platform
 # Where a level asks for it, a last pass at global route resizes cells on the fitted layer RC
 export GROUTE_FITTED_SIZING ?= 0
+# Layer RC on which the repairs of slew and capacitance at global route judge the loads: platform or fitted
+export GROUTE_DESIGN_LAYER_RC ?= platform
 # Whether the setup repairs may swap the pins of a gate
 export REPAIR_PIN_SWAP ?= 1
 

@@ -80,10 +80,29 @@ proc incremental_repair {name repairs} {
 # placed on their Steiner trees left a wire buffer driving 1.6 pF of routed wire (top-r19).
 set wire_length [expr {$::env(GROUTE_WIRE_LENGTH_REPAIR) ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
 set final_report $congestion_report
+
+# Repair slew and capacitance on the level's layer RC for that repair, then time on the flow's own again
+# The platform's RC file gives Metal5 0.086 fF/um where top-r23's extraction gave 0.205, so the repairs on its
+# figures left the store's read and write buses up to 508.5 fF against 300 fF (top-r24, sign-off); on the fitted
+# figures x12 left 2 loads over (runs/top-r26.rst).
+proc repair_loads {} {
+  if {$::env(GROUTE_DESIGN_LAYER_RC) eq $::env(LAYER_RC)} {
+    repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
+    return
+  }
+  set saved $::env(LAYER_RC)
+  set ::env(LAYER_RC) $::env(GROUTE_DESIGN_LAYER_RC)
+  set_corner_rc
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
+  set ::env(LAYER_RC) $saved
+  set_corner_rc
+  estimate_parasitics -global_routing
+}
 if {$::env(GROUTE_REPAIR)} {
   for {set round 1} {$round <= $::env(GROUTE_REPAIR_ROUNDS)} {incr round} {
     incremental_repair design_$round {
-      repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
+      repair_loads
     }
     incremental_repair timing_$round {
       repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) {*}[pin_swap]
@@ -97,7 +116,7 @@ if {$::env(GROUTE_REPAIR)} {
   # A hold buffer goes in at the driver, ahead of the whole net, and the top's last round left hold buffers driving up
   # to 708 fF of bus wire (runs/top-r18.rst).
   incremental_repair design_last {
-    repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
+    repair_loads
   }
 }
 

@@ -99,6 +99,13 @@ export GROUTE_WIRE_LENGTH_REPAIR = 0
 # the pass, with a new 0.223 pF route on an a221oi_1 (runs/top-r26.rst). The pass therefore stays off.
 export GROUTE_FITTED_SIZING = 0
 
+# Slew and load repaired at global route on the platform's layer RC
+# On the fitted figures (x12 in runs/top-r26.rst) the repairs put in 636 buffers on 527 nets in place of 427 on 321,
+# and the extracted routes had 0 slew and 2 load misses against top-r27's 92 and 103, setup -0.926 ns against
+# -0.861 ns and hold +0.044 ns; but three nets into u_vcoord.g_grid[0]'s data pins kept their antenna misses through
+# the four antenna rounds, so the top stays on the platform's figures until those pins get their diodes.
+export GROUTE_DESIGN_LAYER_RC = platform
+
 # No pin swaps in the setup repairs
 # The top holds its partition output nets from repair, and a pin swap on a clamp of such a net stopped on ODB-0373 with
 # the clamp's enable taken off its net, which left two scan_out clamps undriven in top-r25 (runs/top-r25.rst). Holding
