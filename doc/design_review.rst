@@ -304,7 +304,7 @@ run or test that checks it.
        1.2%.
      - The ``power`` and ``ir`` checks of ``signoff``, and ``make
        physical-ir`` at 1.25 times that power (``doc/power.rst``). In
-       release 1.1 the top draws 99.5 mW over the window and drops 0.775%
+       release 1.3 the top draws 99.7 mW over the window and drops 0.777%
        on VDD at 1.25 times that power.
    * - CR-02
      - The top's worst setup paths in top-r18 were bare wires.
@@ -321,9 +321,11 @@ run or test that checks it.
        are repaired once more after the last hold repair, which had put its
        buffers at the driver.
      - The ``slack`` and ``electrical`` checks of ``signoff`` at the top,
-       which stay open in top-r24 (release 1.1) with setup -0.755 ns and
-       127 pins over their load limit on the read and write buses
-       (``signoff/pending``).
+       which stay open in top-r27 (release 1.3) with setup -0.861 ns and
+       103 pins over their load limit on the read and write buses
+       (``signoff/pending``). Repaired on the fitted wire figures, the
+       loads fell to 2 pins over on x12's extracted routes, which left three
+       antenna misses at one SRAM's pins (``runs/top-r26.rst``).
    * - CR-03
      - The flow timed both corners on nominal wires, so sign-off read setup
        0.53 ns (partition, cscan-r6) to 0.82 ns (top, top-r18) below the
@@ -337,9 +339,11 @@ run or test that checks it.
        (``make layer-rc``, fitted on top-r23's routes). Buffering on the
        fitted figures crowded the store's channels (x2 in
        ``runs/top-r24.rst``). A sizing pass alone on them at the end of the
-       global route reached -0.119 ns in top-r25 and broke the write
-       buffer's nets in x9 (-9.350 ns), so the top keeps the platform's
-       figures and the pass is off (``GROUTE_FITTED_SIZING``).
+       global route reached -0.119 ns in top-r25, but its incremental route
+       detoured the write buffer's nets in x9 (-9.350 ns) and x11, and a
+       whole route after it kept little of its gain (``runs/top-r26.rst``),
+       so the top keeps the platform's figures and the pass is off
+       (``GROUTE_FITTED_SIZING``).
      - Run cscan-r8, where sign-off read setup 0.780 ns against the flow's
        0.685 ns. At the top, the experiments of ``runs/top-r24.rst`` and the
        run top-r25.
@@ -357,14 +361,18 @@ run or test that checks it.
        with either change its first global route read setup -13.7 to
        -29.1 ns and hold down to -8.5 ns (top-r19, top-r20). Instead each
        of its leaf buffers whose registers reach past 200 um moves to their
-       centre, which took the leaves over 200 um from 80 to 8 (top-r24).
+       centre, which took the leaves over 200 um from 80 to 8 (top-r24),
+       and each register that the builder hung on an inner net of the tree
+       farther than 200 um from its buffer moves to a leaf near it or to a
+       buffer of its own (top-r27).
      - ``make physical-clock-report`` and the ``clocks`` check of
        ``signoff``. In cscan-r9 the port skew is 0.497 ns, and one pin stays
        open at 153 ps. In top-r23 the port skew was 0.298 ns, and 136 pins
        under the store's read-data clock gates read up to 468 ps. In top-r24
-       (release 1.1) the port skew is 0.280 ns, those pins read 37 to 44 ps,
-       and 3 pins on a 1,031 um net of the register tree stay open at up to
-       203 ps.
+       (release 1.1) the port skew was 0.280 ns, those pins read 37 to
+       44 ps, and 3 pins on a 1,031 um net of the register tree stayed open
+       at up to 203 ps. In top-r27 (release 1.3) the port skew is 0.224 ns
+       and no clock pin reads over 79.7 ps.
    * - CR-05
      - Recovery missed by 0.325 ns in the partition (cscan-r6) and 0.462 ns
        at the top (top-r18), because the resets reached their pins through
@@ -426,9 +434,11 @@ run or test that checks it.
        of 202.8 inside the store's SRAMs on top-r18, within the limit of
        220 that stands. On top-r23 and top-r24 it finds 4 gates over 220
        just north of the partition, worst 370.6 in top-r24: the inputs of
-       two clamps that stood 350 and 220 um from their partition pins, which
-       stay open in ``signoff/pending``. The commits after release 1.1 place
-       each clamp beside its pin (at most 21 um from it on x6's placement).
+       two clamps that stood 350 and 220 um from their partition pins.
+       Since release 1.2 each clamp stands beside its pin (at most 21 um
+       from it on x6's placement), and the deck passes release 1.3's GDS
+       (top-r27, worst 200.9); on release 1.2's (top-r26) it found two gates
+       inside one SRAM at 239.3, which ``signoff/pending`` lists.
    * - CR-12
      - ``scan_out[23]`` missed its at-speed output budget in
        ``scan_capture`` by 0.124 ns (top-r18).
@@ -441,5 +451,5 @@ run or test that checks it.
        path at global route.
      - Output setup in ``scan_capture`` in ``signoff``, +1.278 ns on
        ``scan_out[23]`` in top-r23, where every output meets its budget. In
-       top-r24 the least output margin is +0.367 ns at ``scan_out[22]`` in
-       ``scan_capture``.
+       top-r24 the least output margin was +0.367 ns at ``scan_out[22]`` in
+       ``scan_capture``, and in top-r27 it is +1.255 ns at ``scan_out[21]``.

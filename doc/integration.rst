@@ -129,8 +129,8 @@ streams leave on the east edge below the notch. ``clk`` and ``rst_n`` enter
 on the edge that faces the DDR2 controller in the notch, where the clock
 trunk starts.
 
-The pin order document is read from the layout of top-r24, the top of
-release 1.1.
+The pin order document is read from the layout of top-r27, the top of
+release 1.3.
 
 Power
 -----
@@ -142,7 +142,7 @@ Every supply enters through TopMetal2 pins on the die edge. The block has no
 supply ring. Connect your chip grid to every tap.
 
 ======== ============ ======= ===================================================================
-Supply   Edge         Taps    Place, um (layout of top-r24)
+Supply   Edge         Taps    Place, um (layout of top-r27)
 ======== ============ ======= ===================================================================
 VDD      south        3       10 um wide, 20 um high pads centred at x 330, 990 and 1,590
 VDD      west         2       20 um high, centred at y 683 and 1,403
@@ -161,7 +161,7 @@ partition, and no supply enters from the east or the north.
 
 Each south VDD and VSS pad is as tall as the grid's TopMetal1 to TopMetal2
 via under it, whose lowest shape sits on the die edge, so no supply metal
-lies outside the outline (``make views-check-top`` on top-r24). Release 1.0
+lies outside the outline (``make views-check-top`` on top-r27). Release 1.0
 (top-r23) had 10 um pads whose vias reached 5 um below the die.
 
 Grid
@@ -521,8 +521,8 @@ Measured results
 
 .. note::
 
-   The figures are those of release 1.1 (``runs/release-1.1.rst``), whose
-   layouts are top-r24 and cscan-r9.
+   The figures are those of release 1.3 (``runs/release-1.3.rst``), whose
+   layouts are top-r27 and cscan-r9.
 
 Figures marked as estimates rest on power at the typical corner alone, the
 SRAMs' power included. Power and IR drop are taken over the sustained window
@@ -539,28 +539,28 @@ describes.
      - Run
    * - top setup, every mode, slow corner
      - slack >= 0
-     - -0.755 ns, 55 endpoints, open
-     - top-r24, ``signoff``
+     - -0.861 ns, 44 endpoints, open
+     - top-r27, ``signoff``
    * - top hold, every corner
      - slack >= 0
-     - +0.028 ns at the fast corner
-     - top-r24, ``signoff``
+     - +0.022 ns at the fast corner
+     - top-r27, ``signoff``
    * - top recovery and removal
      - slack >= 0
-     - pass, recovery +3.589 ns
-     - top-r24, ``signoff``
+     - pass, recovery +3.709 ns, removal +0.622 ns
+     - top-r27, ``signoff``
    * - top port budgets and port skew
      - budgets met, skew 0.5 ns at most
-     - pass, skew 0.280 ns
-     - top-r24, ``signoff``
+     - pass, skew 0.224 ns
+     - top-r27, ``signoff``
    * - top clock slew, typical corner
      - 150 ps at most
-     - 203 ps at 3 of 7,079 clock pins, open
-     - top-r24, ``signoff``
+     - pass, 79.7 ps at most over 7,079 clock pins
+     - top-r27, ``signoff``
    * - top slew and load
      - Liberty limits
-     - 98 pins over in slew and 127 in load at the slow corner, open
-     - top-r24, ``signoff``
+     - 92 pins over in slew and 103 in load at the slow corner, open
+     - top-r27, ``signoff``
    * - partition setup (slow), hold (fast) and recovery
      - slack >= 0
      - +0.869 ns, +0.055 ns and +1.307 ns
@@ -575,55 +575,55 @@ describes.
      - cscan-r9, ``signoff``
    * - flat timing across both levels
      - slack >= 0
-     - setup -0.929 ns, hold -0.015 ns, open
-     - top-r24 and cscan-r9
+     - setup -1.019 ns, hold -0.023 ns, open
+     - top-r27 and cscan-r9
    * - DRC, LVS, antenna, routing
      - clean
      - pass at both levels
-     - top-r24 and cscan-r9, ``signoff``
+     - top-r27 and cscan-r9, ``signoff``
    * - stricter antenna deck on the top's GDS
      - Ant.b ratio 220 at most
-     - 4 gates over, worst ratio 370.6, just north of the partition, open
-     - top-r24, ``make physical-antenna-strict``
+     - pass, worst ratio 200.9
+     - top-r27, ``make physical-antenna-strict``
    * - static IR drop across both levels at 1.25 times the sustained power
        (estimate)
      - 2%
-     - VDD 0.775%, VDD_CS 0.054%, VSS 0.774%
-     - top-r24 and cscan-r9, ``make physical-ir``
+     - VDD 0.777%, VDD_CS 0.054%, VSS 0.776%
+     - top-r27 and cscan-r9, ``make physical-ir``
    * - top static IR drop at the sustained power (estimate)
      - 1.2%
-     - VDD 0.620%, VSS 0.619%, VDD_CS 0.013%
-     - top-r24, ``signoff``
+     - VDD 0.622%, VSS 0.621%, VDD_CS 0.013%
+     - top-r27, ``signoff``
    * - partition static IR drop at the sustained power (estimate)
      - 0.4%
      - VDD_CS 0.030%, VSS 0.050%
      - cscan-r9, ``signoff``
    * - power over the sustained window, typical corner (estimate)
      - none
-     - top 99.5 mW with the partition's 3.83 mW, of which macros 38.0 mW
-       and the clock network 31.9 mW
-     - top-r24 and cscan-r9, ``signoff``
+     - top 99.7 mW with the partition's 3.83 mW, of which macros 38.0 mW
+       and the clock network 32.1 mW
+     - top-r27 and cscan-r9, ``signoff``
    * - mean clock insertion delay at the registers, slow corner
      - none
-     - top 3.298 ns, partition 1.478 ns (1.271 ns in the partition's
+     - top 3.354 ns, partition 1.478 ns (1.271 ns in the partition's
        timing view)
-     - top-r24, cscan-r9
+     - top-r27, cscan-r9
    * - cells at synthesis
      - 54,000 at most
      - 38,887, partition 4,255
-     - top-r24 and cscan-r9
+     - top-r27 and cscan-r9
    * - scan shift
      - every chain shifts
      - 8,167 flops on 24 chains
-     - top-r24 and cscan-r9
+     - top-r27 and cscan-r9
    * - domain-off simulation
      - no unknown, resumes after reload
      - pass, lines again after power loss and reload
-     - top-r24 and cscan-r9
+     - top-r27 and cscan-r9
    * - power intent, clamps before any always-on load
      - every partition output
      - 152 of 152
-     - top-r24, ``make upf-check``
+     - top-r27, ``make upf-check``
    * - image throughput at the eight-lane rate
      - 25,300 cycles at most
      - 24,680 cycles
@@ -637,15 +637,15 @@ The IR maps of the release run (``runs/ir_VDD.png``, ``runs/ir_VDD_CS.png``
 and ``runs/ir_VSS.png``) are static, at 1.25 times the sustained workload's
 power, against ideal supplies at the taps of each level (the top's TopMetal2
 taps, and the partition's TopMetal1 pins for its own share). At the sustained
-power itself sign-off reads the top's worst VDD drop, 7.44 mV, at
-(2,580.7, 963.6) um and its worst VSS drop, 7.43 mV, at (2,674.8, 1,043.5) um,
+power itself sign-off reads the top's worst VDD drop, 7.46 mV, at
+(2,580.7, 963.6) um and its worst VSS drop, 7.45 mV, at (2,674.8, 1,043.5) um,
 both in the east part below the notch, the farthest from the taps.
 
 ======== ======== ======= ========= ========= ===============================
 Level    Supply   Taps    Power     Worst     Share of the 2% budget
 ======== ======== ======= ========= ========= ===============================
-top      VDD      5       120.0 mW  9.30 mV   0.775%, of 1.50% for the top
-top      VSS      5       124.0 mW  9.28 mV   0.773%, of 1.50% for the top
+top      VDD      5       120.0 mW  9.32 mV   0.777%, of 1.50% for the top
+top      VSS      5       125.0 mW  9.32 mV   0.777%, of 1.50% for the top
 top      VDD_CS   4       4.79 mW   0.20 mV   0.017%, of 1.50% for the top
 cscan    VDD_CS   18      4.79 mW   0.44 mV   0.037%, of 0.50% for the partition
 cscan    VSS      19      4.79 mW   0.75 mV   0.063%, of 0.50% for the partition
@@ -653,7 +653,7 @@ cscan    VSS      19      4.79 mW   0.75 mV   0.063%, of 0.50% for the partition
 
 The top's timing reads the partition through its Liberty view, and the flat
 timing reads both final netlists. No repair ran on the routed database of
-top-r24. The ECO stage repaired the extracted routes of cscan-r9. The
+top-r27. The ECO stage repaired the extracted routes of cscan-r9. The
 partition's timing view puts its mean clock arrival 0.207 ns earlier than
 sign-off does, and the top clocks the partition's pin ahead of its own
 registers by the view's figure. The partition's abstract carries the antenna

@@ -58,6 +58,8 @@ top-r22      4       sign-off run        +0.146    0.00       -0.281    0       
 top-r23      4       sign-off run        +0.131    0.00       -0.360    0         0      \-          \-
 top-r24      4       sign-off run        +0.163    0.00       +0.097    0         0      \-          \-
 top-r25      4       sign-off run        -0.377    -3.36      +0.086    0         0      \-          \-
+top-r26      4       sign-off run        +0.012    0.00       -0.278    0         0      \-          \-
+top-r27      4       sign-off run        +0.240    0.00       -0.438    0         0      \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 From top-r22 on, WNS, TNS and hold are the last global route's, after its
@@ -78,7 +80,12 @@ the top of release 1.0, built again from a clean checkout by the release run
 (``release-1.0.rst``). top-r24 is the top of release 1.1, built by its
 release run from a clean checkout (``release-1.1.rst``), and top-r25 a
 second clean-checkout run of a later commit, whose netlist had two undriven
-clamp enables (``top-r25.rst``).
+clamp enables (``top-r25.rst``). top-r26 and top-r27 are the tops of
+releases 1.2 and 1.3 (``release-1.2.rst``, ``release-1.3.rst``); their
+extracted routes read setup -0.886 ns and -0.861 ns and hold +0.005 ns and
++0.022 ns at sign-off, where the global route's hold misses at a scan input
+did not appear. The experiments x11 and x12 beside them are in
+``top-r26.rst``.
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its

@@ -8,19 +8,31 @@ into one C-scan line per encoder step. It runs at 115 MHz in IHP SG13G2 with 13
 single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 `cscan` (a hardened partition on the switched VDD_CS).
 
-![Routed top, run top-r24](runs/jojoba_dsc_routed.png)
+![Routed top, run top-r27](runs/jojoba_dsc_routed.png)
 
-This is release 1.1, made by one `make signoff` from a clean checkout of
-commit `01bb3a6` (`runs/release-1.1.rst`). The design is not signed off.
+This is release 1.3, made by one `make signoff` from a clean checkout of
+commit `9fa0427` (`runs/release-1.3.rst`). The design is not signed off.
 The partition's run (cscan-r9) ends `SIGNOFF OPEN` with one clock pin at
-153 ps of slew against 150 ps. The top's run (top-r24) ends `SIGNOFF FAIL`
-on its record, which held release 1.0's figures and now holds top-r24's,
-and is open on setup (-0.755 ns at 55 endpoints), on slew and load misses
-on the store's read and write buses, and on three clock pins at up to
-203 ps. Every open item is listed with its figure and cause in
-`signoff/pending`. Hold, recovery, routing, antenna, DRC, LVS, IR drop,
-power, the gate-level bench, coverage and mutants pass at both levels, and
-every hand-off check passes.
+153 ps of slew against 150 ps. The top's run (top-r27) ends `SIGNOFF FAIL`
+on its record, which held release 1.1's figures and now holds top-r27's,
+and on the pending row of the top's clocks, which the run made stale: every
+clock pin of the top is now within its slew limit. The top is open on setup
+(-0.861 ns at 44 endpoints) and on slew and load misses on the store's read
+and write buses. Every open item is listed with its figure and cause in
+`signoff/pending`. Hold, recovery, clocks, routing, antenna, DRC, LVS, IR
+drop, power, the gate-level bench, coverage and mutants pass at the top.
+Every own check but flat timing passes, and every hand-off check but that
+of the top's timing views, which reads 25 output hold margins down to
+-0.009 ns at the fast view where signoff reads +0.071 ns.
+
+Release 1.2 (`runs/release-1.2.rst`, commit `6012c16`) came first on the
+same day: it put each partition output's clamp beside its pin, kept the
+top's setup repairs from swapping pins and stopped the global route on any
+cell input that a repair leaves unconnected. Release 1.3 adds one change to
+the clock tree: the registers that the tree builder hung on inner nets of
+the register tree, up to 967 um from their buffer, move to a leaf near them
+or to a buffer of their own, which took the top's three clock pins at up to
+220 ps below 150 ps.
 
 The flow times both levels at sign-off's scaling of the wires (1.12 and
 0.88 times the capacitance) with the LEF's via resistance, builds the
@@ -31,19 +43,14 @@ repeater rule crowded the store's channels at placement (top-r19 to
 top-r21), and an ECO repair of the routed top did not converge round the
 store's read bus (top-r22), so the top goes to sign-off as routed.
 
-The commits after `01bb3a6` change the top's flow and have not been through
-a release run (`runs/top-r25.rst`). They place each partition output's
-clamp beside its pin, which took the stricter antenna deck to a pass in
-top-r25 (worst ratio 206.7), keep the top's setup repairs from swapping
-pins, and stop the global route on any cell input that a repair leaves
-unconnected. A last sizing pass at global route on wire figures fitted to
-the extraction (the platform reads Metal5 at 0.086 fF/um, the extraction at
-0.205) took top-r25 to setup -0.119 ns at one endpoint, but broke the write
-buffer's nets in the next trial (x9, -9.350 ns at global route), so it is
-off. top-r25 itself left two clamp enables undriven when a pin swap on a
-clamp stopped part-way; with no pin swaps no repair stopped in x9, and the
-input check would stop the stage if one did. The flow as it stands has run
-through the global route only.
+The top's open setup and electrical items share one cause: the platform's
+wire figures read Metal5 at 0.086 fF/um where the extraction reads 0.205
+(`make layer-rc`), so the repairs at global route size and buffer the long
+Metal5 nets for a fraction of their load. Repairing slew and load on the
+fitted figures (x12 in `runs/top-r26.rst`) left 0 slew and 2 load misses on
+the extracted routes, but three nets into one SRAM's data pins kept antenna
+misses, so that repair is in the flow but off (`GROUTE_DESIGN_LAYER_RC`).
+The commits after `9fa0427` add only that option.
 
 ## RTL freeze
 
@@ -63,9 +70,9 @@ accesses to the partition wait for that release (`cs_ready`).
 
 ## Targets and results
 
-Figures come from the release run (`runs/release-1.1.rst`): the partition's
-layout is cscan-r9 and the top's top-r24, each rebuilt from the clean
-checkout. `runs/README.rst` lists every run. Timing figures rest on the
+Figures come from the release run (`runs/release-1.3.rst`): the partition's
+layout is cscan-r9 and the top's top-r27, each rebuilt from the clean
+checkout of `9fa0427`. `runs/README.rst` lists every run. Timing figures rest on the
 SRAMs' Liberty views at each corner and the flow's one RC deck, which
 signoff scales by 1.12 and 0.88 for the slow and fast corners. Power figures
 rest on the SRAMs' typical view alone and are estimates.
@@ -78,31 +85,31 @@ rest on the SRAMs' typical view alone and are estimates.
 | Partition power, sustained window, typical | none | 3.83 mW (estimate) | cscan-r9, `signoff` |
 | Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.497 ns; 153 ps at 1 of 1,088 pins (open) | cscan-r9, `signoff` |
 | Partition electrical | Liberty limits | none over | cscan-r9, `signoff` |
-| Top global route | no overflow | 0 | top-r24 |
-| Top detailed route, antenna, DRC, LVS | clean | 0 violations, 0 antenna nets, DRC and LVS pass | top-r24, `signoff` |
-| Top setup and hold, every mode and corner | slack >= 0 | setup -0.755 ns (55 of 15,140 endpoints) (open), hold +0.028 ns | top-r24, `signoff` |
-| Top recovery and removal | slack >= 0 | pass, recovery +3.589 ns | top-r24, `signoff` |
-| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.336 ns at `scan_out[22]` in `func_cs_on` and +0.367 ns in `scan_capture` | top-r24, `signoff` |
-| Top electrical | Liberty limits | slew over at 98 pins, load over at 127 pins, on the store's read and write buses (open) | top-r24, `signoff` |
-| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.280 ns; 203 ps at 3 of 7,079 pins (open) | top-r24, `signoff` |
-| Top static IR drop, sustained window | 1.2% | VDD 0.620%, VSS 0.619%, VDD_CS 0.013% | top-r24, `signoff` |
-| Top power, sustained window, typical | none | 99.5 mW: macros 38.0, clock 31.9, sequential 19.2, combinational 10.4 (estimate) | top-r24, `signoff` |
-| Gate-level bench, both levels | every run passes from random and all-ones starts | passes | cscan-r9, top-r24, `signoff` |
-| Flat timing across both levels | slack >= 0 | setup -0.929 ns, hold -0.015 ns, 7 misses (open) | top-r24 and cscan-r9, `make physical-flat-timing` |
-| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | top-r24 and cscan-r9, `make scan` |
-| Four-state reset | no control output unknown | passes | top-r24 and cscan-r9, `make gatesim` |
-| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r24 and cscan-r9, `make gatesim` |
+| Top global route | no overflow | 0 | top-r27 |
+| Top detailed route, antenna, DRC, LVS | clean | 0 violations, 0 antenna nets, DRC and LVS pass | top-r27, `signoff` |
+| Top setup and hold, every mode and corner | slack >= 0 | setup -0.861 ns (44 of 15,132 endpoints) (open), hold +0.022 ns | top-r27, `signoff` |
+| Top recovery and removal | slack >= 0 | pass, recovery +3.709 ns, removal +0.622 ns | top-r27, `signoff` |
+| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.190 ns at `scan_out[21]` in `func_cs_on` and +1.255 ns in `scan_capture` | top-r27, `signoff` |
+| Top electrical | Liberty limits | slew over at 92 pins, load over at 103 pins, on the store's read and write buses (open) | top-r27, `signoff` |
+| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.224 ns; 79.7 ps at most, none of 7,079 pins over | top-r27, `signoff` |
+| Top static IR drop, sustained window | 1.2% | VDD 0.622%, VSS 0.621%, VDD_CS 0.013% | top-r27, `signoff` |
+| Top power, sustained window, typical | none | 99.7 mW: macros 38.0, clock 32.1, sequential 19.2, combinational 10.5 (estimate) | top-r27, `signoff` |
+| Gate-level bench, both levels | every run passes from random and all-ones starts | passes | cscan-r9, top-r27, `signoff` |
+| Flat timing across both levels | slack >= 0 | setup -1.019 ns, hold -0.023 ns, 7 misses (open) | top-r27 and cscan-r9, `make physical-flat-timing` |
+| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | top-r27 and cscan-r9, `make scan` |
+| Four-state reset | no control output unknown | passes | top-r27 and cscan-r9, `make gatesim` |
+| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r27 and cscan-r9, `make gatesim` |
 | Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, none behind a buffer | top-r24 and cscan-r9, `make upf-check` |
-| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.775%, VSS 0.774%, VDD_CS 0.054% (estimate) | top-r24 and cscan-r9, `make physical-ir` |
-| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | 4 gates over 220, worst 370.6, at two clamps just north of the partition (open) | top-r24, `make physical-antenna-strict` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r24, `make physical-tm2` |
-| Drawing grid outside the kit's macros | 5 nm | passes | top-r24, `make physical-grid` |
-| Utilization | 52% at the start | top 52.0% at the start and 56.6% routed, partition 52.5% and 62.4% | top-r24 and cscan-r9, `make physical-utilization` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, partition 26 of 30 and 19 of 20 | top-r24, cscan-r9, `signoff` |
-| Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason), partition 353 of 353 and 165 of 165 | top-r24, cscan-r9, `signoff` |
+| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.777%, VSS 0.776%, VDD_CS 0.054% (estimate) | top-r27 and cscan-r9, `make physical-ir` |
+| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | passes, worst 200.9, 2 gates over 200 (release 1.2's top-r26 failed at 239.3 inside one SRAM) | top-r27, `make physical-antenna-strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r27, `make physical-tm2` |
+| Drawing grid outside the kit's macros | 5 nm | passes | top-r27, `make physical-grid` |
+| Utilization | 52% at the start | top 52.0% at the start and 56.7% routed, partition 52.5% and 62.4% | top-r27 and cscan-r9, `make physical-utilization` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, partition 26 of 30 and 19 of 20 | top-r27, cscan-r9, `signoff` |
+| Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason), partition 353 of 353 and 165 of 165 | top-r27, cscan-r9, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
-| Top cells | 27,000 budgeted, 54,000 ceiling | 38,887 at synthesis | top-r24, `signoff` |
+| Top cells | 27,000 budgeted, 54,000 ceiling | 38,887 at synthesis | top-r27, `signoff` |
 | Partition cells | 4,000 budgeted, 8,000 ceiling | 4,255 at synthesis | cscan-r9, `signoff` |
 
 ## What is closed and what is open
@@ -113,35 +120,39 @@ the reference model and the testbench (eleven runs, every pixel and C-scan
 entry checked, `doc/verification.rst`), the constraints of every mode, the
 flow of both levels from RTL to GDS, the partition's timing, electrical,
 routing, antenna, DRC, LVS, IR and gate-level checks (cscan-r9), the top's
-hold, routing, antenna, DRC, LVS, IR, recovery, port budgets, coverage,
-mutants and gate-level bench (top-r24), the power intent against the final
-netlists, the pin order (`doc/pin_order.rst`), the integration guide
-(`doc/integration.rst`) and the hand-off views, which `make handoff` built
-in the release folder and whose checks all pass.
+hold, clocks, routing, antenna, DRC, LVS, IR, recovery, port budgets,
+coverage, mutants and gate-level bench (top-r27), the stricter antenna deck
+on the top's GDS, the power intent against the final netlists, the pin
+order (`doc/pin_order.rst`), the integration guide (`doc/integration.rst`)
+and the hand-off views, which `make handoff` built in the release folder
+and whose checks pass but for the top's timing views.
 
 Open, each with its figure and cause in `signoff/pending`:
 
 * The partition's last clock pin at 153 ps of slew (cscan-r9), after three
   changes to the leaf clones that each left another pin over the limit
   (`runs/cscan-r8.rst`).
-* The top's setup (-0.755 ns), which follows from the platform's wire
+* The top's setup (-0.861 ns), which follows from the platform's wire
   figures: they read Metal5 at 40% of its extracted capacitance, so the
   repairs at global route size the window's fanout buffers for too small a
   load (`runs/top-r24.rst`). A sizing pass on fitted figures took it to
-  -0.119 ns at one endpoint in top-r25, which is not a release, and broke
-  the write buffer's nets in x9, so it is off.
-* The slew and load misses on the store's read and write buses, which the
-  750 um rule would take up but which at the top's placement crowded the
-  store's channels (top-r19 to top-r21), and which the ECO stage could not
-  repair without an unconverged route (top-r22, and x5 in
-  `runs/top-r24.rst`).
-* Three clock pins at up to 203 ps on a 1,031 um net of the register tree.
-* Flat timing across the levels (setup -0.929 ns, hold -0.015 ns), which
+  -0.119 ns at one endpoint in top-r25, which is not a release, but the
+  incremental route after it detoured the write buffer's nets in x9 and
+  x11, and a whole route after it kept little of its gain
+  (`runs/top-r26.rst`), so it is off.
+* The slew and load misses on the store's read and write buses (92 and
+  103 pins), from the same reading of Metal5. Repaired on the fitted
+  figures they fell to 0 and 2 on x12's extracted routes, but three nets
+  into one SRAM's data pins then kept antenna misses (`runs/top-r26.rst`).
+  The 750 um rule crowded the store's channels at placement (top-r19 to
+  top-r21), and the ECO stage could not repair them without an unconverged
+  route (top-r22, and x5 in `runs/top-r24.rst`).
+* Flat timing across the levels (setup -1.019 ns, hold -0.023 ns), which
   follows the top's timing.
-* Four gates at two clamps just north of the partition over the stricter
-  antenna deck's allowance (worst ratio 370.6), where signoff's antenna check
-  passes; the commits after the release place each clamp beside its pin,
-  and top-r25's GDS passes the deck (worst ratio 206.7).
+* The hand-off check of the top's timing views: 25 output hold margins
+  of -0.000 to -0.009 ns at the fast view, against a clock latency that
+  the check estimates from the tree's paths; signoff's own output hold
+  check reads +0.071 ns on the same layout.
 * The surviving mutants, none of which the ports show under the documented
   inputs.
 
