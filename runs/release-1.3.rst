@@ -21,7 +21,9 @@ Sign-off
 
 The top's clocks check passed every item but the pending row of the top's
 clocks, which nothing under it failed any more, and which the commits after
-the release remove. The record failed on one figure: 6,340 excepted
+the release remove. With that row removed from ``signoff/pending``, a run of
+``signoff run signoff/jojoba_dsc.toml --only clocks`` in the release folder
+ended ``PASS  clocks       32 of 32 items passed``. The record failed on one figure: 6,340 excepted
 endpoints against 6,366 recorded from top-r24. Two runs of
 ``signoff run signoff/jojoba_dsc.toml --record --only`` in the release
 folder, one on the slack, constrained and exceptions checks and one on the
