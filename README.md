@@ -50,7 +50,8 @@ Metal5 nets for a fraction of their load. Repairing slew and load on the
 fitted figures (x12 in `runs/top-r26.rst`) left 0 slew and 2 load misses on
 the extracted routes, but three nets into one SRAM's data pins kept antenna
 misses, so that repair is in the flow but off (`GROUTE_DESIGN_LAYER_RC`).
-After `9fa0427` the flow changes only by that option, and the records and documents follow the release.
+After `9fa0427` the flow changes only by that option, and the records and
+documents follow the release.
 
 ## RTL freeze
 
