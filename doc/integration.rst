@@ -452,10 +452,11 @@ shift           1             1           50 ns          50 ns           high
 capture         1             0           8.695 ns       50 ns           high
 =============== ============= =========== ============== =============== ============
 
-Hold ``test_mode`` at 1 for the whole test. The reset synchronisers then pass
-``rst_n`` and ``ring_rst_n`` straight through, the clamps are open, the
-partition's clock gate is on and the partition's reset follows ``rst_n``
-alone, whatever ``cs_pwr_good`` does. Move ``rst_n`` only while the clocks
+Hold ``test_mode`` at 1 for the whole test. The reset synchronisers of
+``rst_n`` then pass it straight through, the clamps are open, the partition's
+clock gate is on and the partition's reset follows ``rst_n`` alone, whatever
+``cs_pwr_good`` does. ``ring_rst_n`` still passes its two-flop synchroniser
+and clears the shift path at the third ``ring_clk`` edge after it falls. Move ``rst_n`` only while the clocks
 stand. VDD_CS must be on. Pulse one clock in each capture, because the paths
 between ``clk`` and ``ring_clk`` have no hold check. Outside ``test_mode``
 every ``scan_out`` bit is held at 0.
@@ -624,7 +625,9 @@ describes.
      - every partition output
      - 152 of 152
      - top-r27, ``make upf-check``
-   * - image throughput at the eight-lane rate
+   * - image throughput at the eight-lane rate, on the workload grid (64 laws
+       in a 90 degree sector, apex 224 px above the top centre, radii of 0 to
+       608 px)
      - 25,300 cycles at most
      - 24,680 cycles
      - bench ``workload`` on RTL

@@ -105,7 +105,8 @@ A sector is ``LAW_COUNT`` laws, each of 256 x ``DECIM`` samples, the first with
 * Samples before the first ``tuser`` after reset, and samples between a
   sector's last law and the next ``tuser``, are accepted and discarded and set
   ``STATUS.frame_error``. Between sectors ``s_beam_tready`` is low while no
-  half is empty, because the next sample may start a sector.
+  half is empty, because the next sample may start a sector, and for the three
+  cycles after a sector's last sample.
 * A ``tuser`` sample always starts law 0 of a new sector. If it comes while a
   sector is filling, that sector restarts and ``STATUS.frame_error`` is set.
 * A ``tlast`` before the law's last sample ends the law early. The point that
@@ -114,7 +115,10 @@ A sector is ``LAW_COUNT`` laws, each of 256 x ``DECIM`` samples, the first with
   ``s_beam_tready`` may be low for up to 40 cycles while the law is padded.
 * A law whose last sample (256 x ``DECIM`` - 1) has no ``tlast`` ends there.
   Its later samples are accepted and discarded up to and including the next
-  ``tlast`` (or until a ``tuser``), and ``STATUS.law_long`` is set.
+  ``tlast`` (or until a ``tuser``), and ``STATUS.law_long`` is set. The
+  surplus of a sector's last law is held like samples between sectors and sets
+  no ``frame_error``. A ``tuser`` there starts the next sector without
+  ``frame_error``.
 * The start sample of a sector is held (``s_beam_tready`` low) while both
   halves of the store are ready or being read.
 
@@ -156,11 +160,14 @@ a law's first result replaces the entry. A later result of the same law
 replaces a gate's amplitude and depth only when its amplitude is strictly
 larger.
 
-While ``m_cs_tready`` stays high, a line leaves in 64 consecutive cycles.
+A line leaves in 64 consecutive cycles when ``m_cs_tready`` stays high from
+16 cycles before its first beat to its last. Otherwise its beats can have
+gaps.
 
 A law belongs to the line that is accumulating in the cycle in which its last
 sample is accepted at ``s_beam`` (its ``tlast`` sample, or its sample
-256 x ``DECIM`` - 1 if cut). An ``enc_step`` in cycle ``s`` closes the line for
+256 x ``DECIM`` - 1 if cut). A law that a ``tuser`` interrupts gives no
+result. An ``enc_step`` in cycle ``s`` closes the line for
 every law whose last sample was accepted in cycle ``s`` or earlier. The line
 then streams with its line number on ``m_cs_tuser``. The first line after the
 partition's reset is number 0, and each later line counts one more.
@@ -216,7 +223,7 @@ would execute the response as a frame, and a response with ``done`` set and
 
 A write or read crosses into ``clk`` as a request, and the held frame stays
 unchanged until the core acknowledges it. A request completes within 100
-``clk`` cycles and four ``ring_clk`` periods of its update, while both
+``clk`` cycles plus four ``ring_clk`` periods of its update, while both
 clocks run. The 76 shift edges of the next frame take longer, so frames sent
 back to back (an update every 77 ``ring_clk`` periods) never meet a pending
 request.
@@ -506,3 +513,7 @@ in the first cycle in which ``s_beam_tready`` is high, and for a ring frame at
 the first ``ring_upd`` after ``ring_rst_n`` or ``rst_n`` has been high for
 three ``ring_clk`` edges. Apply both resets together at power-up, because only
 ``ring_rst_n`` clears ``lost``.
+
+Outside a reset, ``clk`` and ``ring_clk`` can each stop for any time. The
+block resumes when they run again, and a pending request completes once both
+run.

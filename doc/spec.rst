@@ -353,7 +353,9 @@ held frame, held response               core and ring registers   qualified
 ======================================= ========================= =================
 
 Every crossing and asynchronous input is bounded to 8 ns. In ``test_mode`` the
-reset synchronisers pass their inputs straight through.
+reset synchronisers of ``rst_n`` pass it straight through. ``ring_rst_n`` still
+passes its two-flop synchroniser and clears the shift path at the third
+``ring_clk`` edge after it falls.
 
 Resets
 ------
@@ -409,8 +411,10 @@ test enable on ``scan_en``. Chains hold flops of one clock and one power domain,
 ``clk`` flops, and chains 20 to 23 the partition's flops on the partition's own
 ``scan_in[3:0]`` and ``scan_out[3:0]``, whose outputs pass the clamps. No chain
 ends on a synchroniser's first stage. In ``test_mode`` the reset synchronisers
-pass ``rst_n`` and ``ring_rst_n`` straight through, the clamps are open, the
-partition's clock gate is on and ``cs_rst_n`` follows ``rst_n`` alone.
+of ``rst_n`` pass it straight through, the clamps are open, the partition's
+clock gate is on and ``cs_rst_n`` follows ``rst_n`` alone. ``ring_rst_n`` still
+passes its two-flop synchroniser and clears the shift path at the third
+``ring_clk`` edge after it falls.
 
 Floorplan
 ---------
@@ -664,6 +668,9 @@ lanes and 37,000 at eight, because the horizontal stage, skid buffer, window
 and lanes all scale with the lane count. No function was cut and no logic was
 added to move the count.
 
-At four lanes an image takes about 49,350 cycles in the bench's ``workload``
-run (run synth-lanes). That is 24,680 cycles at the eight-lane rate, inside
-the goal of 25,300. A sector at ``DECIM`` 2 then waits for a free half.
+The throughput goal is ``image_cycles`` x lanes / 8 <= 25,300 on the workload
+grid, 64 laws in a 90 degree sector with the apex 224 px above the top centre
+and radii of 0 to 608 px. At four lanes an image on that grid takes about
+49,350 cycles in the bench's ``workload`` run (run synth-lanes). That is 24,680
+cycles at the eight-lane rate, inside the goal. A sector at ``DECIM`` 2 then
+waits for a free half.

@@ -201,9 +201,6 @@ The bench settles these points, which the documents leave open:
 * A ring update at the third ``ring_clk`` edge after ``rst_n`` or ``ring_rst_n``
   rises is served, and the shift path takes its first bit at that edge after a
   ring reset.
-* A law whose sector restarts before its last sample gives no C-scan result.
-* A tuser sample ending the surplus of a cut last law does not set
-  ``frame_error``, since no sector is filling.
 * After a power loss in mid-line up to four real beats may still leave (the
   always-on slice holds four), then only zero beats.
 * A pass reads the banks of the three laws of its window and no others, so an

@@ -108,7 +108,7 @@ rest on the SRAMs' typical view alone and are estimates.
 | Utilization | 52% at the start | top 52.0% at the start and 56.7% routed, partition 52.5% and 62.4% | top-r27 and cscan-r9, `make physical-utilization` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, partition 26 of 30 and 19 of 20 | top-r27, cscan-r9, `signoff` |
 | Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason), partition 353 of 353 and 165 of 165 | top-r27, cscan-r9, `signoff` |
-| Image throughput | image_cycles x lanes / 8 <= 25,300 | 49,361 x 4 / 8 = 24,680 | bench `workload` |
+| Image throughput | image_cycles x lanes / 8 <= 25,300 on the workload grid, 64 laws in a 90 degree sector with the apex 224 px above the top centre and radii of 0 to 608 px | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
 | Top cells | 27,000 budgeted, 54,000 ceiling | 38,887 at synthesis | top-r27, `signoff` |
 | Partition cells | 4,000 budgeted, 8,000 ceiling | 4,255 at synthesis | cscan-r9, `signoff` |
