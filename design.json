@@ -89,7 +89,8 @@
       "+test=short_steps",
       "+test=depth",
       "+test=dr01",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=short_laws,waiting_sector"
     ]
   },
   "spec": "doc/spec.rst",

@@ -138,8 +138,24 @@ Runs
        partition is reset by ``rst_n`` alone, and the gate registers survive
        ``cs_pwr_good`` falling and rising.
      - DR-10
+   * - short_laws
+     - Sectors of 64 laws in which law 1 has 1, 2, 17 or 18 samples and is
+       accepted in the cycle after law 0's last sample, and sectors in which
+       a ``tuser`` right after law 0 restarts the sector with a law 0 of 1 or
+       17 samples. Gate A covers samples 0 to 4,094 and gate B 0 to 7, and a
+       step follows each sector. Every law end must give its result, and the
+       two results of law 0 merge in order.
+     -
+   * - waiting_sector
+     - Two sectors of 64 laws imaged, then a sector of 32 laws that waits
+       with ``run`` at 0 while SECTOR is set back to 64 laws. Its image must
+       show 32 laws, with pixels beyond law 31 outside and law 31's fraction
+       forced to 0.
+     -
 
-All eleven runs together take about 12 s of processor time on the RTL.
+The signoff command takes twelve runs at most, so ``short_laws`` and
+``waiting_sector`` run in one simulation. All thirteen take about 18 s of
+processor time on the RTL.
 The ``coverage`` check of ``signoff`` measures line and branch coverage over
 them at both levels. One branch is excluded, with its reason, in
 ``signoff/jojoba_dsc.toml``.

@@ -143,10 +143,15 @@ module jojoba_dsc_tb;
     $finish;
   endtask
 
-  // Watchdog
+  // Watchdog, 8 ms for each test named
   real watchdog_ns = 8.0e6;
 
   initial begin : watchdog
+    string names;
+    if ($value$plusargs("test=%s", names))
+      for (int index = 0; index < names.len(); index++)
+        if (names[index] == ",")
+          watchdog_ns += 8.0e6;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     abandon($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
@@ -252,6 +257,8 @@ module jojoba_dsc_tb;
   longint image_samples_at_start = 0;
   longint image_samples[$];
   int pixel_errors = 0;
+  int image_beat_errors = 0;
+  int image_pixel_errors = 0;
 
   function automatic void pixel_beat();
     logic [63:0] expected;
@@ -266,6 +273,8 @@ module jojoba_dsc_tb;
       image_ready_cycles = 0;
       image_stream_cycles = 0;
       image_samples_at_start = beam_samples;
+      image_beat_errors = 0;
+      image_pixel_errors = 0;
       $display("  image %0d: first beat at cycle %0d, from sector %0d", images_done, cycle, image_sector.number);
     end
     expected = grid.beat(image_sector, image_address);
@@ -273,6 +282,10 @@ module jojoba_dsc_tb;
       fail($sformatf("image %0d: frame address %0d where %0d was due", images_done, m_pix_tuser, image_address));
     if (m_pix_tdata != expected) begin
       pixel_errors++;
+      image_beat_errors++;
+      for (int lane = 0; lane < 8; lane++)
+        if (m_pix_tdata[8 * lane +: 8] != expected[8 * lane +: 8])
+          image_pixel_errors++;
       if (pixel_errors <= 8)
         report_pixels(expected);
       else
@@ -286,6 +299,9 @@ module jojoba_dsc_tb;
       image_samples.push_back(beam_samples - image_samples_at_start);
       $display("  image %0d: last beat at cycle %0d, %0d cycles from first issue, %0d samples accepted meanwhile",
                images_done, cycle, cycle - image_first_cycle + 8, beam_samples - image_samples_at_start);
+      if (image_beat_errors > 0)
+        $display("  image %0d: %0d beats (%0d pixels) differ from the model", images_done, image_beat_errors,
+                 image_pixel_errors);
       images_done++;
       image_sector = null;
     end
@@ -737,10 +753,12 @@ module jojoba_dsc_tb;
   int coincident_steps = 0;
   int step_after_last = 0;
   longint law_ends = 0;
+  longint law_end_cycles[$];
 
   always @(posedge clk)
     if (rst_n && s_beam_tvalid && s_beam_tready && s_beam_tlast) begin
       law_ends++;
+      law_end_cycles.push_back(cycle);
       if (enc_step)
         coincident_steps++;
       if (step_after_last > 0) begin

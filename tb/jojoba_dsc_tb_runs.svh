@@ -439,6 +439,8 @@
       "depth": test_depth();
       "dr01": test_dr01();
       "test_mode": test_test_mode();
+      "short_laws": test_short_laws();
+      "waiting_sector": test_waiting_sector();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1147,6 +1149,118 @@
     step_and_drain();
     if (typed_checked != 2 * LINE_BEATS)
       fail($sformatf("%0d hand-worked entries checked, not %0d", typed_checked, 2 * LINE_BEATS));
+  endtask
+
+  // Short laws and restarts right after a law end: every law end gives its result
+  task automatic test_short_laws();
+    int lengths[4];
+    int restart_lengths[2];
+    int first_image;
+    ring_period_ns = 20.0;
+    lengths = '{1, 2, 17, 18};
+    restart_lengths = '{1, 17};
+    read_lanes();
+    write_sector(MAX_LAWS, 1, 4);
+    for (int law = 0; law < MAX_LAWS; law++)
+      write_table_entry(law, table_word(random.range('h4000, 'h8000), random.range(0, 8)));
+    write_table_entry(0, table_word('h8000, 0));
+    apply_table();
+    write_gates('{0, 4095}, '{0, 8});
+    write_isolate(0);
+    isolated_expect = 0;
+    clear_status();
+    load_grid(scene::sector_grid(256.0, -224.0, 0.0, 608.0, 90.0, MAX_LAWS), "workload");
+    first_image = images_done;
+    write_run(1);
+
+    // Law 1 of k samples, accepted in the cycle after law 0's last sample
+    foreach (lengths[i]) begin
+      $display("  law 1 of %0d samples right after law 0", lengths[i]);
+      law_end_cycles.delete();
+      queue_law(POINTS, POINTS - 1, 1, 0);
+      queue_law(POINTS, lengths[i] - 1, 0, 0);
+      for (int law = 2; law < MAX_LAWS; law++)
+        queue_law(POINTS, POINTS - 1, 0, 0);
+      wait_beam_drained();
+      check_law_end_gap(lengths[i]);
+      if (!cscan_taken.valid[1])
+        fail("bench: the model holds no result of law 1");
+      wait_cycles(50);
+      step_and_drain();
+    end
+
+    // A tuser right after law 0 ends restarts the sector, and the new law 0 ends k cycles after the old one.
+    // Gate A of the new law 0 is larger. In gate B it is larger for k = 1 and equal at another index for k = 17,
+    // where only the result that came first may stay.
+    foreach (restart_lengths[i]) begin
+      $display("  restart with a law 0 of %0d samples right after law 0", restart_lengths[i]);
+      law_end_cycles.delete();
+      queue_typed_law(POINTS, 1, '{100, 5}, '{1000, 700});
+      queue_typed_law(restart_lengths[i], 1, '{0, restart_lengths[i] - 1}, '{700, 3000});
+      for (int law = 1; law < MAX_LAWS; law++)
+        queue_law(POINTS, POINTS - 1, 0, 0);
+      wait_beam_drained();
+      check_law_end_gap(restart_lengths[i]);
+      if (cscan_taken.amplitude_a[0] != 3000)
+        fail("bench: the model's law 0 did not take the larger peak");
+      wait_cycles(50);
+      step_and_drain();
+    end
+    wait_images(first_image + $size(lengths) + $size(restart_lengths), 150000);
+    write_run(0);
+  endtask
+
+  // The second law end of the last sector came k cycles after the first
+  function automatic void check_law_end_gap(int gap);
+    if (law_end_cycles.size() < 2 || law_end_cycles[1] - law_end_cycles[0] != gap)
+      fail($sformatf("bench: the second law end did not come %0d cycles after the first", gap));
+  endfunction
+
+  // A sector that waits for its image keeps the law count taken at its start sample
+  task automatic test_waiting_sector();
+    int first_image;
+    int on_last_law;
+    int beyond_last_law;
+    position_t at;
+    ring_period_ns = 20.0;
+    setup(MAX_LAWS, 1, 4);
+    load_grid(scene::sector_grid(256.0, -224.0, 0.0, 608.0, 90.0, MAX_LAWS), "workload");
+
+    // The geometry must put pixels on law 31 between laws, and beyond it
+    on_last_law = 0;
+    beyond_last_law = 0;
+    for (int y = 0; y < IMAGE_HEIGHT; y++)
+      for (int x = 0; x < IMAGE_WIDTH; x++) begin
+        at = grid.position(x, y, MAX_LAWS);
+        if (at.in_sector && at.law == 31 && at.law_fraction != 0)
+          on_last_law++;
+        if (at.in_sector && at.law > 31)
+          beyond_last_law++;
+      end
+    $display("  model: %0d pixels between laws 31 and 32, %0d beyond law 31", on_last_law, beyond_last_law);
+    if (on_last_law == 0 || beyond_last_law == 0)
+      fail("bench: the geometry puts no pixel between laws 31 and 32 or beyond law 31");
+
+    // Both halves hold 64 laws
+    $display("  two sectors of 64 laws");
+    first_image = images_done;
+    queue_sector(MAX_LAWS, 1);
+    queue_sector(MAX_LAWS, 1);
+    write_run(1);
+    wait_images(first_image + 2, 200000);
+    write_run(0);
+
+    // A sector of 32 laws fills a half and waits, and SECTOR goes back to 64 laws before its image
+    $display("  a sector of 32 laws waits while SECTOR is written");
+    write_sector(32, 1, 4);
+    queue_sector(32, 1);
+    wait_beam_drained();
+    wait_cycles(100);
+    expect_status(1 << STATUS_IMAGE_BUSY, 0, "while a sector waits");
+    write_sector(MAX_LAWS, 1, 4);
+    write_run(1);
+    wait_images(first_image + 3, 100000);
+    write_run(0);
   endtask
 
   // Resets alone and together, in mid-traffic and in each cycle of a ring transfer (DR-08, DR-11)
