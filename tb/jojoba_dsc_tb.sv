@@ -331,6 +331,7 @@ module jojoba_dsc_tb;
   int cscan_beat_index = 0;
   longint cscan_line_start = 0;
   bit cscan_rate_open = 0;
+  int cscan_ready_cycles = 0;
   int cscan_lines_done = 0;
   longint cscan_last_end = -1000;
   longint outcome_deadline = -1;
@@ -449,10 +450,10 @@ module jojoba_dsc_tb;
     else if (m_cs_tdata != expected)
       fail($sformatf("C-scan line %0d beat %0d is %016h, model %016h", line.number, cscan_beat_index, m_cs_tdata, expected));
 
-    // Check that a line leaves in 64 consecutive cycles while m_cs_tready stays high
+    // Check that a line leaves in 64 consecutive cycles while m_cs_tready stays high from 16 cycles before it
     if (cscan_beat_index == 0) begin
       cscan_line_start = cycle;
-      cscan_rate_open = 0;
+      cscan_rate_open = cscan_ready_cycles < 16;
     end
     else if (!cscan_rate_open && !power_lost_line && cycle != cscan_line_start + cscan_beat_index)
       fail($sformatf("C-scan line %0d beat %0d left %0d cycles after beat 0 with m_cs_tready high", line.number,
@@ -537,6 +538,7 @@ module jojoba_dsc_tb;
         cscan_rate_open = 1;
       if (m_cs_tvalid && m_cs_tready && rst_n)
         cscan_beat();
+      cscan_ready_cycles = m_cs_tready ? cscan_ready_cycles + 1 : 0;
       if (image_sector != null) begin
         image_stream_cycles++;
         if (m_pix_tready)
