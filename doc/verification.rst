@@ -49,7 +49,9 @@ belongs to the line that accumulates when its last sample is accepted, judged
 in port cycles. Where the interface document leaves the outcome of a step free
 (from the handshake of beat 59 to 8 cycles after beat 63), the bench keeps both
 outcomes and settles on the one that the ports show. Ring responses are checked
-for ``in_reset``, ``lost``, ``rejected`` and ``isolated`` on every update.
+for ``in_reset``, ``lost``, ``rejected`` and ``isolated`` on every update. A
+C-scan line whose first beat follows 16 cycles of ``m_cs_tready`` high, which
+then stays high to the last beat, must leave in 64 consecutive cycles.
 
 You select a run with ``+test=NAME``, and several names separated by commas
 run in one simulation. ``+seed=N`` changes the stimulus, and ``+verbose``
@@ -279,8 +281,7 @@ its mutant.
 The survivors below change nothing that the ports can show in an RTL
 simulation under the documented inputs, or change only what the documents
 leave free. The Draw column gives the level and the mutant's number in the
-check's ``mutants.csv``. The ``cscan_out`` row comes from an earlier draw,
-which the present draws do not repeat.
+check's ``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +309,6 @@ which the present draws do not repeat.
        before the half can be marked done, so the half never becomes ready
        earlier. A probe in a copy of the RTL found no cycle in which the
        change acts in any of the eleven runs.
-   * - The slice takes a beat only when it is empty (``cscan_out``)
-     - earlier draw
-     - A line then leaves at one beat in three cycles and the slice holds
-       fewer beats. The interface document gives ``m_cs`` no rate and leaves
-       the outcome of a step free from beat 59 to 8 cycles after beat 63. The
-       RTL sends a line in 64 consecutive cycles while ``m_cs_tready`` is
-       high, and the workload can check that once the specification states
-       it.
    * - Bit 13 of a held word set (``ingest``)
      - jojoba_dsc 12
      - A held word is pushed only while ``wb_room`` is low, which needs eight
@@ -392,7 +385,6 @@ register-port clamps.
 Not checked here
 ----------------
 
-The layout checks of ``scripts/physical`` are listed in the README. The beat
-rate of ``m_cs`` is not checked, because the documents give none. The bench
+The layout checks of ``scripts/physical`` are listed in the README. The bench
 does not assert inside the design that every pass issues a lane (DR-01),
 because it reaches nothing inside ``dut``. The RTL carries that assertion.
