@@ -5,7 +5,7 @@ module hcoord #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [5:0]              cfg_law_count_m1,
+  input  logic [1:0][5:0]         half_law_count_m1,
 
   input  logic                    cell_valid,
   input  logic [8:0]              cell_y,
@@ -191,6 +191,7 @@ module hcoord #(
   logic [4:0]              position_column;
   logic                    position_outside;
   logic                    position_half;
+  logic [5:0]              position_law_count_m1;
   logic                    position_image_last;
   logic [LANES-1:0][25:0]  lane_law_sum;
   logic [LANES-1:0][25:0]  lane_sample_sum;
@@ -229,6 +230,7 @@ module hcoord #(
       position_column <= read_column;
       position_outside <= read_outside;
       position_half <= read_half;
+      position_law_count_m1 <= half_law_count_m1[read_half];
       position_image_last <= read_image_last;
     end
   end
@@ -249,9 +251,9 @@ module hcoord #(
       logic        sample_over;
       law_whole = position_law[lane][16:6];
       sample_whole = position_sample[lane][16:6];
-      law_over = law_whole > {5'd0, cfg_law_count_m1};
+      law_over = law_whole > {5'd0, position_law_count_m1};
       sample_over = sample_whole[10:8] != 3'd0;
-      lane_law_edge[lane] = law_whole[5:0] == cfg_law_count_m1;
+      lane_law_edge[lane] = law_whole[5:0] == position_law_count_m1;
       lane_sample_edge[lane] = sample_whole[7:0] == 8'd255;
       lane_inside[lane] = !position_outside
                           && !position_law[lane][17]

@@ -5,7 +5,7 @@ module imaging_core #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [5:0]       cfg_law_count_m1,
+  input  logic [1:0][5:0]  half_law_count_m1,
 
   input  logic             cell_valid,
   input  logic [8:0]       cell_y,
@@ -61,7 +61,7 @@ module imaging_core #(
   ) u_hcoord (
     .clk,
     .rst_n,
-    .cfg_law_count_m1,
+    .half_law_count_m1,
     .cell_valid,
     .cell_y,
     .cell_c,

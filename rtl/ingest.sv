@@ -24,6 +24,7 @@ module ingest (
   input  logic        fill_ok,
   output logic        fill_start,
   output logic        fill_done,
+  output logic [1:0][5:0] half_law_count_m1,
 
   output logic        smp_valid,
   output logic [15:0] smp_data,
@@ -236,6 +237,13 @@ module ingest (
       half <= 1'b0;
     end else if (fill_start) begin
       half <= fill_half;
+    end
+  end
+
+  // Keep the law count of each half for its image
+  always_ff @(posedge clk) begin
+    if (fill_start) begin
+      half_law_count_m1[fill_half] <= law_count_m1;
     end
   end
 

@@ -68,6 +68,7 @@ module jojoba_dsc #(
     logic        fill_ok;
     logic        fill_start;
     logic        fill_done;
+    logic [1:0][5:0] half_law_count_m1;
 
     // Image start and release
     logic rd_ready;
@@ -193,6 +194,7 @@ module jojoba_dsc #(
         .fill_ok(fill_ok),
         .fill_start(fill_start),
         .fill_done(fill_done),
+        .half_law_count_m1(half_law_count_m1),
         .smp_valid(smp_valid),
         .smp_data(smp_data),
         .smp_law(smp_law),
@@ -261,7 +263,7 @@ module jojoba_dsc #(
     ) u_imaging (
         .clk(clk),
         .rst_n(core_rst_n),
-        .cfg_law_count_m1(cfg_law_count_m1),
+        .half_law_count_m1(half_law_count_m1),
         .cell_valid(cell_valid),
         .cell_y(cell_y),
         .cell_c(cell_c),

@@ -14,7 +14,7 @@ module hcoord_tb;
 
   always #4.3475 clk = ~clk;
 
-  logic [5:0]              cfg_law_count_m1;
+  logic [1:0][5:0]         half_law_count_m1;
   logic                    cell_valid;
   logic [8:0]              cell_y;
   logic [4:0]              cell_c;
@@ -70,7 +70,9 @@ module hcoord_tb;
   int     lanes_last_point = 0;
   int     credits = 4;
   int     starts = 0;
-  int     law_count;
+  int     law_count [2];
+  bit     one_half;
+  bit     busy_half;
 
   task automatic fail(input string message);
     failures++;
@@ -110,13 +112,13 @@ module hcoord_tb;
         sample_p = int'(sample_h >>> 8);
         group.law[lane] = (law_p >>> 6) & 63;
         group.sample[lane] = (sample_p >>> 6) & 255;
-        group.law_fraction[lane] = ((law_p >>> 6) == law_count - 1) ? 0 : law_p & 63;
+        group.law_fraction[lane] = ((law_p >>> 6) == law_count[half] - 1) ? 0 : law_p & 63;
         group.sample_fraction[lane] = ((sample_p >>> 6) == 255) ? 0 : sample_p & 63;
-        group.in_sector[lane] = !outside && law_p >= 0 && sample_p >= 0 && (law_p >>> 6) <= law_count - 1
+        group.in_sector[lane] = !outside && law_p >= 0 && sample_p >= 0 && (law_p >>> 6) <= law_count[half] - 1
                                 && (sample_p >>> 6) <= 255;
         if (group.in_sector[lane]) begin
           lanes_inside++;
-          lanes_last_law += ((law_p >>> 6) == law_count - 1) ? 1 : 0;
+          lanes_last_law += ((law_p >>> 6) == law_count[half] - 1) ? 1 : 0;
           lanes_last_point += ((sample_p >>> 6) == 255) ? 1 : 0;
           if (group.law[lane] < group.law_base
               || (group.law[lane] == group.law_base && group.sample[lane] / 8 < group.word_base)) begin
@@ -180,6 +182,13 @@ module hcoord_tb;
     skid_almost_full <= $urandom_range(3) == 0;
   end
 
+  // Refill the other half while only one half is imaged
+  always @(negedge clk) begin
+    if (one_half) begin
+      half_law_count_m1[!busy_half] = 6'($urandom);
+    end
+  end
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -188,6 +197,8 @@ module hcoord_tb;
     void'($urandom(seed));
     cell_valid = 1'b0;
     skid_almost_full = 1'b0;
+    one_half = 1'b0;
+    busy_half = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -196,19 +207,30 @@ module hcoord_tb;
       int l1;
       int s0;
       int s1;
-      if (index % 5000 == 0) begin
+      // Take new law counts in each block, then image both halves or one while the other changes
+      if (index % 2500 == 0) begin
         wait (expected.size() == 0);
+        one_half = 1'b0;
         @(negedge clk);
-        law_count = (index == 0) ? 64 : $urandom_range(1, 64);
-        cfg_law_count_m1 = 6'(law_count - 1);
-        $display("cell %0d: LAW_COUNT %0d", index, law_count);
+        for (int half = 0; half < 2; half++) begin
+          law_count[half] = (index == 0) ? 64 : $urandom_range(1, 64);
+          half_law_count_m1[half] = 6'(law_count[half] - 1);
+        end
+        one_half = (index / 2500) % 2 == 1;
+        busy_half = 1'($urandom);
+        if (one_half) begin
+          $display("cell %0d: half %0d only, LAW_COUNT %0d", index, busy_half, law_count[busy_half]);
+        end else begin
+          $display("cell %0d: LAW_COUNT %0d and %0d", index, law_count[0], law_count[1]);
+        end
       end
       while (credits == 0) begin
         @(negedge clk);
       end
       credits--;
-      l0 = column_value(law_count);
-      l1 = ($urandom_range(3) == 0) ? column_value(law_count) : l0 + $urandom_range(3000) - 1500;
+      cell_half = one_half ? busy_half : 1'($urandom);
+      l0 = column_value(law_count[cell_half]);
+      l1 = ($urandom_range(3) == 0) ? column_value(law_count[cell_half]) : l0 + $urandom_range(3000) - 1500;
       s0 = column_value(256);
       s1 = ($urandom_range(3) == 0) ? column_value(256) : s0 + $urandom_range(6000) - 3000;
       l1 = (l1 > 2097151) ? 2097151 : (l1 < -2097152) ? -2097152 : l1;
@@ -222,7 +244,6 @@ module hcoord_tb;
       cell_s1 = 22'(s1);
       cell_o0 = $urandom_range(19) == 0;
       cell_o1 = $urandom_range(19) == 0;
-      cell_half = 1'($urandom);
       cell_last = $urandom_range(9) == 0;
       plan_cell(cell_y, cell_c, l0, l1, s0, s1, cell_o0 || cell_o1, cell_half, cell_last);
       @(negedge clk);

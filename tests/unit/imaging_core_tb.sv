@@ -18,7 +18,7 @@ module imaging_core_tb;
   always #4.3475 clk = ~clk;
 
   // Device under test
-  logic [5:0]       cfg_law_count_m1;
+  logic [1:0][5:0]  half_law_count_m1;
   logic             cell_valid;
   logic [8:0]       cell_y;
   logic [4:0]       cell_c;
@@ -48,7 +48,7 @@ module imaging_core_tb;
   ) dut (
     .clk,
     .rst_n,
-    .cfg_law_count_m1,
+    .half_law_count_m1,
     .cell_valid,
     .cell_y,
     .cell_c,
@@ -77,6 +77,8 @@ module imaging_core_tb;
   // Test settings
   string test_name;
   int    law_count;
+  int    second_law_count;
+  int    half_law_count [2];
   real   apex_x;
   real   apex_y;
   real   radius_start;
@@ -205,10 +207,10 @@ module imaging_core_tb;
     sample_index = sample_p / 64;
     law_fraction = law_p % 64;
     sample_fraction = sample_p % 64;
-    if (law_index > law_count - 1 || sample_index > 255) begin
+    if (law_index > half_law_count[half] - 1 || sample_index > 255) begin
       return 0;
     end
-    if (law_index == law_count - 1) begin
+    if (law_index == half_law_count[half] - 1) begin
       law_fraction = 0;
     end
     if (sample_index == 255) begin
@@ -216,7 +218,7 @@ module imaging_core_tb;
     end
     if (count_edges) begin
       pixels_inside++;
-      pixels_last_law += (law_index == law_count - 1) ? 1 : 0;
+      pixels_last_law += (law_index == half_law_count[half] - 1) ? 1 : 0;
       pixels_last_point += (sample_index == 255) ? 1 : 0;
     end
     p00 = sector[half][law_index][sample_index];
@@ -379,6 +381,13 @@ module imaging_core_tb;
     end
   end
 
+  // Refill a released half with another law count while the other half is imaged
+  always @(negedge clk) begin
+    if (rst_n && rd_release && images <= 2 && reset_at_cell < 0) begin
+      half_law_count_m1[rd_release_half] = 6'($urandom);
+    end
+  end
+
   // Reset the core in mid-traffic and start the images again
   task automatic apply_reset();
     $display("cycle %0d: reset in mid-traffic", cycle);
@@ -450,6 +459,7 @@ module imaging_core_tb;
     end
     void'($urandom(seed));
     law_count = 64;
+    second_law_count = 0;
     apex_x = 256.0;
     apex_y = -224.0;
     radius_start = 0.0;
@@ -465,6 +475,7 @@ module imaging_core_tb;
       end
       "apex": begin
         law_count = 48;
+        second_law_count = 32;
         apex_y = 0.0;
         radius_end = 420.0;
       end
@@ -475,6 +486,7 @@ module imaging_core_tb;
       end
       "stress": begin
         law_count = 40;
+        second_law_count = 64;
         apex_y = -40.0;
         radius_end = 360.0;
         stall_percent = 15;
@@ -493,9 +505,15 @@ module imaging_core_tb;
         $fatal(1, "unknown test %s", test_name);
       end
     endcase
-    cfg_law_count_m1 = 6'(law_count - 1);
-    $display("test %s: LANES %0d, LAW_COUNT %0d, apex (%0.1f, %0.1f), radius %0.1f, stall %0d%%, ready %0d%%",
-             test_name, LANES, law_count, apex_x, apex_y, radius_end, stall_percent, ready_percent);
+    // Give the second half its own law count over the same grid
+    half_law_count[0] = law_count;
+    half_law_count[1] = (second_law_count != 0) ? second_law_count : law_count;
+    for (int half = 0; half < 2; half++) begin
+      half_law_count_m1[half] = 6'(half_law_count[half] - 1);
+    end
+    $display("test %s: LANES %0d, LAW_COUNT %0d and %0d, apex (%0.1f, %0.1f), radius %0.1f, stall %0d%%, ready %0d%%",
+             test_name, LANES, half_law_count[0], half_law_count[1], apex_x, apex_y, radius_end, stall_percent,
+             ready_percent);
 
     for (int half = 0; half < 2; half++) begin
       for (int law = 0; law < 64; law++) begin

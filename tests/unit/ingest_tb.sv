@@ -33,6 +33,7 @@ module ingest_tb;
   logic        fill_ok;
   logic        fill_start;
   logic        fill_done;
+  logic [1:0][5:0] half_law_count_m1;
 
   // Sample stream
   logic        smp_valid;
@@ -76,6 +77,7 @@ module ingest_tb;
     .fill_ok          (fill_ok),
     .fill_start       (fill_start),
     .fill_done        (fill_done),
+    .half_law_count_m1(half_law_count_m1),
     .smp_valid        (smp_valid),
     .smp_data         (smp_data),
     .smp_law          (smp_law),
@@ -459,9 +461,13 @@ module ingest_tb;
     check(ref_done_count != 0, "a ready half matches a completed sector");
     if (ref_done_count != 0) begin
       pop_done(law_count);
+      check(int'(half_law_count_m1[half]) == law_count - 1,
+            $sformatf("half %0d keeps LAW_COUNT %0d, got %0d", half, law_count, int'(half_law_count_m1[half]) + 1));
       word_errors = 0;
       read_half(half, law_count);
       check(word_errors == 0, $sformatf("half %0d holds the packed points of %0d laws", half, law_count));
+      check(int'(half_law_count_m1[half]) == law_count - 1,
+            $sformatf("half %0d keeps LAW_COUNT %0d to its release", half, law_count));
       sectors_checked++;
     end
     @(posedge clk);
@@ -614,6 +620,16 @@ module ingest_tb;
     set_format(2, 3, 4);
     wait_sent();
     take_and_check();
+    take_and_check();
+    check_status(name);
+
+    // A format written while a filled half waits leaves that half's law count
+    name = "format written while a sector waits";
+    $display("ingest_tb: %s", name);
+    set_format(3, 1, 0);
+    queue_sector(3, 1);
+    wait_sent();
+    set_format(5, 2, 1);
     take_and_check();
     check_status(name);
 
