@@ -364,10 +364,10 @@ Bits  Field        Access Reset   Description
 19:16 gain_shift   RW     0       right shift of each peak before saturation to 8 bits
 ===== ============ ====== ======= ======================================================
 
-The ingest takes all three fields at each sector's start sample. The edge
-tests of the coordinate stage read ``law_count_m1`` directly, so write SECTOR
-only while ``run`` is 0 and ``STATUS.image_busy`` is 0, before the next
-sector starts.
+The ingest takes all three fields at each sector's start sample and keeps the
+law count with the half that the sector fills. A sector and its image use the
+fields of that start sample, whatever SECTOR holds later. You can write SECTOR
+at any time, and the write applies from the next start sample.
 
 CS_CTRL
 ~~~~~~~
@@ -458,8 +458,9 @@ Where requests meet
    * - Ring write to CS_GATE_A or B during a law
      - It takes effect at the next law's first sample.
    * - Ring write to SECTOR while sectors are in flight
-     - The order is free. Write SECTOR while ``run`` is 0 and before the next
-       ``tuser``.
+     - A sector whose start sample is accepted after the ring reports
+       ``done`` uses the new fields. Sectors started before, and their images,
+       keep their own. The order with a start sample near the write is free.
    * - Ring access to the partition while it is not ready
      - It completes at once. A read returns 0 and a write is lost.
    * - Ring write of 1 to a STATUS bit in the cycle of its event

@@ -515,6 +515,7 @@ fill_half          store    1     the filling half while one fills, else an empt
 fill_ok            store    1     a half is empty, so a sector may start
 fill_start         ingest   1     pulse as a sector starts (or restarts) in ``fill_half``
 fill_done          ingest   1     pulse as law ``LAW_COUNT - 1`` of the filling half is pushed
+half_law_count_m1  ingest   2 x 6 ``LAW_COUNT - 1`` of each half's sector, from ``fill_start``
 ================== ======== ===== =======================================================
 
 The store marks the filling half ready once ``fill_done`` has come and no word
