@@ -170,7 +170,7 @@ module cscan_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    if (dut.u_law_end.busy | dut.u_law_end.start) begin
+    if (dut.u_law_end.phase != 2'd0) begin
       busy_run = busy_run + 1;
       if (busy_run > busy_longest) begin
         busy_longest = busy_run;
@@ -316,6 +316,100 @@ module cscan_tb;
     cs_smp_first <= 1'b0;
     cs_smp_last  <= 1'b0;
     cs_step      <= 1'b0;
+  endtask
+
+  // Laws sent one after another, each followed by its idle cycles
+  localparam int TRAIN_LAWS = 8;
+
+  int          train_law [TRAIN_LAWS];
+  int          train_length [TRAIN_LAWS];
+  int          train_gap [TRAIN_LAWS];
+  logic [15:0] train_samples [TRAIN_LAWS][256];
+
+  // Give a law of this length the idle cycles that the ingest leaves after it
+  function automatic int ingest_gap(input int length);
+    if (length == 256) begin
+      return 0;
+    end
+    return 33 - (length - 1) / 8;
+  endfunction
+
+  // Send a train of laws with a step in cycle step_at of the train
+  task automatic send_train(input int count, input int step_at);
+    logic [15:0] amplitude [2];
+    int          index [2];
+    int          last_at;
+    int          total;
+    int          position;
+    bit          closed;
+
+    // Merge each law into the line that its last sample meets
+    closed = 1'b0;
+    last_at = -1;
+    for (int n = 0; n < count; n++) begin
+      last_at = last_at + train_length[n];
+      for (int g = 0; g < 2; g++) begin
+        amplitude[g] = 16'd0;
+        index[g] = int'(start_model[g]);
+        for (int i = int'(start_model[g]); i < int'(start_model[g]) + int'(width_model[g]); i++) begin
+          if (i < train_length[n] && train_samples[n][i] > amplitude[g]) begin
+            amplitude[g] = train_samples[n][i];
+            index[g] = i;
+          end
+        end
+      end
+      if (step_at != NONE && !closed && last_at > step_at) begin
+        model_close_line();
+        closed = 1'b1;
+      end
+      model_merge(train_law[n], amplitude[0], index[0], amplitude[1], index[1]);
+      last_at = last_at + train_gap[n];
+    end
+    if (step_at != NONE && !closed) begin
+      model_close_line();
+    end
+
+    // Drive the samples
+    total = last_at + 1;
+    if (step_at != NONE && step_at >= total) begin
+      total = step_at + 1;
+    end
+    position = 0;
+    for (int n = 0; n < count; n++) begin
+      for (int i = 0; i < train_length[n] + train_gap[n]; i++) begin
+        @(negedge clk);
+        cs_smp_valid <= i < train_length[n];
+        cs_smp_data  <= (i < train_length[n]) ? train_samples[n][i] : 16'($urandom);
+        cs_smp_law   <= 6'(train_law[n]);
+        cs_smp_first <= i == 0;
+        cs_smp_last  <= i == train_length[n] - 1;
+        cs_step      <= position == step_at;
+        position++;
+      end
+    end
+    while (position < total) begin
+      @(negedge clk);
+      cs_smp_valid <= 1'b0;
+      cs_smp_first <= 1'b0;
+      cs_smp_last  <= 1'b0;
+      cs_step      <= position == step_at;
+      position++;
+    end
+    @(negedge clk);
+    cs_smp_valid <= 1'b0;
+    cs_smp_first <= 1'b0;
+    cs_smp_last  <= 1'b0;
+    cs_step      <= 1'b0;
+  endtask
+
+  // Fill one law of the train
+  task automatic train_entry(input int n, input int law, input int length, input int ceiling);
+    train_law[n] = law;
+    train_length[n] = length;
+    train_gap[n] = ingest_gap(length);
+    for (int i = 0; i < 256; i++) begin
+      train_samples[n][i] = 16'($urandom % ceiling);
+    end
   endtask
 
   task automatic random_samples(input int length, input int ceiling);
@@ -647,6 +741,78 @@ module cscan_tb;
     wait_stream_done(1000);
   endtask
 
+  task automatic test_short_laws();
+    $display("test short laws right after a full law");
+    write_gate(0, 0, 4095);
+    write_gate(1, 0, 8);
+    for (int length = 1; length <= 20; length++) begin
+      train_entry(0, 0, 256, 60000);
+      train_entry(1, 1, length, 60000);
+      train_entry(2, 2, 1, 60000);
+      train_entry(3, 3, 256, 60000);
+      send_train(4, 256 + length + 50);
+      wait_stream_done(400);
+    end
+  endtask
+
+  task automatic test_restart_after_law_end();
+    $display("test a restart of law 0 right after its end");
+    write_gate(0, 0, 24);
+    write_gate(1, 30, 200);
+    for (int length = 1; length <= 20; length++) begin
+      // Make the second result larger in gate A and smaller in gate B
+      train_entry(0, 0, 256, 1000);
+      train_entry(1, 0, length, 1000);
+      train_samples[0][100] = 16'd30000;
+      train_samples[1][length - 1] = 16'd20000;
+      send_train(2, 256 + length + 40);
+      wait_stream_done(400);
+    end
+  endtask
+
+  task automatic test_steps_around_short_laws();
+    $display("test steps around two law ends one cycle apart");
+    write_gate(0, 0, 64);
+    write_gate(1, 10, 30);
+    for (int offset = -3; offset <= 22; offset++) begin
+      train_entry(0, 5, 256, 60000);
+      train_entry(1, (offset % 2 == 0) ? 6 : 5, 1, 60000);
+      train_entry(2, 7, 1, 60000);
+      send_train(3, 255 + offset);
+      wait_stream_done(400);
+    end
+  endtask
+
+  task automatic test_random_trains(input int trains);
+    int count;
+    int length;
+    int law;
+    $display("test random trains of short and full laws");
+    for (int t = 0; t < trains; t++) begin
+      if (t % 5 == 0) begin
+        write_gate(0, $urandom % 40, 1 + $urandom % 300);
+        write_gate(1, $urandom % 200, 1 + $urandom % 60);
+      end
+      tready_percent = 20 + ($urandom % 81);
+      count = 2 + ($urandom % (TRAIN_LAWS - 1));
+      for (int n = 0; n < count; n++) begin
+        case ($urandom % 4)
+          0: length = 256;
+          1: length = 240 + ($urandom % 17);
+          default: length = 1 + ($urandom % 24);
+        endcase
+        law = ($urandom % 3 == 0) ? 0 : ($urandom % 64);
+        train_entry(n, law, length, ($urandom % 2 == 0) ? 8 : 65536);
+      end
+      wait_stream_done(2000);
+      send_train(count, ($urandom % 4 == 0) ? NONE : int'($urandom % 600));
+    end
+    wait_stream_done(2000);
+    send_law(0, 40, 0, 1'b1);
+    wait_stream_done(4000);
+    tready_percent = 100;
+  endtask
+
   task automatic test_random(input int laws);
     int step_gap;
     int overruns_expected;
@@ -753,6 +919,10 @@ module cscan_tb;
     test_overrun();
     test_isolate();
     test_table_during_law_end();
+    test_short_laws();
+    test_restart_after_law_end();
+    test_steps_around_short_laws();
+    test_random_trains(laws / 10);
     test_random(laws);
     test_reset_in_traffic();
 
