@@ -234,7 +234,8 @@ Second review
        and the write, so the old position's peak is merged into the new line.
      - serious
      - A law belongs to the line accumulating when its last sample is
-       accepted. A step waits for the law-end work in progress, then swaps.
+       accepted. A step waits for the law-end work of that line's laws,
+       queued ones included, then swaps.
      - Bench ``short_steps`` (a step in the cycle of a law's last sample and
        during law-end work).
    * - DR-25

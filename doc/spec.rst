@@ -278,16 +278,24 @@ amplitude and depth only where its amplitude is strictly larger. Each line has a
 valid vector of 64 flops, cleared when the line starts, and an entry that no law
 wrote streams out as amplitude 0 and depth 0xFFFF.
 
-The law-end work is a sequential pipeline of about ten cycles (table read,
-two multiplies, line read, merge, line write), well inside the 256 cycles of the
-shortest law.
+The law-end work takes 17 cycles per law (table and line read, a 12-cycle
+shift-and-add multiply for both gates, merge, line write) and handles one law
+at a time. Two law ends can be one cycle apart, for example a full law followed
+by a law of one sample or by a restart of law 0. The ingest holds
+``s_beam_tready`` low while it pads a law that ends early, so any three law
+ends span at least 35 cycles. The engine therefore queues the gate results of
+one law, with its law number and line, while another law's work runs. Results
+are merged in the order in which their laws ended, so a second result of an
+entry merges against the entry as the first one left it.
 
 A law belongs to the line that is accumulating when its last sample is
 accepted at ``s_beam``. The sample stream and ``enc_step`` reach the engine with
-equal delay. When a step arrives, the engine completes the law-end work already
-started, then swaps the lines. The finished line streams out as 64 beats. A step
-that arrives while the previous line is still streaming does not swap and
-raises the overrun pulse, and the next step closes both steps' laws.
+equal delay. When a step arrives, the engine completes the law-end work of the
+laws that belong to the closing line, queued ones included, then swaps the
+lines. A law that ends after the step waits in the queue for the swap. The
+finished line streams out as 64 beats. A step that arrives while the previous
+line is still streaming does not swap and raises the overrun pulse, and the
+next step closes both steps' laws.
 
 Register port
 ~~~~~~~~~~~~~

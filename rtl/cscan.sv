@@ -67,10 +67,11 @@ module cscan (
   logic [63:0] line_wdata;
   logic [63:0] line_data;
   logic        line_entry_valid;
-  logic        law_start;
   logic        law_busy;
 
   logic        swap;
+  logic        accumulating;
+  logic        closing;
   logic        stream_read;
   logic [5:0]  stream_addr;
   logic        stream_capture;
@@ -167,6 +168,8 @@ module cscan (
     .rst_n            (rst_n),
     .sample_last      (sample_last),
     .sample_law       (sample_law),
+    .line             (accumulating),
+    .closing          (closing),
     .gate_a_peak      (gate_a_peak),
     .gate_a_index     (gate_a_index),
     .gate_b_peak      (gate_b_peak),
@@ -180,7 +183,6 @@ module cscan (
     .line_wdata       (line_wdata),
     .line_data        (line_data),
     .line_entry_valid (line_entry_valid),
-    .start            (law_start),
     .busy             (law_busy)
   );
 
@@ -188,6 +190,7 @@ module cscan (
     .clk                (clk),
     .rst_n              (rst_n),
     .swap               (swap),
+    .accumulating       (accumulating),
     .line_read          (line_read),
     .line_write         (line_write),
     .line_addr          (law),
@@ -207,9 +210,9 @@ module cscan (
     .rst_n              (rst_n),
     .step               (step),
     .step_arriving      (step_arriving),
-    .law_start          (law_start),
     .law_busy           (law_busy),
     .swap               (swap),
+    .closing            (closing),
     .stream_read        (stream_read),
     .stream_addr        (stream_addr),
     .stream_capture     (stream_capture),

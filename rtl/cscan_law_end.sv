@@ -6,6 +6,8 @@ module cscan_law_end (
 
   input  logic        sample_last,
   input  logic [5:0]  sample_law,
+  input  logic        line,
+  input  logic        closing,
 
   input  logic [15:0] gate_a_peak,
   input  logic [11:0] gate_a_index,
@@ -23,7 +25,6 @@ module cscan_law_end (
   input  logic [63:0] line_data,
   input  logic        line_entry_valid,
 
-  output logic        start,
   output logic        busy
 );
 
@@ -39,8 +40,19 @@ module cscan_law_end (
 
   logic        last_check;
   logic [5:0]  law_check;
-  logic        law_done;
-  logic        accept_end;
+  logic        result_valid;
+  logic [5:0]  result_law;
+  logic        result_line;
+
+  logic        queued;
+  logic        queued_line;
+  logic [5:0]  queued_law;
+  logic [15:0] queued_amplitude_a;
+  logic [11:0] queued_index_a;
+  logic [15:0] queued_amplitude_b;
+  logic [11:0] queued_index_b;
+  logic        start;
+  logic [5:0]  work_law;
 
   logic [15:0] amplitude_a;
   logic [11:0] index_a;
@@ -74,23 +86,74 @@ module cscan_law_end (
     end
   end
 
-  // Law ends are at least 32 cycles apart, so this guard never drops one
-  assign accept_end = last_check & (phase == IDLE) & ~law_done;
-
+  // Take the law number with its gate results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      law_done <= 1'b0;
-      law      <= 6'd0;
+      result_valid <= 1'b0;
+      result_law   <= 6'd0;
     end else begin
-      law_done <= accept_end;
-      if (accept_end) begin
-        law <= law_check;
-      end
+      result_valid <= last_check;
+      result_law   <= law_check;
     end
   end
 
-  assign start = law_done;
-  assign busy  = phase != IDLE;
+  // A law ending after a step that still waits belongs to the next line
+  assign result_line = line ^ closing;
+
+  // Queue one law's results. Two law ends can be one cycle apart (a full law,
+  // then a law of one sample or a restart of law 0), but the ingest holds the
+  // beam port while it pads a law that ends early, so any three law ends span
+  // at least 35 cycles, against 17 cycles of work for each law.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued      <= 1'b0;
+      queued_line <= 1'b0;
+      queued_law  <= 6'd0;
+    end else if (result_valid) begin
+      queued      <= 1'b1;
+      queued_line <= result_line;
+      queued_law  <= result_law;
+    end else if (start) begin
+      queued <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_amplitude_a <= 16'd0;
+      queued_index_a     <= 12'd0;
+      queued_amplitude_b <= 16'd0;
+      queued_index_b     <= 12'd0;
+    end else if (result_valid) begin
+      queued_amplitude_a <= gate_a_peak;
+      queued_index_a     <= gate_a_index;
+      queued_amplitude_b <= gate_b_peak;
+      queued_index_b     <= gate_b_index;
+    end
+  end
+
+  // Check that a waiting result is never overwritten
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      assert (~queued | start);
+    end
+  end
+
+  // Start a law once its line is accumulating
+  assign start = (phase == IDLE) & queued & (queued_line == line);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_law <= 6'd0;
+    end else if (start) begin
+      work_law <= queued_law;
+    end
+  end
+
+  assign law = start ? queued_law : work_law;
+
+  // Hold a swap for the accumulating line's laws
+  assign busy = (phase != IDLE) | (queued & (queued_line == line)) | (result_valid & (result_line == line));
 
   // Step through the phases
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,7 +163,7 @@ module cscan_law_end (
     end else begin
       case (phase)
         IDLE: begin
-          if (law_done) begin
+          if (start) begin
             phase <= TABLE;
           end
         end
@@ -123,7 +186,7 @@ module cscan_law_end (
     end
   end
 
-  // Capture the gate results
+  // Take the queued results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       amplitude_a <= 16'd0;
@@ -131,10 +194,10 @@ module cscan_law_end (
       amplitude_b <= 16'd0;
       index_b     <= 12'd0;
     end else if (start) begin
-      amplitude_a <= gate_a_peak;
-      index_a     <= gate_a_index;
-      amplitude_b <= gate_b_peak;
-      index_b     <= gate_b_index;
+      amplitude_a <= queued_amplitude_a;
+      index_a     <= queued_index_a;
+      amplitude_b <= queued_amplitude_b;
+      index_b     <= queued_index_b;
     end
   end
 

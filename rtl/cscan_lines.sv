@@ -5,6 +5,7 @@ module cscan_lines (
   input  logic        rst_n,
 
   input  logic        swap,
+  output logic        accumulating,
 
   input  logic        line_read,
   input  logic        line_write,
@@ -21,7 +22,6 @@ module cscan_lines (
   output logic        stream_entry_valid
 );
 
-  logic        accumulating;
   logic [63:0] written [2];
 
   logic        mem_read [2];

@@ -6,10 +6,10 @@ module cscan_stream (
 
   input  logic        step,
   input  logic        step_arriving,
-  input  logic        law_start,
   input  logic        law_busy,
 
   output logic        swap,
+  output logic        closing,
   output logic        stream_read,
   output logic [5:0]  stream_addr,
   output logic        stream_capture,
@@ -64,8 +64,9 @@ module cscan_stream (
     end
   end
 
-  // Let the law-end work finish before a swap
-  assign swap = (pending | (step_due & ~streaming)) & ~law_start & ~law_busy;
+  // Let the accumulating line's law-end work finish before a swap
+  assign swap    = (pending | (step_due & ~streaming)) & ~law_busy;
+  assign closing = pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
