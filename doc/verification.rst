@@ -287,7 +287,7 @@ which the present draws do not repeat.
        power loss may return its data or 0. The domain-off simulation of the
        final netlist is the check that shows the unknown.
    * - Half 0 ignores its queued words (``write_buffer``)
-     - jojoba_dsc 94, control
+     - jojoba_dsc 95, control
      - The buffer is first in, first out, and a sector of at least 32 words
        passes through a buffer of eight. A queued word of half 0 therefore
        stands behind a word of half 0 in the write register, except in the
@@ -303,6 +303,13 @@ which the present draws do not repeat.
        RTL sends a line in 64 consecutive cycles while ``m_cs_tready`` is
        high, and the workload can check that once the specification states
        it.
+   * - Queued gate results taken in every cycle (``cscan_law_end``)
+     - jojoba_dsc 104, control
+     - A result waits in the queue for at most 18 cycles, and only behind
+       the work of a law that ended at most 36 cycles before it. The waiting
+       law then has at most 36 samples and ends early, and the ingest holds
+       the beam port for at least 29 cycles while it pads that law. The gate
+       results stay those of the waiting law until its work starts.
    * - Bit 13 of a held word set (``ingest``)
      - jojoba_dsc 12
      - A held word is pushed only while ``wb_room`` is low, which needs eight
@@ -328,11 +335,11 @@ which the present draws do not repeat.
      - The count runs 8, 1, 10, 3 and so on to 11, twelve values as before,
        so the multiply still takes 12 cycles.
    * - Write data taken in every cycle (``cscan_regs``)
-     - cscan 21
+     - cscan 22
      - The register file holds ``cs_reg_wdata`` from the request to the
        acknowledge, so the word taken is the same.
    * - ``accumulating`` not reset (``cscan_lines``)
-     - cscan 28
+     - cscan 29
      - Both lines are built alike and start empty, so starting on the other
        one changes nothing at the ports.
 
