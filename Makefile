@@ -174,6 +174,29 @@ gatesim-fails: build/cscan/final.odb build/jojoba_dsc/final.odb
 	tests/gatesim/run.sh domain_off --case tests/cases/gatesim_clamp_bypassed.txt --expect-fail
 	tests/gatesim/run.sh domain_off --case tests/cases/gatesim_port_clamp_bypassed.txt --expect-fail
 
+# Registers at the inputs of the macros that hold their contents through rst_n: the grid's at the top and the law
+# table's in the partition, read from the final netlists where they exist, else the synthesized ones
+macro_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/1_2_yosys.v)
+
+.PHONY: macro-inputs macro-inputs-fails
+macro-inputs: $(call macro_netlist,jojoba_dsc) $(call macro_netlist,cscan)
+	status=0; \
+	tests/gatesim/macro_inputs.py --netlist $(call macro_netlist,jojoba_dsc) --top jojoba_dsc \
+	  --master RM_IHPSG13_1P_512x64_c2_bm_bist --instances 'u_vcoord.*' --count 2 || status=1; \
+	tests/gatesim/macro_inputs.py --netlist $(call macro_netlist,cscan) --top cscan \
+	  --master RM_IHPSG13_1P_64x64_c2_bm_bist --instances 'u_table.*' --count 1 || status=1; \
+	exit $$status
+
+# The case's write enable takes rst_n at its register's reset pin
+macro-inputs-fails:
+	mkdir -p build/gatesim
+	! tests/gatesim/macro_inputs.py --netlist tests/cases/macro_inputs_reset.v --top macro_case \
+		--master RM_IHPSG13_1P_64x64_c2_bm_bist --instances 'u_table.*' --count 1 > build/gatesim/macro_inputs_case.log
+	cat build/gatesim/macro_inputs_case.log
+	grep -q "^macro inputs: register mem_write (.*, RESET_B on rst_n) reaches u_table.u_sram.u_macro/A_MEN u_table.u_sram.u_macro/A_WEN$$" \
+		build/gatesim/macro_inputs_case.log
+	grep -q "^MACRO INPUTS FAIL: 1 register with an asynchronous set or reset drives" build/gatesim/macro_inputs_case.log
+
 # Own physical checks of the final layouts: flat timing, clock slew, IR maps, TopMetal2 spacing, utilization
 include scripts/physical/physical.mk
 
@@ -192,7 +215,7 @@ signoff-top: build/jojoba_dsc/final.gds build/cscan/final.gds build/cscan/views/
 
 # The stricter antenna deck takes over half an hour on the top's GDS, so it runs beside the other checks
 own_checks_antenna = physical-antenna-strict physical-case-antenna-strict
-own_checks_other = latency scan scan-fails gatesim gatesim-fails physical-flat-timing physical-clock-slew physical-ir \
+own_checks_other = latency scan scan-fails gatesim gatesim-fails macro-inputs macro-inputs-fails physical-flat-timing physical-clock-slew physical-ir \
 	physical-tm2 physical-utilization physical-grid $(filter-out $(own_checks_antenna),$(physical_cases))
 
 .PHONY: own-checks-antenna own-checks-other

@@ -376,6 +376,15 @@ new value.
 The cases remove the reset of a control flop and open the stream and
 register-port clamps.
 
+Macro inputs
+~~~~~~~~~~~~
+
+``make macro-inputs`` traces every input pin of the grid's and the law table's
+macros back through logic to its registers, and fails where one of them has an
+asynchronous set or reset. It reads the final netlists, or the synthesized
+ones before layout. Its case (``make macro-inputs-fails``) resets the write
+enable's register with ``rst_n``.
+
 Not checked here
 ----------------
 
