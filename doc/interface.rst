@@ -247,8 +247,9 @@ frame and look again. A no-operation frame is never rejected and serves to
 poll ``done``, ``lost`` and ``isolated``.
 
 ``lost`` survives ``rst_n``, whose cut request it records, and is cleared by
-its report and by ``ring_rst_n``. A lost write to GRID or CS_TABLE may or
-may not have reached the macro, so write it again. ``isolated`` follows
+its report and by ``ring_rst_n``. A lost write to GRID or CS_TABLE has
+either reached its own word whole or not at all, and no other word has
+changed, so write it again. ``isolated`` follows
 ``STATUS.cs_isolated`` up to three ``ring_clk`` periods late.
 
 Register map

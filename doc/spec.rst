@@ -370,9 +370,15 @@ cs_rst_n   partition       two ``clk`` edges after ``pg_sync`` rises            
 
 ``rst_n`` must last three ``ring_clk`` periods (150 ns, 18 ``clk`` cycles) so
 that the ring side always sees it. This covers every pipeline and handshake
-that it clears, because all of them are reset asynchronously and the longest
-synchroniser is two stages. ``ring_rst_n`` must be low for three ``ring_clk``
-edges to pass its two-flop synchroniser.
+that it clears, because they are reset asynchronously or at the first ``clk``
+edge, and the longest synchroniser is two stages. ``ring_rst_n`` must be low
+for three ``ring_clk`` edges to pass its two-flop synchroniser.
+
+The registers at the pins of the grid and table macros take no reset, so that
+a reset never changes those pins between clock edges. Their enables fall at the
+first ``clk`` edge of a reset, because the logic before them is reset at
+once. One register decides each write while its address and data are held, so
+a write that a reset cuts reaches its own word whole or not at all.
 
 Power sequencing
 ----------------

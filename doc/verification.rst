@@ -287,7 +287,7 @@ which the present draws do not repeat.
        power loss may return its data or 0. The domain-off simulation of the
        final netlist is the check that shows the unknown.
    * - Half 0 ignores its queued words (``write_buffer``)
-     - jojoba_dsc 94, control
+     - jojoba_dsc 95, control
      - The buffer is first in, first out, and a sector of at least 32 words
        passes through a buffer of eight. A queued word of half 0 therefore
        stands behind a word of half 0 in the write register, except in the
@@ -320,21 +320,21 @@ which the present draws do not repeat.
        file holds low until ``cs_ready``. A run of 40 partition reads cut by
        a power loss and started again at its return did not show it.
    * - ``sample_last`` not reset (``cscan_samples``)
-     - cscan 98, control
+     - cscan 100, control
      - The two clocked edges of the partition's reset clear it from
        ``cs_smp_valid``, which is low while the partition is in reset.
    * - Bit 3 of the step count inverted (``cscan_law_end``)
      - cscan 13
      - The count runs 8, 1, 10, 3 and so on to 11, twelve values as before,
        so the multiply still takes 12 cycles.
-   * - Write data taken in every cycle (``cscan_regs``)
-     - cscan 21
-     - The register file holds ``cs_reg_wdata`` from the request to the
-       acknowledge, so the word taken is the same.
    * - ``accumulating`` not reset (``cscan_lines``)
-     - cscan 28
+     - cscan 27
      - Both lines are built alike and start empty, so starting on the other
        one changes nothing at the ports.
+   * - ``reg_pending`` not reset (``cscan_table``)
+     - cscan 30
+     - The two clocked edges of the partition's reset clear it from the
+       law-end read, which is low while the partition is in reset.
 
 Gate-level checks
 -----------------

@@ -47,12 +47,9 @@ module cscan_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write <= 1'b0;
-      addr  <= 7'd0;
-      wdata <= 64'd0;
-    end else if (cs_reg_req) begin
+  // Hold the access without a reset, since it drives the table macro's pins
+  always_ff @(posedge clk) begin
+    if (cs_reg_req) begin
       write <= cs_reg_write;
       addr  <= cs_reg_addr;
       wdata <= cs_reg_wdata;

@@ -20,13 +20,15 @@ module cscan_table (
   logic        reg_pending;
   logic        reg_go;
 
+  logic        access_law;
+  logic        access_reg;
+  logic [5:0]  law_addr;
+
   logic        mem_read;
   logic        mem_write;
   logic [5:0]  mem_addr;
   logic [63:0] mem_rdata;
 
-  logic        access_law;
-  logic        access_reg;
   logic        land_law;
   logic        land_reg;
   logic        land_read;
@@ -43,29 +45,22 @@ module cscan_table (
   end
 
   // Drive the macro from flops
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_read   <= 1'b0;
-      mem_write  <= 1'b0;
-      access_law <= 1'b0;
-      access_reg <= 1'b0;
-    end else begin
-      mem_read   <= law_read | (reg_go & ~reg_write);
-      mem_write  <= reg_go & reg_write;
-      access_law <= law_read;
-      access_reg <= reg_go;
+  // These flops take no reset, so that a reset never changes the macro's pins between clock edges. law_read and the
+  // request are reset at once, so the accesses end at the first clock edge of rst_n. access_reg alone decides a
+  // register access and selects its address, so a write that rst_n cuts lands whole at its own entry or not at all.
+  always_ff @(posedge clk) begin
+    access_law <= law_read;
+    access_reg <= reg_go;
+    if (law_read) begin
+      law_addr <= law;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mem_addr <= 6'd0;
-    end else if (law_read | reg_go) begin
-      mem_addr <= law_read ? law : reg_addr;
-    end
-  end
+  // The register port holds the address, direction and data until the access is acknowledged
+  assign mem_read  = access_law | (access_reg & ~reg_write);
+  assign mem_write = access_reg & reg_write;
+  assign mem_addr  = access_reg ? reg_addr : law_addr;
 
-  // The write data stays in the register port until it is acknowledged
   sram_64x64 u_sram (
     .clk   (clk),
     .read  (mem_read),

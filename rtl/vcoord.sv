@@ -198,15 +198,10 @@ module vcoord (
   end
 
   // Register the bank addresses
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vertical_read <= 1'b0;
-    end else begin
-      vertical_read <= issue;
-    end
-  end
-
+  // The flops at the grid macros' pins take no reset, so that a reset never changes them between clock edges. issue
+  // and port_ready are reset at once, so the enables fall at the first clock edge of rst_n.
   always_ff @(posedge clk) begin
+    vertical_read <= issue;
     if (issue) begin
       vertical_addr[0] <= base_even + 9'(walk_column);
       vertical_addr[1] <= base_odd + 9'(walk_column);
@@ -365,16 +360,9 @@ module vcoord (
   end
 
   // Take a port request
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_write <= 1'b0;
-    end else if (grid_req) begin
-      port_write <= grid_write;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (grid_req) begin
+      port_write <= grid_write;
       port_wdata <= grid_wdata;
     end
   end
@@ -389,8 +377,6 @@ module vcoord (
       port_ready      <= 1'b0;
       port_remainder  <= '0;
       port_base       <= '0;
-      port_bank       <= 1'b0;
-      port_addr       <= '0;
     end else if (grid_req) begin
       port_converting <= 1'b1;
       port_remainder  <= grid_addr;
@@ -402,24 +388,34 @@ module vcoord (
       end else begin
         port_converting <= 1'b0;
         port_ready      <= 1'b1;
-        port_bank       <= port_upper;
-        port_addr       <= port_base + 9'(port_column);
       end
     end else if (port_ready) begin
       port_ready <= 1'b0;
     end
   end
 
+  // Capture the bank and word
+  always_ff @(posedge clk) begin
+    if (!grid_req && port_converting && port_remainder < 10'd66) begin
+      port_bank <= port_upper;
+      port_addr <= port_base + 9'(port_column);
+    end
+  end
+
   // Give the port one cycle of its bank, then return the captured word
+  // port_select alone decides a port access while the bank, address and data stay held, so a write that rst_n cuts
+  // lands whole at its own word or not at all.
+  always_ff @(posedge clk) begin
+    port_select <= {port_ready & port_bank, port_ready & ~port_bank};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_select    <= '0;
       port_seen      <= 1'b0;
       port_bank_seen <= 1'b0;
       grid_ack       <= 1'b0;
       port_bank_done <= 1'b0;
     end else begin
-      port_select    <= {port_ready & port_bank, port_ready & ~port_bank};
       port_seen      <= |port_select;
       port_bank_seen <= port_select[1];
       grid_ack       <= port_seen;
