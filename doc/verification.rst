@@ -333,7 +333,7 @@ check's ``mutants.csv``.
        file holds low until ``cs_ready``. A run of 40 partition reads cut by
        a power loss and started again at its return did not show it.
    * - ``sample_last`` not reset (``cscan_samples``)
-     - cscan 98, control
+     - cscan 100, control
      - The two clocked edges of the partition's reset clear it from
        ``cs_smp_valid``, which is low while the partition is in reset.
    * - Bit 3 of the step count inverted (``cscan_law_end``)
@@ -348,6 +348,10 @@ check's ``mutants.csv``.
      - cscan 29
      - Both lines are built alike and start empty, so starting on the other
        one changes nothing at the ports.
+   * - ``reg_pending`` not reset (``cscan_table``)
+     - cscan 30
+     - The two clocked edges of the partition's reset clear it from the
+       law-end read, which is low while the partition is in reset.
 
 Gate-level checks
 -----------------
@@ -388,6 +392,15 @@ new value.
 
 The cases remove the reset of a control flop and open the stream and
 register-port clamps.
+
+Macro inputs
+~~~~~~~~~~~~
+
+``make macro-inputs`` traces every input pin of the grid's and the law table's
+macros back through logic to its registers, and fails where one of them has an
+asynchronous set or reset. It reads the final netlists, or the synthesized
+ones before layout. Its case (``make macro-inputs-fails``) resets the write
+enable's register with ``rst_n``.
 
 Not checked here
 ----------------
