@@ -126,10 +126,25 @@ from = ["cs_pwr_good"]
 to = ["u_pwr.u_pg_sync.*"]
 reason = "power-good is synchronised to clk on both edges into pg_sync"
 
+# The slice's clock gates are named by synthesis, so a new netlist can rename them.
 [[crossing]]
 scheme = "other"
 from = ["cs_pwr_good"]
+to = ["u_csout.cs_tready", "u_csout.entry_valid*", "u_csout.entry_age*", "u_csout.entry_data*", "u_csout.entry_user*",
+      "_61829_", "_61840_", "_61841_"]
 reason = "the raw power-good also closes the clamps at once, so no unknown from a dying domain reaches an always-on flop, and the C-scan slice discards beats captured within two cycles of the fall"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_pwr.idle_history[0]", "u_pwr.isolated_state"]
+reason = "the raw power-good forces the clamped idle to 1, which can only set isolated_state while isolate is 1 and up to three cycles before the fall of pg_sync sets it anyway"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_regs.sticky[3]"]
+reason = "the raw power-good clears the clamped overrun pulse, which reaches this one flop alone, so an overrun in the cycle of the power loss is recorded whole or not at all, and power_lost is set in either case"
 
 [[crossing]]
 scheme = "synchroniser"
