@@ -462,6 +462,9 @@ Where requests meet
        ``tuser``.
    * - Ring access to the partition while it is not ready
      - It completes at once. A read returns 0 and a write is lost.
+   * - ``cs_pwr_good`` falling during a ring access to the partition
+     - It completes once and reports ``done``. A read returns its data or 0,
+       and a write may or may not reach the partition.
    * - Ring write of 1 to a STATUS bit in the cycle of its event
      - The bit stays set.
    * - Ring write of 0 to ``CS_CTRL.isolate`` in the cycle of a power loss

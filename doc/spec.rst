@@ -347,13 +347,19 @@ From                                    To                        Scheme
 ======================================= ========================= =================
 ``rst_n``                               ``clk`` and ``ring_clk``  reset
 ``ring_rst_n``, ``cs_pwr_good``         their clocks              synchroniser
+``cs_pwr_good``                         ``pg_capture``            one capture
+``cs_pwr_good`` through the clamps      register port capture,    one capture
+                                        C-scan slice
+``cs_pwr_good`` through the clamps      idle history, isolated    either value safe
+                                        state, overrun bit
 ring request toggle, ack toggle         two-flop synchronisers    synchroniser
 core reset state, isolated state        ``ring_clk``              synchroniser
 held frame, held response               core and ring registers   qualified
 ======================================= ========================= =================
 
 Every crossing and asynchronous input is bounded to 8 ns. In ``test_mode`` the
-reset synchronisers pass their inputs straight through.
+reset synchronisers pass their inputs straight through. Power sequencing
+describes the paths of the raw ``cs_pwr_good`` through the clamps.
 
 Resets
 ------
@@ -378,17 +384,26 @@ Power sequencing
 ----------------
 
 ``cs_pwr_good`` is synchronised to ``clk`` on both edges into ``pg_sync``. The
-clamp enables, the partition's reset, the partition's clock gate and the C-scan
-slice's line completion all follow ``pg_sync``, so the slice's inputs change
-only at ``clk`` edges. The partition's reset is released two ``clk`` edges
-after ``pg_sync`` rises, so that its registers are cleared while its clock
+partition's reset, the partition's clock gate and the C-scan slice's line
+completion follow ``pg_sync``. The partition's reset is released two ``clk``
+edges after ``pg_sync`` rises, so that its registers are cleared while its clock
 runs, and falls one edge after ``pg_sync`` falls. Register accesses to the
 partition wait for that release (``cs_ready``). So that an unknown from a
 domain that has just lost its supply cannot reach an always-on flop in the two
-synchroniser cycles, the clamps also close at once on the raw ``cs_pwr_good``,
-and the slice holds each beat for two cycles and discards it if ``pg_sync``
-fell meanwhile. The beat counter counts only beats that leave at ``m_cs``, so a
-line always ends after 64 beats.
+synchroniser cycles, the clamps also close at once on the raw ``cs_pwr_good``.
+A clamp that closes near a ``clk`` edge can leave the flops that take its output
+with a mix of old and new bits. The register file therefore takes the
+partition's acknowledge and read data through one capture stage, and completes
+the access three edges after the capture. A read keeps the captured data only
+if ``pg_sync``, which samples power-good one edge after the capture, is still
+1, and otherwise returns 0. The slice holds each beat for two cycles and
+discards it if ``pg_sync`` or ``pg_capture`` falls meanwhile. ``pg_capture``
+is a single flop on the raw ``cs_pwr_good``, so it shows the fall one edge
+before ``pg_sync``, in time to drop a beat taken at the edge of the fall. The
+clamped idle and overrun reach flops that may take either value in that
+cycle, since isolation and ``power_lost`` follow anyway. The beat counter
+counts only beats that leave at ``m_cs``, so a line always ends after 64
+beats.
 
 To power the domain down, you write ``CS_CTRL.isolate``, wait for
 ``STATUS.cs_isolated`` and then remove VDD_CS. To power it up, you apply
@@ -639,8 +654,9 @@ cso_overrun        out   1     pulse as a step arrives while a line is streaming
 A beat passes when ``cso_tvalid`` and ``cs_tready`` are both high. ``cs_tready``
 is a registered signal of the slice. Beat ``l`` of a line is law ``l``, so the
 slice makes ``m_cs_tlast`` from its own count. ``cso_reg_*`` open on ``pg_sync``
-alone, ``cso_tvalid``, ``cso_tdata``, ``cso_tuser`` and ``cso_overrun`` on
-``!isolated & pg_sync``, and ``cso_idle`` (forced to 1) on ``pg_sync`` alone.
+and the raw ``cs_pwr_good``, ``cso_tvalid``, ``cso_tdata``, ``cso_tuser`` and
+``cso_overrun`` also need ``!isolated``, and ``cso_idle`` (forced to 1) opens
+like ``cso_reg_*``.
 ``test_mode`` opens every clamp.
 
 Cell count

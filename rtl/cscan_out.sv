@@ -4,6 +4,7 @@ module cscan_out (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pg_sync,
+  input  logic        pg_capture,
 
   input  logic        cso_tvalid,
   input  logic [63:0] cso_tdata,
@@ -58,11 +59,13 @@ module cscan_out (
   // Take a beat from the partition
   assign accept = cso_tvalid & cs_tready & pg_sync;
 
-  // Drop beats younger than two cycles once pg_sync has fallen
+  // Drop beats younger than two cycles once pg_sync or pg_capture has fallen
+  // At age 1 pg_capture holds power-good as sampled one edge after the beat was taken, so a beat that the clamps
+  // cut as they closed is never sent.
   always_comb begin
     kept_count = 2'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      keep[i] = entry_valid[i] & (pg_sync | (entry_age[i] == 2'd2));
+      keep[i] = entry_valid[i] & ((pg_sync & pg_capture) | (entry_age[i] == 2'd2));
       aged[i] = (entry_age[i] == 2'd2) ? 2'd2 : entry_age[i] + 2'd1;
       kept_count = kept_count + {1'b0, keep[i]};
     end

@@ -129,6 +129,7 @@ module jojoba_dsc #(
 
     // Power sequencing
     logic pg_sync;
+    logic pg_capture;
     logic cs_ready;
     logic isolated;
     logic cs_rst_n;
@@ -357,6 +358,7 @@ module jojoba_dsc #(
         .cso_idle(clamped_idle),
         .slice_idle(slice_idle),
         .pg_sync(pg_sync),
+        .pg_capture(pg_capture),
         .cs_ready(cs_ready),
         .isolated(isolated),
         .cs_rst_n(cs_rst_n),
@@ -448,6 +450,7 @@ module jojoba_dsc #(
         .clk(clk),
         .rst_n(core_rst_n),
         .pg_sync(pg_sync),
+        .pg_capture(pg_capture),
         .cso_tvalid(clamped_tvalid),
         .cso_tdata(clamped_tdata),
         .cso_tuser(clamped_tuser),

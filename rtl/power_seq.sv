@@ -12,6 +12,7 @@ module power_seq (
   input  logic slice_idle,
 
   output logic pg_sync,
+  output logic pg_capture,
   output logic cs_ready,
   output logic isolated,
   output logic cs_rst_n,
@@ -41,6 +42,18 @@ module power_seq (
     .d     (cs_pwr_good),
     .q     (pg_sync)
   );
+
+  // Capture power-good once for the C-scan slice
+  // A beat taken at one edge is whole only if power-good is still high at the next, which pg_sync shows a cycle
+  // too late for the slice to drop the beat. The flop resets to 1, unlike the synchroniser's first stage, so that
+  // synthesis keeps the two apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pg_capture <= 1'b1;
+    end else begin
+      pg_capture <= cs_pwr_good;
+    end
+  end
 
   // Gate the partition clock
   clock_gate u_clock_gate (

@@ -61,11 +61,13 @@ module reg_file #(
     localparam logic [15:0] ID_MAGIC = 16'h4A44;
     localparam logic [7:0] ID_LANES = 8'(LANES);
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         DECODE,
         GRID_WAIT,
-        CS_WAIT
+        CS_WAIT,
+        CS_HOLD,
+        CS_CONFIRM
     } state_t;
 
     state_t      state;
@@ -83,6 +85,9 @@ module reg_file #(
     logic        local_done;
     logic        partition_off;
     logic        grid_done;
+    logic        port_ack;
+    logic [63:0] port_rdata;
+    logic        partition_taken;
     logic        partition_done;
     logic        complete;
     logic [4:0]  sticky;
@@ -131,11 +136,25 @@ module reg_file #(
     assign is_gate = frame_addr[9:1] == 9'h1C0;
     assign is_partition = is_table || is_gate;
 
+    // Capture the partition port
+    // The port's clamps close on the raw power-good at any time, so these flops alone sample the port. An access
+    // then waits two cycles, until pg_sync shows whether power-good was still high one edge after the capture.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_ack <= 1'b0;
+            port_rdata <= '0;
+        end else begin
+            port_ack <= cso_reg_ack;
+            port_rdata <= cso_reg_rdata;
+        end
+    end
+
     // Completion
     assign local_done = state == DECODE && !is_grid && !is_partition;
-    assign partition_off = (state == DECODE || state == CS_WAIT) && is_partition && !cs_ready;
+    assign partition_off = state == DECODE && is_partition && !cs_ready;
     assign grid_done = state == GRID_WAIT && grid_ack;
-    assign partition_done = state == CS_WAIT && cso_reg_ack;
+    assign partition_taken = state == CS_WAIT && (port_ack || !cs_ready);
+    assign partition_done = state == CS_CONFIRM;
     assign complete = local_done || partition_off || grid_done || partition_done;
     assign local_write = local_done && frame_write;
 
@@ -164,10 +183,16 @@ module reg_file #(
                         state <= IDLE;
                     end
                 end
-                default: begin
-                    if (partition_done || partition_off) begin
-                        state <= IDLE;
+                CS_WAIT: begin
+                    if (partition_taken) begin
+                        state <= CS_HOLD;
                     end
+                end
+                CS_HOLD: begin
+                    state <= CS_CONFIRM;
+                end
+                default: begin
+                    state <= IDLE;
                 end
             endcase
         end
@@ -253,6 +278,8 @@ module reg_file #(
     end
 
     // Held read data and acknowledge
+    // A partition read keeps its captured data only if pg_sync is high at completion, else it returns 0. The
+    // capture reads 0 once cs_ready has fallen, because the clamps closed with pg_sync a cycle earlier.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_toggle <= 1'b0;
@@ -262,14 +289,14 @@ module reg_file #(
             if (!frame_write) begin
                 if (grid_done) begin
                     ack_rdata <= grid_rdata;
-                end else if (partition_done) begin
-                    ack_rdata <= cso_reg_rdata;
                 end else if (local_done) begin
                     ack_rdata <= local_rdata;
-                end else begin
+                end else if (!partition_done || !pg_sync) begin
                     ack_rdata <= '0;
                 end
             end
+        end else if (partition_taken && !frame_write) begin
+            ack_rdata <= port_rdata;
         end
     end
 

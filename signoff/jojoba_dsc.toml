@@ -131,8 +131,20 @@ reason = "power-good is synchronised to clk on both edges into pg_sync"
 scheme = "other"
 from = ["cs_pwr_good"]
 to = ["u_csout.cs_tready", "u_csout.entry_valid*", "u_csout.entry_age*", "u_csout.entry_data*", "u_csout.entry_user*",
-      "_61829_", "_61840_", "_61841_"]
-reason = "the raw power-good also closes the clamps at once, so no unknown from a dying domain reaches an always-on flop, and the C-scan slice discards beats captured within two cycles of the fall"
+      "_61760_", "_61761_", "_61784_"]
+reason = "the raw power-good also closes the clamps at once, so no unknown from a dying domain reaches an always-on flop, and the C-scan slice sends a beat only if pg_capture shows power-good still high at the edge after the one that took the beat, else drops it"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_pwr.pg_capture"]
+reason = "this one flop samples the raw power-good for the C-scan slice, which reads it a cycle later, and in the cycle in which power-good falls either value is safe, since the beats that the slice can send then were taken before the fall"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_regs.port_ack", "u_regs.port_rdata*"]
+reason = "the register port's acknowledge and read data pass this one capture stage, and the access completes three edges later, with the captured data only if pg_sync shows power-good still high at the edge after the capture, else with 0"
 
 [[crossing]]
 scheme = "other"

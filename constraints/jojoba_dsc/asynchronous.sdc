@@ -2,10 +2,12 @@
 
 set asynchronous_inputs [get_ports {rst_n ring_rst_n cs_pwr_good}]
 
-# Bound the resets and power-good to 8 ns, since each enters through a synchroniser of the clock it meets
+# Bound the resets and power-good to 8 ns
+# Each enters through a synchroniser of the clock it meets. Power-good also reaches pg_capture and, through the
+# partition's clamps, which it closes at once, the flops that take the clamped outputs.
 set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
 
-# Leave their hold to the synchronisers, because no clock launches them
+# Leave their hold unchecked, because no clock launches them
 set_false_path -hold -from $asynchronous_inputs
 
 # Bound the request toggle and held frame to 8 ns, since the core takes the toggle through a two-flop synchroniser and the frame only after it

@@ -7,6 +7,7 @@ module cscan_out_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        pg_sync = 1'b0;
+  logic        pg_capture = 1'b0;
 
   logic        cso_tvalid = 1'b0;
   logic [63:0] cso_tdata = '0;
@@ -24,6 +25,7 @@ module cscan_out_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .pg_sync     (pg_sync),
+    .pg_capture  (pg_capture),
     .cso_tvalid  (cso_tvalid),
     .cso_tdata   (cso_tdata),
     .cso_tuser   (cso_tuser),
@@ -115,6 +117,7 @@ module cscan_out_tb;
   int          fall_edge = -100;
   int          restore_edge = -100;
   bit          last_pg = 1'b0;
+  bit          last_capture = 1'b0;
   bit          fill_allowed = 1'b0;
   bit          filling_line = 1'b0;
   int          out_position = 0;
@@ -175,6 +178,16 @@ module cscan_out_tb;
         restore_edge = edge_count;
       end
       last_pg = pg_sync;
+
+      // Beats taken in the two edges before the first that sees pg_capture low may be dropped too
+      if (last_capture && !pg_capture) begin
+        for (int i = 0; i < accepted.size(); i++) begin
+          if (edge_count - accepted[i].accepted inside {1, 2}) begin
+            accepted[i].discardable = 1'b1;
+          end
+        end
+      end
+      last_capture = pg_capture;
 
       if (cso_tvalid & cs_tready & pg_sync) begin
         if (cso_tdata[63:48] == 16'hBAD0) begin
@@ -246,11 +259,25 @@ module cscan_out_tb;
   // Change the model state on the rising edge, away from its own updates
   task automatic power_loss(input int off_cycles);
     int waited;
-    // The clamps catch one beat as they close, and pg_sync follows two edges later
+    bit capture_late;
+    bit sync_late;
+    // The clamps catch one beat as they close. pg_capture and the first stage of pg_sync each see the fall at the
+    // edge that takes that beat or at the next one, so each falls one edge later than the other in half the cases.
     @(posedge clk);
     powered = 1'b0;
     garbage_next = ($urandom % 2) == 1;
-    repeat (3) @(negedge clk);
+    capture_late = ($urandom % 2) == 1;
+    sync_late = ($urandom % 2) == 1;
+    repeat (2) @(negedge clk);
+    if (!capture_late) begin
+      pg_capture <= 1'b0;
+    end
+    @(negedge clk);
+    pg_capture <= 1'b0;
+    if (!sync_late) begin
+      pg_sync <= 1'b0;
+    end
+    @(negedge clk);
     pg_sync <= 1'b0;
     repeat (off_cycles) @(negedge clk);
 
@@ -265,6 +292,7 @@ module cscan_out_tb;
       fail("line left open after a power loss");
     end
     pg_sync <= 1'b1;
+    pg_capture <= 1'b1;
     repeat (3) @(negedge clk);
     @(posedge clk);
     part_line = 0;
@@ -302,6 +330,7 @@ module cscan_out_tb;
     rst_n <= 1'b1;
     repeat (2) @(negedge clk);
     pg_sync <= 1'b1;
+    pg_capture <= 1'b1;
     @(posedge clk);
     powered = 1'b1;
 

@@ -25,6 +25,7 @@ module cscan_power_tb;
   logic        m_cs_tready = 1'b0;
 
   logic        pg_sync;
+  logic        pg_capture;
   logic        isolated;
   logic        cs_rst_n;
   logic        cs_clk;
@@ -79,6 +80,7 @@ module cscan_power_tb;
     .cso_idle        (clamped_idle),
     .slice_idle      (slice_idle),
     .pg_sync         (pg_sync),
+    .pg_capture      (pg_capture),
     .isolated        (isolated),
     .cs_rst_n        (cs_rst_n),
     .cs_clk          (cs_clk),
@@ -154,6 +156,7 @@ module cscan_power_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .pg_sync     (pg_sync),
+    .pg_capture  (pg_capture),
     .cso_tvalid  (clamped_tvalid),
     .cso_tdata   (clamped_tdata),
     .cso_tuser   (clamped_tuser),
