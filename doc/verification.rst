@@ -295,6 +295,13 @@ which the present draws do not repeat.
        before the half can be marked done, so the half never becomes ready
        earlier. A probe in a copy of the RTL found no cycle in which the
        change acts in any of the eleven runs.
+   * - The slice keeps every young beat after a power loss (``cscan_out``)
+     - jojoba_dsc 106, control
+     - In an RTL simulation ``cs_pwr_good`` falls between clock edges, so the
+       clamps never cut a beat, and the beats that the slice then sends are
+       whole and within the four that the interface allows after a loss. The
+       unit testbench ``cscan_out_tb``, whose partition model leaves a cut
+       beat as the clamps close, fails on this mutant.
    * - The slice takes a beat only when it is empty (``cscan_out``)
      - earlier draw
      - A line then leaves at one beat in three cycles and the slice holds
