@@ -316,6 +316,13 @@ check's ``mutants.csv``.
        law then has at most 36 samples and ends early, and the ingest holds
        the beam port for at least 29 cycles while it pads that law. The gate
        results stay those of the waiting law until its work starts.
+   * - The slice keeps every young beat after a power loss (``cscan_out``)
+     - jojoba_dsc 106, control
+     - In an RTL simulation ``cs_pwr_good`` falls between clock edges, so the
+       clamps never cut a beat, and the beats that the slice then sends are
+       whole and within the four that the interface allows after a loss. The
+       unit testbench ``cscan_out_tb``, whose partition model leaves a cut
+       beat as the clamps close, fails on this mutant.
    * - Bit 13 of a held word set (``ingest``)
      - jojoba_dsc 12
      - A held word is pushed only while ``wb_room`` is low, which needs eight

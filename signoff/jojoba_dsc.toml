@@ -126,10 +126,37 @@ from = ["cs_pwr_good"]
 to = ["u_pwr.u_pg_sync.*"]
 reason = "power-good is synchronised to clk on both edges into pg_sync"
 
+# The slice's clock gates are named by synthesis, so a new netlist can rename them.
 [[crossing]]
 scheme = "other"
 from = ["cs_pwr_good"]
-reason = "the raw power-good also closes the clamps at once, so no unknown from a dying domain reaches an always-on flop, and the C-scan slice discards beats captured within two cycles of the fall"
+to = ["u_csout.cs_tready", "u_csout.entry_valid*", "u_csout.entry_age*", "u_csout.entry_data*", "u_csout.entry_user*",
+      "_61760_", "_61761_", "_61784_"]
+reason = "the raw power-good also closes the clamps at once, so no unknown from a dying domain reaches an always-on flop, and the C-scan slice sends a beat only if pg_capture shows power-good still high at the edge after the one that took the beat, else drops it"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_pwr.pg_capture"]
+reason = "this one flop samples the raw power-good for the C-scan slice, which reads it a cycle later, and in the cycle in which power-good falls either value is safe, since the beats that the slice can send then were taken before the fall"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_regs.port_ack", "u_regs.port_rdata*"]
+reason = "the register port's acknowledge and read data pass this one capture stage, and the access completes three edges later, with the captured data only if pg_sync shows power-good still high at the edge after the capture, else with 0"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_pwr.idle_history[0]", "u_pwr.isolated_state"]
+reason = "the raw power-good forces the clamped idle to 1, which can only set isolated_state while isolate is 1 and up to three cycles before the fall of pg_sync sets it anyway"
+
+[[crossing]]
+scheme = "other"
+from = ["cs_pwr_good"]
+to = ["u_regs.sticky[3]"]
+reason = "the raw power-good clears the clamped overrun pulse, which reaches this one flop alone, so an overrun in the cycle of the power loss is recorded whole or not at all, and power_lost is set in either case"
 
 [[crossing]]
 scheme = "synchroniser"
