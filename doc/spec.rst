@@ -368,9 +368,8 @@ held frame, held response               core and ring registers   qualified
 Every crossing and asynchronous input is bounded to 8 ns. In ``test_mode`` the
 reset synchronisers of ``rst_n`` pass it straight through. ``ring_rst_n`` still
 passes its two-flop synchroniser and clears the shift path at the third
-``ring_clk`` edge after it falls.
-Power sequencing describes the paths of the raw ``cs_pwr_good`` through the
-clamps.
+``ring_clk`` edge after it falls. Power sequencing describes the paths of the
+raw ``cs_pwr_good`` through the clamps.
 
 Resets
 ------
