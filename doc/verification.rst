@@ -242,8 +242,8 @@ check on the present bench.
 =========== ============= ============= ================================
 Level       All modules   Control       Run time
 =========== ============= ============= ================================
-jojoba_dsc  27 of 30      19 of 20      3.1 min with ``-j 4``
-cscan       26 of 30      19 of 20      1.7 min with ``-j 4``
+jojoba_dsc  27 of 30      17 of 20      6.2 min with ``-j 4``
+cscan       26 of 30      19 of 20      3.3 min with ``-j 4``
 =========== ============= ============= ================================
 
 Both levels meet the bar. Every survivor left is one that the ports cannot
@@ -301,7 +301,7 @@ check's ``mutants.csv``.
        power loss may return its data or 0. The domain-off simulation of the
        final netlist is the check that shows the unknown.
    * - Half 0 ignores its queued words (``write_buffer``)
-     - jojoba_dsc 95, control
+     - jojoba_dsc 96, control
      - The buffer is first in, first out, and a sector of at least 32 words
        passes through a buffer of eight. A queued word of half 0 therefore
        stands behind a word of half 0 in the write register, except in the
@@ -317,7 +317,7 @@ check's ``mutants.csv``.
        the beam port for at least 29 cycles while it pads that law. The gate
        results stay those of the waiting law until its work starts.
    * - The slice keeps every young beat after a power loss (``cscan_out``)
-     - jojoba_dsc 106, control
+     - jojoba_dsc 108, control
      - In an RTL simulation ``cs_pwr_good`` falls between clock edges, so the
        clamps never cut a beat, and the beats that the slice then sends are
        whole and within the four that the interface allows after a loss. The
@@ -347,16 +347,12 @@ check's ``mutants.csv``.
      - cscan 13
      - The count runs 8, 1, 10, 3 and so on to 11, twelve values as before,
        so the multiply still takes 12 cycles.
-   * - Write data taken in every cycle (``cscan_regs``)
-     - cscan 22
-     - The register file holds ``cs_reg_wdata`` from the request to the
-       acknowledge, so the word taken is the same.
    * - ``accumulating`` not reset (``cscan_lines``)
-     - cscan 29
+     - cscan 28
      - Both lines are built alike and start empty, so starting on the other
        one changes nothing at the ports.
    * - ``reg_pending`` not reset (``cscan_table``)
-     - cscan 30
+     - cscan 31
      - The two clocked edges of the partition's reset clear it from the
        law-end read, which is low while the partition is in reset.
 

@@ -126,12 +126,10 @@ from = ["cs_pwr_good"]
 to = ["u_pwr.u_pg_sync.*"]
 reason = "power-good is synchronised to clk on both edges into pg_sync"
 
-# The slice's clock gates are named by synthesis, so a new netlist can rename them.
 [[crossing]]
 scheme = "other"
 from = ["cs_pwr_good"]
-to = ["u_csout.cs_tready", "u_csout.entry_valid*", "u_csout.entry_age*", "u_csout.entry_data*", "u_csout.entry_user*",
-      "_61760_", "_61761_", "_61784_"]
+to = ["u_csout.cs_tready", "u_csout.entry_valid*", "u_csout.entry_age*", "u_csout.entry_data*", "u_csout.entry_user*"]
 reason = "the raw power-good also closes the clamps at once, so no unknown from a dying domain reaches an always-on flop, and the C-scan slice sends a beat only if pg_capture shows power-good still high at the edge after the one that took the beat, else drops it"
 
 [[crossing]]

@@ -31,6 +31,34 @@ techmap -map $::env(LATCH_MAP_FILE)
 # The test enable is tied low here and driven by scan_en once the scan chains are stitched.
 clockgate -pos $::env(CLOCK_GATE) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
+# Name each inserted clock gate after the first register that it clocks
+# Sign-off names the destinations of a crossing, and a clock gate's enable can be one, so its name must not
+# change with every new netlist.
+set gates {}
+foreach gate [tee -q -s result.string select -list t:$::env(CLOCK_GATE)] {
+  if {![string match {*/$auto$clockgate*} $gate]} {
+    continue
+  }
+  set flops [lsort [tee -q -s result.string select -list $gate "%co:+$::env(CLOCK_GATE)\[GCLK\]" %co2 t:\$_*FF* %i]]
+  if {![llength $flops]} {
+    error "clock gate $gate clocks no register"
+  }
+  lappend gates [list [lindex [split [lindex $flops 0] /] end] [lindex [split $gate /] end]]
+}
+yosys cd $::env(DESIGN_NAME)
+set taken {}
+foreach entry [lsort -index 0 $gates] {
+  lassign $entry flop gate
+  regexp {^[^\[$]*} $flop register
+  set name ${register}_clock_gate
+  for {set count 1} {[dict exists $taken $name]} {incr count} {
+    set name ${register}_clock_gate_$count
+  }
+  dict set taken $name 1
+  yosys rename $gate $name
+}
+yosys cd ..
+
 # Map flops to the one that has a scan twin
 set flop_args {}
 foreach cell $::env(SYNTH_FLOP_DONT_USE) {
