@@ -456,10 +456,10 @@ Hold ``test_mode`` at 1 for the whole test. The reset synchronisers of
 ``rst_n`` then pass it straight through, the clamps are open, the partition's
 clock gate is on and the partition's reset follows ``rst_n`` alone, whatever
 ``cs_pwr_good`` does. ``ring_rst_n`` still passes its two-flop synchroniser
-and clears the shift path at the third ``ring_clk`` edge after it falls. Move ``rst_n`` only while the clocks
-stand. VDD_CS must be on. Pulse one clock in each capture, because the paths
-between ``clk`` and ``ring_clk`` have no hold check. Outside ``test_mode``
-every ``scan_out`` bit is held at 0.
+and clears the shift path at the third ``ring_clk`` edge after it falls.
+Move ``rst_n`` only while the clocks stand. VDD_CS must be on. Pulse one
+clock in each capture, because the paths between ``clk`` and ``ring_clk``
+have no hold check. Outside ``test_mode`` every ``scan_out`` bit is held at 0.
 
 The SRAM macros are on no chain, and their BIST inputs are tied inactive, so
 scan does not test the memory arrays. No test patterns have been generated.
