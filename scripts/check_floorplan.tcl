@@ -118,7 +118,7 @@ lassign $placed cells blocks core_area placed_utilization
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(RESULTS_DIR)/2_floorplan.odb
 lassign [utilization [[$start_db getChip] getBlock]] start_cells start_blocks start_core start_utilization
-judge utilization [expr {abs($start_utilization - 52.0) <= 1.0}] \
+judge start_utilization [expr {abs($start_utilization - 52.0) <= 1.0}] \
   [format "starting %.1f%% over the core (%.0f um2 cells, %.0f um2 macros and blocks, %.0f um2 core), target 52" \
     $start_utilization $start_cells $start_blocks $start_core]
 
@@ -550,6 +550,22 @@ judge chains [expr {$loose == 0 && $plain == 0}] "$loose scan flops on no chain,
 
 # Clock gates take their test enable from scan_en
 judge chains [expr {$gated == $gates}] "$gated of $gates clock gates take their test enable from scan_en"
+
+# Waive the misses that signoff/pending lists for this level, each as LEVEL.floorplan_ITEM with its reason
+# A row whose item passes fails the check, so that no waiver outlives its miss.
+set pending [open $::env(FLOW_ROOT)/signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  if {![regexp "^$level\\.floorplan_(\\S+)\\s+(.*)\$" $line -> item reason]} {
+    continue
+  }
+  if {$item in $failures} {
+    set failures [lsearch -all -inline -not -exact $failures $item]
+    puts "waived $item: $reason"
+  } else {
+    judge waivers 0 "signoff/pending waives $item, which passes or is no item of this check"
+  }
+}
+close $pending
 
 # Verdict
 # A test case names the items that it breaks, and its run still fails.
