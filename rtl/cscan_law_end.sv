@@ -133,8 +133,9 @@ module cscan_law_end (
   end
 
   // Check that a waiting result is never overwritten
+  // The check waits for the reset, since a gate-level bench starts the registers at random values.
   always_ff @(posedge clk) begin
-    if (result_valid) begin
+    if (rst_n & result_valid) begin
       assert (~queued | start);
     end
   end
