@@ -69,6 +69,15 @@ met a clock edge. The partition's reset is now released by one register two
 `clk` edges after `pg_sync` rises, with the clock running, and register
 accesses to the partition wait for that release (`cs_ready`).
 
+Release 1.4 carries four repairs, each with a check that failed before it:
+
+| Commit | Repair | Check |
+|---|---|---|
+| `8bb609b` | The C-scan engine queues one law's gate results, so a law that ends within 17 cycles of the previous law's end keeps its result. | bench `short_laws`, partition unit bench |
+| `0cc8f34` | Each store half keeps the law count of its sector, and the edge tests use the count of the half being imaged. | bench `waiting_sector` |
+| `f613dc2` | The register port takes the partition's acknowledge and read data through one capture stage, and the C-scan slice drops a beat that the closing clamps can cut. | `crossings` with the waiver of the raw `cs_pwr_good` narrowed to the slice |
+| `7ddf1e5` | The registers at the grid and law table macros' pins take no asynchronous reset. | `make macro-inputs` |
+
 ## Targets and results
 
 Figures come from the release run (`runs/release-1.3.rst`): the partition's
@@ -200,6 +209,7 @@ Other targets:
 | `make signoff` | `signoff run` on the partition and then the top, then the own checks below, every step even where one before it fails, with the failed steps on its last line |
 | `make scan`, `make scan-fails` | shift through every chain of both final netlists, and the cases it must fail |
 | `make gatesim`, `make gatesim-fails` | four-state reset and domain-off simulations of the final netlists, and their cases |
+| `make macro-inputs`, `make macro-inputs-fails` | no register with an asynchronous set or reset at the inputs of the grid and law table macros, on the final netlists (or synthesis netlists before routing), and the case it must fail |
 | `make physical-checks`, `make physical-cases` | flat timing across both levels, clock slew, IR maps, TopMetal2 spacing, the drawing grid, utilization and the stricter antenna deck, and their cases |
 | `make physical-clock-report` | insertion delay, skew, slew and the longest leaf net per clock, group and corner |
 | `make physical-sram-power` | the SRAMs' clock power from the joint states of their enables |
