@@ -60,6 +60,7 @@ top-r24      4       sign-off run        +0.163    0.00       +0.097    0       
 top-r25      4       sign-off run        -0.377    -3.36      +0.086    0         0      \-          \-
 top-r26      4       sign-off run        +0.012    0.00       -0.278    0         0      \-          \-
 top-r27      4       sign-off run        +0.240    0.00       -0.438    0         0      \-          \-
+top-r28      4       sign-off run        -0.566    -1.46      +0.004    0         0      \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 From top-r22 on, WNS, TNS and hold are the last global route's, after its
@@ -85,7 +86,9 @@ releases 1.2 and 1.3 (``release-1.2.rst``, ``release-1.3.rst``); their
 extracted routes read setup -0.886 ns and -0.861 ns and hold +0.005 ns and
 +0.022 ns at sign-off, where the global route's hold misses at a scan input
 did not appear. The experiments x11 and x12 beside them are in
-``top-r26.rst``.
+``top-r26.rst``. top-r28 is the top of release 1.4 (``release-1.4.rst``,
+``top-r28.rst``), on the repaired RTL; its extracted routes read setup
+-1.859 ns and hold +0.010 ns at sign-off.
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
@@ -103,9 +106,9 @@ builds, which ``top-r15`` shortens.
 The pictures ``jojoba_dsc_placed.png`` (cell density in 20 um bins),
 ``jojoba_dsc_congestion.png`` (horizontal use from 50% of capacity, with the
 router's markers where a cell of the routing grid overflows) and
-``jojoba_dsc_routed.png`` are of ``top-r24``. The IR maps ``ir_VDD.png``,
-``ir_VDD_CS.png`` and ``ir_VSS.png`` are of release 1.1's layouts
-(``top-r24`` and ``cscan-r9``) at 1.25 times the sustained workload's power.
+``jojoba_dsc_routed.png`` are of ``top-r28``. The IR maps ``ir_VDD.png``,
+``ir_VDD_CS.png`` and ``ir_VSS.png`` are of release 1.4's layouts
+(``top-r28`` and ``cscan-r10``) at 1.25 times the sustained workload's power.
 
 Partition runs
 --------------
@@ -128,7 +131,8 @@ cscan-r6   sign-off run     +0.019    0.00      +0.099    0      \-          \- 
 cscan-r7   global route     \-        \-        \-        \-     \-          \-      ``cscan-r8.rst``
 cscan-r8   sign-off run     +0.685    0.00      +0.072    0      \-          \-      ``cscan-r8.rst``
 cscan-r9   sign-off run     +0.725    0.00      +0.055    0      \-          \-      ``cscan-r8.rst``
+cscan-r10  sign-off run     +0.367    0.00      +0.042    0      \-          \-      ``release-1.4.rst``
 ========== ================ ========= ========= ========= ====== =========== ======= =========================
 
-``cscan_routed.png`` is the routed partition of ``cscan-r9``, with signal
-wires and without the power grid and fill.
+``cscan_placed.png`` and ``cscan_routed.png`` are of ``cscan-r10``, the
+routed one with signal wires and without the power grid and fill.

@@ -3,33 +3,33 @@ cscan,bench_image_cycles,49361
 cscan,bench_lanes,4
 cscan,bench_sustained_from_ns,3.51579e+06
 cscan,bench_sustained_to_ns,3.94492e+06
-cscan,cell_area_um2,140625
+cscan,cell_area_um2,148371
 cscan,core_area_um2,467872
 cscan,die_area_um2,478500
 cscan,excepted_endpoints,0
 cscan,exceptions,6
-cscan,hold_slack_ns,0.055177
+cscan,hold_slack_ns,0.04163
 cscan,period_ns,8.695
-cscan,power_mw,3.82821
-cscan,setup_slack_ns,0.869125
-cscan,synth_cells,4255
-cscan,timed_endpoints,10964
-cscan,wire_length_um,604278
+cscan,power_mw,4.09445
+cscan,setup_slack_ns,0.329552
+cscan,synth_cells,4310
+cscan,timed_endpoints,11339
+cscan,wire_length_um,634510
 jojoba_dsc,bench_image_cycles,49361
 jojoba_dsc,bench_lanes,4
 jojoba_dsc,bench_sustained_from_ns,3.51579e+06
 jojoba_dsc,bench_sustained_to_ns,3.94492e+06
-jojoba_dsc,cell_area_um2,918645
+jojoba_dsc,cell_area_um2,920236
 jojoba_dsc,core_area_um2,5.96303e+06
 jojoba_dsc,die_area_um2,6.18135e+06
-jojoba_dsc,excepted_endpoints,6340
+jojoba_dsc,excepted_endpoints,6614
 jojoba_dsc,exceptions,16
-jojoba_dsc,hold_slack_ns,0.022451
+jojoba_dsc,hold_slack_ns,0.01038
 jojoba_dsc,image_cycles_at_8_lanes,24680.5
 jojoba_dsc,max_delays_ns,8
 jojoba_dsc,period_ns,8.695
-jojoba_dsc,power_mw,99.7034
-jojoba_dsc,setup_slack_ns,-0.861449
-jojoba_dsc,synth_cells,38887
-jojoba_dsc,timed_endpoints,65367
-jojoba_dsc,wire_length_um,4.53373e+06
+jojoba_dsc,power_mw,100.872
+jojoba_dsc,setup_slack_ns,-1.8586
+jojoba_dsc,synth_cells,39004
+jojoba_dsc,timed_endpoints,66230
+jojoba_dsc,wire_length_um,4.60968e+06
