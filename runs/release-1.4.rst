@@ -68,7 +68,7 @@ Figure                     cscan-r10                    top-r28
 ========================== ============================ ============================
 setup (slow)               +0.330 ns                    -1.859 ns, 89 endpoints
 hold (fast)                +0.042 ns                    +0.010 ns
-recovery                   pass                         +1.803 ns
+recovery                   +0.330 ns                    +1.803 ns
 slew and load (slow)       none over                    86 and 99 pins over
 clock slew (typical)       274 ps at 1 pin              87.2 ps at most, none over
 port skew (slow)           0.693 ns                     0.301 ns

@@ -8,31 +8,30 @@ into one C-scan line per encoder step. It runs at 115 MHz in IHP SG13G2 with 13
 single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 `cscan` (a hardened partition on the switched VDD_CS).
 
-![Routed top, run top-r27](runs/jojoba_dsc_routed.png)
+![Routed top, run top-r28](runs/jojoba_dsc_routed.png)
 
-This is release 1.3, made by one `make signoff` from a clean checkout of
-commit `9fa0427` (`runs/release-1.3.rst`). The design is not signed off.
-The partition's run (cscan-r9) ends `SIGNOFF OPEN` with one clock pin at
-153 ps of slew against 150 ps. The top's run (top-r27) ends `SIGNOFF FAIL`
-on its record, which held release 1.1's figures and now holds top-r27's,
-and on the pending row of the top's clocks, which the run made stale: every
-clock pin of the top is now within its slew limit. The top is open on setup
-(-0.861 ns at 44 endpoints) and on slew and load misses on the store's read
-and write buses. Every open item is listed with its figure and cause in
-`signoff/pending`. Hold, recovery, clocks, routing, antenna, DRC, LVS, IR
-drop, power, the gate-level bench, coverage and mutants pass at the top.
-Every own check but flat timing passes, and every hand-off check but that
-of the top's timing views, which reads 25 output hold margins down to
--0.009 ns at the fast view where signoff reads +0.071 ns.
+This is release 1.4, made by one `make signoff` from a clean checkout of
+commit `39805c4` (`runs/release-1.4.rst`). The design is not signed off.
+The release carries four RTL repairs (see RTL freeze below) on a new layout
+of both levels. The partition's run (cscan-r10) ends `SIGNOFF FAIL` on its
+record alone, whose figures the commits after the release rewrote, and is
+open on its clocks: one register hangs on a leaf 208 um away, at
+274 ps of slew against 150 ps, and puts the port registers' skew at
+0.693 ns against 0.5 ns. The top's run (top-r28) ends `SIGNOFF FAIL` on its
+record, on one scan net over the antenna ratio, and on the gate-level bench,
+whose runs stopped on an assertion of the partition's RTL before the reset.
+Commit `a491d5d` holds that assertion until the reset, and the gate-level
+bench then passes 24 of 24 on the release's layouts. The top is open on
+setup (-1.859 ns at 89 endpoints) and on slew and load misses on the store's
+buses. Every open item is listed with its figure and cause in
+`signoff/pending`. Hold, recovery, clocks, routing, DRC, LVS, IR drop,
+power, crossings, coverage and mutants pass at the top, and every hand-off
+check passes.
 
-Release 1.2 (`runs/release-1.2.rst`, commit `6012c16`) came first on the
-same day: it put each partition output's clamp beside its pin, kept the
-top's setup repairs from swapping pins and stopped the global route on any
-cell input that a repair leaves unconnected. Release 1.3 adds one change to
-the clock tree: the registers that the tree builder hung on inner nets of
-the register tree, up to 967 um from their buffer, move to a leaf near them
-or to a buffer of their own, which took the top's three clock pins at up to
-220 ps below 150 ps.
+Release 1.2 (`runs/release-1.2.rst`, commit `6012c16`) put each partition
+output's clamp beside its pin. Release 1.3 (`runs/release-1.3.rst`, commit
+`9fa0427`) moved the registers that the tree builder hung far from their
+buffer to a leaf near them, which took the top's clock pins below 150 ps.
 
 The flow times both levels at sign-off's scaling of the wires (1.12 and
 0.88 times the capacitance) with the LEF's via resistance, builds the
@@ -50,8 +49,11 @@ Metal5 nets for a fraction of their load. Repairing slew and load on the
 fitted figures (x12 in `runs/top-r26.rst`) left 0 slew and 2 load misses on
 the extracted routes, but three nets into one SRAM's data pins kept antenna
 misses, so that repair is in the flow but off (`GROUTE_DESIGN_LAYER_RC`).
-After `9fa0427` the flow changes only by that option, and the records and
-documents follow the release.
+In top-r28 the global route's last slew and load repair also moved a cell by
+219 um, which took its setup from +0.171 ns to -0.566 ns before the route
+(`runs/top-r28.rst`). After `39805c4` the RTL changes only by the
+assertion's guard (`a491d5d`), and the records and documents follow the
+release.
 
 ## RTL freeze
 
@@ -78,91 +80,108 @@ Release 1.4 carries four repairs, each with a check that failed before it:
 | `f613dc2` | The register port takes the partition's acknowledge and read data through one capture stage, and the C-scan slice drops a beat that the closing clamps can cut. | `crossings` with the waiver of the raw `cs_pwr_good` narrowed to the slice |
 | `7ddf1e5` | The registers at the grid and law table macros' pins take no asynchronous reset. | `make macro-inputs` |
 
+After the release, commit `a491d5d` holds the law-end queue's assertion until
+the reset, since the top's gate-level bench stopped on it before the reset
+(`runs/release-1.4.rst`).
+
 ## Targets and results
 
-Figures come from the release run (`runs/release-1.3.rst`): the partition's
-layout is cscan-r9 and the top's top-r27, each rebuilt from the clean
-checkout of `9fa0427`. `runs/README.rst` lists every run. Timing figures rest on the
-SRAMs' Liberty views at each corner and the flow's one RC deck, which
-signoff scales by 1.12 and 0.88 for the slow and fast corners. Power figures
-rest on the SRAMs' typical view alone and are estimates.
+Figures come from the release run (`runs/release-1.4.rst`): the partition's
+layout is cscan-r10 and the top's top-r28, each built from the clean checkout
+of `39805c4`, apart from the gate-level bench of the top, which ran at
+`a491d5d` on the same layouts. `runs/README.rst` lists every run. Timing
+figures rest on the SRAMs' Liberty views at each corner and the flow's one RC
+deck, which signoff scales by 1.12 and 0.88 for the slow and fast corners.
+Power figures rest on the SRAMs' typical view alone and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup +0.869 ns, hold +0.055 ns, recovery +1.307 ns | cscan-r9, `signoff` |
-| Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r9, `signoff` |
-| Partition static IR drop, sustained window | 0.4% | VSS 0.050%, VDD_CS 0.030% | cscan-r9, `signoff` |
-| Partition power, sustained window, typical | none | 3.83 mW (estimate) | cscan-r9, `signoff` |
-| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.497 ns; 153 ps at 1 of 1,088 pins (open) | cscan-r9, `signoff` |
-| Partition electrical | Liberty limits | none over | cscan-r9, `signoff` |
-| Top global route | no overflow | 0 | top-r27 |
-| Top detailed route, antenna, DRC, LVS | clean | 0 violations, 0 antenna nets, DRC and LVS pass | top-r27, `signoff` |
-| Top setup and hold, every mode and corner | slack >= 0 | setup -0.861 ns (44 of 15,132 endpoints) (open), hold +0.022 ns | top-r27, `signoff` |
-| Top recovery and removal | slack >= 0 | pass, recovery +3.709 ns, removal +0.622 ns | top-r27, `signoff` |
-| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.190 ns at `scan_out[21]` in `func_cs_on` and +1.255 ns in `scan_capture` | top-r27, `signoff` |
-| Top electrical | Liberty limits | slew over at 92 pins, load over at 103 pins, on the store's read and write buses (open) | top-r27, `signoff` |
-| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.224 ns; 79.7 ps at most, none of 7,079 pins over | top-r27, `signoff` |
-| Top static IR drop, sustained window | 1.2% | VDD 0.622%, VSS 0.621%, VDD_CS 0.013% | top-r27, `signoff` |
-| Top power, sustained window, typical | none | 99.7 mW: macros 38.0, clock 32.1, sequential 19.2, combinational 10.5 (estimate) | top-r27, `signoff` |
-| Gate-level bench, both levels | every run passes from random and all-ones starts | passes | cscan-r9, top-r27, `signoff` |
-| Flat timing across both levels | slack >= 0 | setup -1.019 ns, hold -0.023 ns, 7 misses (open) | top-r27 and cscan-r9, `make physical-flat-timing` |
-| Scan shift, both levels | every chain shifts | 8,167 flops on 24 chains and 1,088 on 4 shift | top-r27 and cscan-r9, `make scan` |
-| Four-state reset | no control output unknown | passes | top-r27 and cscan-r9, `make gatesim` |
-| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r27 and cscan-r9, `make gatesim` |
-| Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, none behind a buffer | top-r24 and cscan-r9, `make upf-check` |
-| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.777%, VSS 0.776%, VDD_CS 0.054% (estimate) | top-r27 and cscan-r9, `make physical-ir` |
-| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | passes, worst 200.9, 2 gates over 200 (release 1.2's top-r26 failed at 239.3 inside one SRAM) | top-r27, `make physical-antenna-strict` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r27, `make physical-tm2` |
-| Drawing grid outside the kit's macros | 5 nm | passes | top-r27, `make physical-grid` |
-| Utilization | 52% at the start | top 52.0% at the start and 56.7% routed, partition 52.5% and 62.4% | top-r27 and cscan-r9, `make physical-utilization` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20, partition 26 of 30 and 19 of 20 | top-r27, cscan-r9, `signoff` |
-| Coverage, lines and branches | 90% | top 1,449 of 1,449 lines and 663 of 663 branches (one exclusion with its reason), partition 353 of 353 and 165 of 165 | top-r27, cscan-r9, `signoff` |
+| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup +0.330 ns, hold +0.042 ns, recovery +0.330 ns | cscan-r10, `signoff` |
+| Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r10, `signoff` |
+| Partition static IR drop, sustained window | 0.4% | VSS 0.049%, VDD_CS 0.034% | cscan-r10, `signoff` |
+| Partition power, sustained window, typical | none | 4.09 mW (estimate) | cscan-r10, `signoff` |
+| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.693 ns, 18 of 1,148 registers over (open); 274 ps at 1 of 1,156 pins (open) | cscan-r10, `signoff` |
+| Partition electrical | Liberty limits | none over | cscan-r10, `signoff` |
+| Top global route | no overflow | 0 | top-r28 |
+| Top detailed route, antenna, DRC, LVS | clean | 0 violations, DRC and LVS pass; 1 net over the antenna ratio (fail) | top-r28, `signoff` |
+| Top setup and hold, every mode and corner | slack >= 0 | setup -1.859 ns (89 of 15,312 endpoints) (open), hold +0.010 ns | top-r28, `signoff` |
+| Top recovery and removal | slack >= 0 | pass, recovery +1.803 ns, removal +1.134 ns | top-r28, `signoff` |
+| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.778 ns at `scan_out[23]` in `func_cs_on` and `scan_capture` | top-r28, `signoff` |
+| Top electrical | Liberty limits | slew over at 86 pins, load over at 99 pins, on the store's buses (open) | top-r28, `signoff` |
+| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.301 ns; 87.2 ps at most, none of 7,165 pins over | top-r28, `signoff` |
+| Top static IR drop, sustained window | 1.2% | VDD 0.630%, VSS 0.625%, VDD_CS 0.014% | top-r28, `signoff` |
+| Top power, sustained window, typical | none | 100.9 mW: macros 38.2, clock 32.5, sequential 19.6, combinational 10.5 (estimate) | top-r28, `signoff` |
+| Crossings | every crossing and asynchronous input with its scheme | pass; the raw `cs_pwr_good` is waived only into the C-scan slice, its own capture flop, the register port's capture stage and three flops that take either value | top-r28, `signoff` |
+| Gate-level bench, both levels | every run passes from random and all-ones starts | partition passes; top failed all 24 runs on an assertion before the reset, and passes 24 of 24 at `a491d5d` | cscan-r10, top-r28, `signoff` |
+| Flat timing across both levels | slack >= 0 | setup -1.956 ns, hold -0.039 ns, 11 misses (open) | top-r28 and cscan-r10, `make physical-flat-timing` |
+| Scan shift, both levels | every chain shifts | 8,321 flops on 24 chains and 1,156 on 4 shift | top-r28 and cscan-r10, `make scan` |
+| Four-state reset | no control output unknown | passes | top-r28 and cscan-r10, `make gatesim` |
+| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r28 and cscan-r10, `make gatesim` |
+| Registers at the retained macros' inputs | none reset asynchronously | none, at both levels | top-r28 and cscan-r10, `make macro-inputs` |
+| Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, none behind a buffer | top-r28 and cscan-r10, `make upf-check` |
+| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.788%, VSS 0.782%, VDD_CS 0.060% (estimate) | top-r28 and cscan-r10, `make physical-ir` |
+| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | fails, 2 gates at 502.4 on the antenna net that signoff reports | top-r28, `make physical-antenna-strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r28, `make physical-tm2` |
+| Drawing grid outside the kit's macros | 5 nm | passes | top-r28, `make physical-grid` |
+| Utilization | 52% at the start | top 52.1% at the start and 56.7% routed; partition 53.4% at the start (fail, waived in CI) and 64.0% routed | top-r28 and cscan-r10, `make physical-utilization` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, partition 26 of 30 and 19 of 20 | top-r28, cscan-r10, `signoff` |
+| Coverage, lines and branches | 90% | top 1,477 of 1,477 lines and 677 of 677 branches (one exclusion with its reason), partition 369 of 369 and 173 of 173 | top-r28, cscan-r10, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 on the workload grid, 64 laws in a 90 degree sector with the apex 224 px above the top centre and radii of 0 to 608 px | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
-| Top cells | 27,000 budgeted, 54,000 ceiling | 38,887 at synthesis | top-r27, `signoff` |
-| Partition cells | 4,000 budgeted, 8,000 ceiling | 4,255 at synthesis | cscan-r9, `signoff` |
+| Top cells | 27,000 budgeted, 54,000 ceiling | 39,004 at synthesis | top-r28, `signoff` |
+| Partition cells | 4,000 budgeted, 8,000 ceiling | 4,310 at synthesis | cscan-r10, `signoff` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`), the interface and register map
 (`doc/interface.rst`), the review record (`doc/design_review.rst`), the RTL,
-the reference model and the testbench (eleven runs, every pixel and C-scan
+the reference model and the testbench (thirteen runs, every pixel and C-scan
 entry checked, `doc/verification.rst`), the constraints of every mode, the
 flow of both levels from RTL to GDS, the partition's timing, electrical,
-routing, antenna, DRC, LVS, IR and gate-level checks (cscan-r9), the top's
-hold, clocks, routing, antenna, DRC, LVS, IR, recovery, port budgets,
-coverage, mutants and gate-level bench (top-r27), the stricter antenna deck
-on the top's GDS, the power intent against the final netlists, the pin
-order (`doc/pin_order.rst`), the integration guide (`doc/integration.rst`)
-and the hand-off views, which `make handoff` built in the release folder
-and whose checks pass but for the top's timing views.
+routing, antenna, DRC, LVS, IR and gate-level checks (cscan-r10), the top's
+hold, clocks, crossings, routing, DRC, LVS, IR, recovery, port budgets,
+coverage and mutants (top-r28), the power intent against the final
+netlists, the pin order (`doc/pin_order.rst`), the integration guide
+(`doc/integration.rst`) and the hand-off views, which `make handoff` built
+in the release folder and whose checks all pass.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-* The partition's last clock pin at 153 ps of slew (cscan-r9), after three
-  changes to the leaf clones that each left another pin over the limit
+* The partition's clocks: one register, `u_law_end.take_a`, on a leaf
+  buffer 208 um away across the table macro's row, at 274 ps of slew, which
+  also puts the port registers' skew at 0.693 ns (cscan-r10). In cscan-r9
+  the same clock gate left one pin at 153 ps, after three changes to the
+  leaf clones that each left another pin over the limit
   (`runs/cscan-r8.rst`).
-* The top's setup (-0.861 ns), which follows from the platform's wire
-  figures: they read Metal5 at 40% of its extracted capacitance, so the
-  repairs at global route size the window's fanout buffers for too small a
-  load (`runs/top-r24.rst`). A sizing pass on fitted figures took it to
-  -0.119 ns at one endpoint in top-r25, which is not a release, but the
-  incremental route after it detoured the write buffer's nets in x9 and
-  x11, and a whole route after it kept little of its gain
-  (`runs/top-r26.rst`), so it is off.
-* The slew and load misses on the store's read and write buses (92 and
-  103 pins), from the same reading of Metal5. Repaired on the fitted
-  figures they fell to 0 and 2 on x12's extracted routes, but three nets
-  into one SRAM's data pins then kept antenna misses (`runs/top-r26.rst`).
-  The 750 um rule crowded the store's channels at placement (top-r19 to
-  top-r21), and the ECO stage could not repair them without an unconverged
-  route (top-r22, and x5 in `runs/top-r24.rst`).
-* Flat timing across the levels (setup -1.019 ns, hold -0.023 ns), which
+* The partition's starting utilization, 53.4% against 52%, since the
+  law-end queue adds 63 registers and the outline is at the die-area goal
+  of the partition's limits. The floorplan check of `make ci-flow` waives
+  it through its row in `signoff/pending`, and `make physical-utilization`
+  fails on it.
+* One scan net of the top, `net47` into `u_ingest.smp_data[11]`, over the
+  antenna ratio at 499.99 against 200, which the route's four antenna
+  rounds left and which the stricter antenna deck also reports. The top has
+  no ECO stage to repair it.
+* The top's gate-level bench in the release run, which stopped on the
+  law-end queue's assertion before the reset. It passes at `a491d5d` on the
+  release's layouts, and the partition's netlist from that commit differs
+  from the release's in 19 cells.
+* The top's setup (-1.859 ns at 89 endpoints), on the store's bank address
+  nets. It follows from the platform's wire figures, which read Metal5 at
+  40% of its extracted capacitance, so the repairs at global route size
+  the long nets' buffers for too small a load (`runs/top-r24.rst`), and in
+  top-r28 from the global route's last slew and load repair, which moved a
+  cell by 219 um (`runs/top-r28.rst`). A sizing pass on fitted figures
+  detoured the write buffer's nets in x9 and x11 (`runs/top-r26.rst`), so
+  it is off.
+* The slew and load misses on the store's buses (86 and 99 pins), from the
+  same reading of Metal5. Repaired on the fitted figures they fell to 0 and
+  2 on x12's extracted routes, but three nets into one SRAM's data pins then
+  kept antenna misses (`runs/top-r26.rst`). The ECO stage could not repair
+  them without an unconverged route (top-r22, and x5 in
+  `runs/top-r24.rst`).
+* Flat timing across the levels (setup -1.956 ns, hold -0.039 ns), which
   follows the top's timing.
-* The hand-off check of the top's timing views: 25 output hold margins
-  of -0.000 to -0.009 ns at the fast view, against a clock latency that
-  the check estimates from the tree's paths; signoff's own output hold
-  check reads +0.071 ns on the same layout.
 * The surviving mutants, none of which the ports show under the documented
   inputs.
 
@@ -198,7 +217,9 @@ builds a stub tree twice and fails if the second build runs a stage) and the
 unit benches, the flow through placement of both levels (which routes the
 partition first, since the top is placed on its views) with the floorplan and
 scan check and its failing case, and `signoff run --early` on each placed
-level. It ends with a line `N passed, M failed`.
+level. It ends with a line `N passed, M failed`. The floorplan check takes a
+row `LEVEL.floorplan_ITEM` of `signoff/pending` as a waiver of that item,
+prints it with its reason, and fails on a row whose item passes.
 
 Other targets:
 
