@@ -305,7 +305,7 @@ run or test that checks it.
        1.2%.
      - The ``power`` and ``ir`` checks of ``signoff``, and ``make
        physical-ir`` at 1.25 times that power (``doc/power.rst``). In
-       release 1.3 the top draws 99.7 mW over the window and drops 0.777%
+       release 1.4 the top draws 100.9 mW over the window and drops 0.788%
        on VDD at 1.25 times that power.
    * - CR-02
      - The top's worst setup paths in top-r18 were bare wires.
@@ -322,8 +322,8 @@ run or test that checks it.
        are repaired once more after the last hold repair, which had put its
        buffers at the driver.
      - The ``slack`` and ``electrical`` checks of ``signoff`` at the top,
-       which stay open in top-r27 (release 1.3) with setup -0.861 ns and
-       103 pins over their load limit on the read and write buses
+       which stay open in top-r28 (release 1.4) with setup -1.859 ns and
+       99 pins over their load limit on the store's buses
        (``signoff/pending``). Repaired on the fitted wire figures, the
        loads fell to 2 pins over on x12's extracted routes, which left three
        antenna misses at one SRAM's pins (``runs/top-r26.rst``).
@@ -367,13 +367,15 @@ run or test that checks it.
        farther than 200 um from its buffer moves to a leaf near it or to a
        buffer of its own (top-r27).
      - ``make physical-clock-report`` and the ``clocks`` check of
-       ``signoff``. In cscan-r9 the port skew is 0.497 ns, and one pin stays
-       open at 153 ps. In top-r23 the port skew was 0.298 ns, and 136 pins
+       ``signoff``. In cscan-r9 the port skew was 0.497 ns, and one pin stayed
+       open at 153 ps. In cscan-r10 (release 1.4) one register on a leaf
+       208 um away reads 274 ps and puts the port skew at 0.693 ns, open. In top-r23 the port skew was 0.298 ns, and 136 pins
        under the store's read-data clock gates read up to 468 ps. In top-r24
        (release 1.1) the port skew was 0.280 ns, those pins read 37 to
        44 ps, and 3 pins on a 1,031 um net of the register tree stayed open
-       at up to 203 ps. In top-r27 (release 1.3) the port skew is 0.224 ns
-       and no clock pin reads over 79.7 ps.
+       at up to 203 ps. In top-r27 (release 1.3) the port skew was 0.224 ns
+       and no clock pin read over 79.7 ps, and in top-r28 (release 1.4) the
+       port skew is 0.301 ns and no clock pin reads over 87.2 ps.
    * - CR-05
      - Recovery missed by 0.325 ns in the partition (cscan-r6) and 0.462 ns
        at the top (top-r18), because the resets reached their pins through
@@ -437,9 +439,11 @@ run or test that checks it.
        just north of the partition, worst 370.6 in top-r24: the inputs of
        two clamps that stood 350 and 220 um from their partition pins.
        Since release 1.2 each clamp stands beside its pin (at most 21 um
-       from it on x6's placement), and the deck passes release 1.3's GDS
+       from it on x6's placement), and the deck passed release 1.3's GDS
        (top-r27, worst 200.9); on release 1.2's (top-r26) it found two gates
-       inside one SRAM at 239.3, which ``signoff/pending`` lists.
+       inside one SRAM at 239.3. On release 1.4's (top-r28) it finds two
+       gates at 502.4 on one scan net that the route's antenna rounds left,
+       which ``signoff/pending`` lists.
    * - CR-12
      - ``scan_out[23]`` missed its at-speed output budget in
        ``scan_capture`` by 0.124 ns (top-r18).
@@ -453,4 +457,5 @@ run or test that checks it.
      - Output setup in ``scan_capture`` in ``signoff``, +1.278 ns on
        ``scan_out[23]`` in top-r23, where every output meets its budget. In
        top-r24 the least output margin was +0.367 ns at ``scan_out[22]`` in
-       ``scan_capture``, and in top-r27 it is +1.255 ns at ``scan_out[21]``.
+       ``scan_capture``, in top-r27 +1.255 ns at ``scan_out[21]``, and in
+       top-r28 it is +0.778 ns at ``scan_out[23]``.
