@@ -94,7 +94,7 @@ Stream rules
 All three streams follow AXI4-Stream. Once ``tvalid`` is high it stays high,
 with all other signals of the stream unchanged, until the handshake. No output
 stream raises ``tvalid`` while its logic is in reset, and ``s_beam_tready`` is
-low during ``rst_n`` and for the two cycles of its release.
+low during ``rst_n`` and until the fourth ``clk`` edge after ``rst_n`` rises.
 
 Beam stream
 ~~~~~~~~~~~
