@@ -144,9 +144,12 @@ Runs
      - Sectors of 64 laws in which law 1 has 1, 2, 17 or 18 samples and is
        accepted in the cycle after law 0's last sample, and sectors in which
        a ``tuser`` right after law 0 restarts the sector with a law 0 of 1 or
-       17 samples. Gate A covers samples 0 to 4,094 and gate B 0 to 7, and a
-       step follows each sector. Every law end must give its result, and the
-       two results of law 0 merge in order.
+       17 samples. For k of 1 and 17, both kinds run again with an encoder
+       step 2 cycles before the first law end, on it, 1 cycle after it (k of
+       17), on the second law end and 2 cycles after that. Gate A covers
+       samples 0 to 4,094 and gate B 0 to 7, and a step follows each sector.
+       Every law end must give its result, and the two results of law 0
+       merge in order.
      -
    * - waiting_sector
      - Two sectors of 64 laws imaged, then a sector of 32 laws that waits

@@ -143,15 +143,15 @@ module jojoba_dsc_tb;
     $finish;
   endtask
 
-  // Watchdog, 8 ms for each test named
-  real watchdog_ns = 8.0e6;
+  // Watchdog, 12 ms for each test named
+  real watchdog_ns = 12.0e6;
 
   initial begin : watchdog
     string names;
     if ($value$plusargs("test=%s", names))
       for (int index = 0; index < names.len(); index++)
         if (names[index] == ",")
-          watchdog_ns += 8.0e6;
+          watchdog_ns += 12.0e6;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     abandon($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
@@ -751,13 +751,22 @@ module jojoba_dsc_tb;
 
 
 
-  // Steps placed on or after a law's last sample
+  // Steps placed before, on or after a law's last sample, and the cycles of the steps taken
+  // A step before the last sample counts from the first sample of a sector's law 0 of POINTS samples.
   int coincident_steps = 0;
   int step_after_last = 0;
+  int step_before_last = 0;
   longint law_ends = 0;
   longint law_end_cycles[$];
+  longint step_cycles[$];
 
-  always @(posedge clk)
+  always @(posedge clk) begin
+    if (rst_n && enc_step)
+      step_cycles.push_back(cycle);
+    if (rst_n && s_beam_tvalid && s_beam_tready && s_beam_tuser && step_before_last > 0) begin
+      step_at_cycle = cycle + POINTS - 1 - step_before_last;
+      step_before_last = 0;
+    end
     if (rst_n && s_beam_tvalid && s_beam_tready && s_beam_tlast) begin
       law_ends++;
       law_end_cycles.push_back(cycle);
@@ -768,6 +777,7 @@ module jojoba_dsc_tb;
         step_after_last = 0;
       end
     end
+  end
 
   // Test sequences, in a class so that Verilator compiles each task once
   class test_runner;

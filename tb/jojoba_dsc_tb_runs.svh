@@ -1151,14 +1151,19 @@
       fail($sformatf("%0d hand-worked entries checked, not %0d", typed_checked, 2 * LINE_BEATS));
   endtask
 
-  // Short laws and restarts right after a law end: every law end gives its result
+  // Short laws and restarts right after a law end: every law end gives its result, also with an encoder step
+  // before, on, between or after the two law ends
   task automatic test_short_laws();
     int lengths[4];
     int restart_lengths[2];
+    int step_lengths[2];
+    int offsets[$];
+    int sectors;
     int first_image;
     ring_period_ns = 20.0;
     lengths = '{1, 2, 17, 18};
     restart_lengths = '{1, 17};
+    step_lengths = '{1, 17};
     read_lanes();
     write_sector(MAX_LAWS, 1, 4);
     for (int law = 0; law < MAX_LAWS; law++)
@@ -1171,49 +1176,92 @@
     clear_status();
     load_grid(scene::sector_grid(256.0, -224.0, 0.0, 608.0, 90.0, MAX_LAWS), "workload");
     first_image = images_done;
+    sectors = 0;
     write_run(1);
 
     // Law 1 of k samples, accepted in the cycle after law 0's last sample
     foreach (lengths[i]) begin
       $display("  law 1 of %0d samples right after law 0", lengths[i]);
-      law_end_cycles.delete();
-      queue_law(POINTS, POINTS - 1, 1, 0);
-      queue_law(POINTS, lengths[i] - 1, 0, 0);
-      for (int law = 2; law < MAX_LAWS; law++)
-        queue_law(POINTS, POINTS - 1, 0, 0);
-      wait_beam_drained();
-      check_law_end_gap(lengths[i]);
-      if (!cscan_taken.valid[1])
-        fail("bench: the model holds no result of law 1");
-      wait_cycles(50);
-      step_and_drain();
+      short_law_sector(lengths[i], 0, 0, 0);
+      sectors++;
     end
 
-    // A tuser right after law 0 ends restarts the sector, and the new law 0 ends k cycles after the old one.
-    // Gate A of the new law 0 is larger. In gate B it is larger for k = 1 and equal at another index for k = 17,
-    // where only the result that came first may stay.
+    // A tuser right after law 0 ends restarts the sector, and the new law 0 ends k cycles after the old one
     foreach (restart_lengths[i]) begin
       $display("  restart with a law 0 of %0d samples right after law 0", restart_lengths[i]);
-      law_end_cycles.delete();
+      short_law_sector(restart_lengths[i], 1, 0, 0);
+      sectors++;
+    end
+
+    // The same with an encoder step 2 cycles before the first law end, on it, 1 cycle after it, on the second law
+    // end and 2 cycles after that
+    for (int restart = 0; restart < 2; restart++)
+      foreach (step_lengths[i]) begin
+        offsets = '{-2, 0};
+        if (step_lengths[i] > 1)
+          offsets.push_back(1);
+        offsets.push_back(step_lengths[i]);
+        offsets.push_back(step_lengths[i] + 2);
+        foreach (offsets[j]) begin
+          $display("  %s of %0d samples, step %0d cycles from the first law end", restart ? "restart" : "law 1",
+                   step_lengths[i], offsets[j]);
+          short_law_sector(step_lengths[i], restart, 1, offsets[j]);
+          sectors++;
+        end
+      end
+    wait_images(first_image + sectors, 150000);
+    write_run(0);
+  endtask
+
+  // One sector whose second law end comes k cycles after the first: law 1 of k samples, or a restart by a law 0
+  // of k samples, with or without a step at an offset from the first law end
+  // In a restart gate A of the new law 0 is larger. In gate B it is larger for k = 1 and equal at another index for
+  // k = 17, where only the result that came first may stay. Without a step the model must hold both results in
+  // the open line; with one they may fall in either line, and the beats of both lines are checked against the
+  // model as they leave.
+  task automatic short_law_sector(int length, bit restart, bit with_step, int step_offset);
+    longint offset;
+    law_end_cycles.delete();
+    step_cycles.delete();
+    if (with_step && step_offset < 0)
+      step_before_last = -step_offset;
+    else if (with_step && step_offset == 0)
+      step_on_last_sample = 1;
+    else if (with_step)
+      step_after_last = step_offset + 1;
+    if (restart) begin
       queue_typed_law(POINTS, 1, '{100, 5}, '{1000, 700});
-      queue_typed_law(restart_lengths[i], 1, '{0, restart_lengths[i] - 1}, '{700, 3000});
+      queue_typed_law(length, 1, '{0, length - 1}, '{700, 3000});
       for (int law = 1; law < MAX_LAWS; law++)
         queue_law(POINTS, POINTS - 1, 0, 0);
-      wait_beam_drained();
-      check_law_end_gap(restart_lengths[i]);
-      if (cscan_taken.amplitude_a[0] != 3000)
-        fail("bench: the model's law 0 did not take the larger peak");
-      wait_cycles(50);
-      step_and_drain();
     end
-    wait_images(first_image + $size(lengths) + $size(restart_lengths), 150000);
-    write_run(0);
+    else begin
+      queue_law(POINTS, POINTS - 1, 1, 0);
+      queue_law(POINTS, length - 1, 0, 0);
+      for (int law = 2; law < MAX_LAWS; law++)
+        queue_law(POINTS, POINTS - 1, 0, 0);
+    end
+    wait_beam_drained();
+    check_law_end_gap(length);
+    if (!with_step && restart && cscan_taken.amplitude_a[0] != 3000)
+      fail("bench: the model's law 0 did not take the larger peak");
+    if (!with_step && !restart && !cscan_taken.valid[1])
+      fail("bench: the model holds no result of law 1");
+    if (with_step && step_cycles.size() != 1)
+      fail($sformatf("bench: %0d steps in the sector, not 1", step_cycles.size()));
+    if (with_step && step_cycles.size() == 1) begin
+      offset = step_cycles[0] - law_end_cycles[0];
+      if (step_offset < 0 ? offset >= 0 : offset != step_offset)
+        fail($sformatf("bench: the step came %0d cycles from the first law end, not %0d", offset, step_offset));
+    end
+    wait_cycles(50);
+    step_and_drain();
   endtask
 
   // The second law end of the last sector came k cycles after the first
   function automatic void check_law_end_gap(int gap);
     if (law_end_cycles.size() < 2 || law_end_cycles[1] - law_end_cycles[0] != gap)
-      fail($sformatf("bench: the second law end did not come %0d cycles after the first", gap));
+      fail($sformatf("bench: the second law end did not come %0d cycles from the first", gap));
   endfunction
 
   // A sector that waits for its image keeps the law count taken at its start sample
