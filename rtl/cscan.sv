@@ -63,6 +63,7 @@ module cscan (
   logic [5:0]  law;
 
   logic        line_read;
+  logic        line_merge;
   logic        line_write;
   logic [63:0] line_wdata;
   logic [63:0] line_data;
@@ -179,6 +180,7 @@ module cscan (
     .table_ready      (table_ready),
     .table_entry      (table_data[31:0]),
     .line_read        (line_read),
+    .line_merge       (line_merge),
     .line_write       (line_write),
     .line_wdata       (line_wdata),
     .line_data        (line_data),
@@ -192,6 +194,7 @@ module cscan (
     .swap               (swap),
     .accumulating       (accumulating),
     .line_read          (line_read),
+    .line_merge         (line_merge),
     .line_write         (line_write),
     .line_addr          (law),
     .line_wdata         (line_wdata),

@@ -20,6 +20,7 @@ module cscan_law_end (
   input  logic [31:0] table_entry,
 
   output logic        line_read,
+  output logic        line_merge,
   output logic        line_write,
   output logic [63:0] line_wdata,
   input  logic [63:0] line_data,
@@ -54,15 +55,14 @@ module cscan_law_end (
   logic        start;
   logic [5:0]  work_law;
 
-  logic [15:0] amplitude_a;
-  logic [11:0] index_a;
-  logic [15:0] amplitude_b;
-  logic [11:0] index_b;
-
   logic [15:0] cosine;
   logic [15:0] wedge;
+  logic [16:0] lead_a;
+  logic [16:0] lead_b;
   logic [11:0] travel_a;
   logic [11:0] travel_b;
+  logic        merge_a;
+  logic        merge_b;
   logic        take_a;
   logic        take_b;
 
@@ -187,44 +187,36 @@ module cscan_law_end (
     end
   end
 
-  // Take the queued results
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      amplitude_a <= 16'd0;
-      index_a     <= 12'd0;
-      amplitude_b <= 16'd0;
-      index_b     <= 12'd0;
-    end else if (start) begin
-      amplitude_a <= queued_amplitude_a;
-      index_a     <= queued_index_a;
-      amplitude_b <= queued_amplitude_b;
-      index_b     <= queued_index_b;
-    end
-  end
-
   // Read the table and the accumulating entry
   assign table_read = start;
   assign line_read  = start;
 
-  // Remove the wedge delay
+  // Remove the wedge delay: the index less the delay is negative where the delay exceeds it, and the travel is then 0
   assign wedge    = table_entry[31:16];
-  assign travel_a = (wedge > {4'd0, index_a}) ? 12'd0 : index_a - wedge[11:0];
-  assign travel_b = (wedge > {4'd0, index_b}) ? 12'd0 : index_b - wedge[11:0];
+  assign lead_a   = {5'd0, product_a_low} - {1'b0, wedge};
+  assign lead_b   = {5'd0, product_b_low} - {1'b0, wedge};
+  assign travel_a = lead_a[16] ? 12'd0 : lead_a[11:0];
+  assign travel_b = lead_b[16] ? 12'd0 : lead_b[11:0];
 
-  // Decide the merge per gate
+  // Decide the merge per gate once the table entry lands, and hand the merged amplitudes to the line then
+  assign merge_a    = ~line_entry_valid | (product_a_high > line_data[63:48]);
+  assign merge_b    = ~line_entry_valid | (product_b_high > line_data[31:16]);
+  assign line_merge = (phase == TABLE) & table_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cosine <= 16'd0;
       take_a <= 1'b0;
       take_b <= 1'b0;
-    end else if ((phase == TABLE) & table_ready) begin
+    end else if (line_merge) begin
       cosine <= table_entry[15:0];
-      take_a <= ~line_entry_valid | (amplitude_a > line_data[63:48]);
-      take_b <= ~line_entry_valid | (amplitude_b > line_data[31:16]);
+      take_a <= merge_a;
+      take_b <= merge_b;
     end
   end
 
-  // Multiply by the cosine, one bit a cycle
+  // Hold the amplitude and index from the start to the table entry, then multiply the travel by the cosine, one
+  // bit a cycle
   assign sum_a = {1'b0, product_a_high} + (product_a_low[0] ? {1'b0, cosine} : 17'd0);
   assign sum_b = {1'b0, product_b_high} + (product_b_low[0] ? {1'b0, cosine} : 17'd0);
 
@@ -234,7 +226,12 @@ module cscan_law_end (
       product_a_low  <= 12'd0;
       product_b_high <= 16'd0;
       product_b_low  <= 12'd0;
-    end else if ((phase == TABLE) & table_ready) begin
+    end else if (start) begin
+      product_a_high <= queued_amplitude_a;
+      product_a_low  <= queued_index_a;
+      product_b_high <= queued_amplitude_b;
+      product_b_low  <= queued_index_b;
+    end else if (line_merge) begin
       product_a_high <= 16'd0;
       product_a_low  <= travel_a;
       product_b_high <= 16'd0;
@@ -251,12 +248,12 @@ module cscan_law_end (
   assign depth_a = {3'd0, product_a_high[15:3]};
   assign depth_b = {3'd0, product_b_high[15:3]};
 
-  // Merge into the entry
+  // Merge into the entry: the amplitudes with line_merge, the depths with line_write
   assign line_write = phase == WRITE;
 
-  assign line_wdata[63:48] = take_a ? amplitude_a : line_data[63:48];
+  assign line_wdata[63:48] = merge_a ? product_a_high : line_data[63:48];
   assign line_wdata[47:32] = take_a ? depth_a : line_data[47:32];
-  assign line_wdata[31:16] = take_b ? amplitude_b : line_data[31:16];
+  assign line_wdata[31:16] = merge_b ? product_b_high : line_data[31:16];
   assign line_wdata[15:0]  = take_b ? depth_b : line_data[15:0];
 
 endmodule

@@ -8,6 +8,7 @@ module cscan_lines (
   output logic        accumulating,
 
   input  logic        line_read,
+  input  logic        line_merge,
   input  logic        line_write,
   input  logic [5:0]  line_addr,
   input  logic [63:0] line_wdata,
@@ -42,11 +43,19 @@ module cscan_lines (
   end
 
   // Only the accumulating line is written, so both share the write data
+  // The law-end unit gives an entry's amplitudes when it merges them and its depths when it writes the entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wdata <= 64'd0;
-    end else if (line_write) begin
-      mem_wdata <= line_wdata;
+    end else begin
+      if (line_merge) begin
+        mem_wdata[63:48] <= line_wdata[63:48];
+        mem_wdata[31:16] <= line_wdata[31:16];
+      end
+      if (line_write) begin
+        mem_wdata[47:32] <= line_wdata[47:32];
+        mem_wdata[15:0]  <= line_wdata[15:0];
+      end
     end
   end
 
