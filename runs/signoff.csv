@@ -3,18 +3,18 @@ cscan,bench_image_cycles,49361
 cscan,bench_lanes,4
 cscan,bench_sustained_from_ns,3.51579e+06
 cscan,bench_sustained_to_ns,3.94492e+06
-cscan,cell_area_um2,148371
+cscan,cell_area_um2,139092
 cscan,core_area_um2,467872
 cscan,die_area_um2,478500
 cscan,excepted_endpoints,0
 cscan,exceptions,6
-cscan,hold_slack_ns,0.04163
+cscan,hold_slack_ns,0.096918
 cscan,period_ns,8.695
-cscan,power_mw,4.09445
-cscan,setup_slack_ns,0.329552
-cscan,synth_cells,4310
-cscan,timed_endpoints,11339
-cscan,wire_length_um,634510
+cscan,power_mw,3.77522
+cscan,setup_slack_ns,0.777749
+cscan,synth_cells,4299
+cscan,timed_endpoints,10832
+cscan,wire_length_um,583620
 jojoba_dsc,bench_image_cycles,49361
 jojoba_dsc,bench_lanes,4
 jojoba_dsc,bench_sustained_from_ns,3.51579e+06

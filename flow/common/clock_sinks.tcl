@@ -553,3 +553,67 @@ proc split_clock_leaves {max_length} {
   }
   puts "clock: $splits leaf buffers cloned for registers more than $max_length um away"
 }
+
+# Hang the registers that a leaf net reaches from farther than a length on a clone of its buffer beside them
+# The leaf clones above measure from the tree builder's buffer sites, and legalization then moves a buffer that stood
+# on a macro: in cscan-r10 a leaf buffer of the law-end unit's gate left the table macro's row and drove
+# u_law_end.take_a 258 um away, with 274 ps of clock slew at typical. Run on legal buffers, this rule hangs such a
+# register on a clone that shares the leaf buffer's input, so the register keeps its level of the tree, and it
+# moves a buffer all of whose registers lie that far to their centre.
+proc split_far_sinks {max_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clones 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+
+    # Take leaf nets alone, whose loads are registers, and their loads beyond the length
+    lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+    set far {}
+    set count 0
+    set leaf 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {[$load isBlock] || [string match sg13g2_buf_* [$load getName]] || [$load getName] eq $::env(CLOCK_GATE)} {
+        set leaf 0
+        break
+      }
+      incr count
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $max_length * $dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {!$leaf || ![llength $far]} {
+      continue
+    }
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+    if {[llength $far] == $count} {
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      incr moved
+      continue
+    }
+    set net [add_clock_cell [$master getName] $input $x $y clock_leaf]
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "clock: %s moved from %s to a clone of its buffer" [[$iterm getInst] getName] [$output getName]]
+    }
+    incr clones
+  }
+  puts "clock: $clones leaf buffers cloned and $moved moved, on legal sites, for registers more than $max_length um away"
+}

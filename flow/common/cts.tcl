@@ -108,6 +108,14 @@ if {$::env(CTS_SPLIT_LEAVES)} {
 split_clock_fanout 8
 estimate_parasitics -placement
 legalize
+
+# Clone or move the leaf buffers that still reach registers far away once they stand legal, where the level asks
+# for the leaf clones
+if {$::env(CTS_SPLIT_LEAVES)} {
+  split_far_sinks $::env(CTS_LEAF_LENGTH)
+  split_clock_fanout 8
+  legalize
+}
 estimate_parasitics -placement
 report_early_sinks $early $::env(REPORTS_DIR)/clock_sinks.rpt
 
