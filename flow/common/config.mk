@@ -41,6 +41,18 @@ export GROUTE_REPAIR ?= 1
 export GROUTE_HOLD_REPAIR ?= 1
 export GROUTE_REPAIR_ROUNDS ?= 1
 
+# Whether the whole design is routed again after each incremental route of the repairs at global route
+export GROUTE_FULL_REROUTE ?= 0
+
+# Where a level asks for it, a last setup repair at global route by sizing alone, behind the last slew and load repair
+export GROUTE_TIMING_LAST ?= 0
+# Layer RC on which that pass times the routes: platform or fitted
+export GROUTE_TIMING_LAST_LAYER_RC ?= platform
+
+# Where a level asks for it, an antenna cell before global routing beside each load that an input port's net reaches
+# from farther than this (um); 0 places none
+export PORT_ANTENNA_LENGTH ?= 0
+
 # Antenna repair on the global routes, and rounds of antenna repair after detailed routing
 export GROUTE_ANTENNA_REPAIR ?= 1
 export ROUTE_ANTENNA_ROUNDS ?= 3

@@ -216,7 +216,7 @@ if {$::env(ECO_REPAIR)} {
     puts "eco: round $round, [llength $buffered] pins buffered after repair_design"
     # Where the level asks for no new buffers, setup is repaired by sizing and pin swaps alone
     set sizing [expr {$::env(ECO_BUFFERING) ? {} : {-skip_buffering -skip_gate_cloning -skip_buffer_removal}}]
-    repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 {*}$sizing
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 {*}$sizing {*}[pin_swap]
     repair_timing -hold -verbose -hold_margin 0.05
 
     # Legalize the new and resized cells around the others, held in place

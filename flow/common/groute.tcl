@@ -18,6 +18,11 @@ source $::env(FLOW_ROOT)/flow/common/routing.tcl
 # The partition's abstract has no antenna values, so its inputs and the gates that it drives are protected here.
 protect_partition_nets
 
+# Guard the far loads of the input ports' nets, where the level asks for it
+if {$::env(PORT_ANTENNA_LENGTH) > 0} {
+  protect_port_nets $::env(PORT_ANTENNA_LENGTH)
+}
+
 # Route on Metal2 to Metal5 with the layer reserves
 set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete $congestion_report
@@ -54,7 +59,9 @@ puts "global route before repair: $before"
 # incremental mode, in the level's number of rounds
 # The incremental router keeps the routes of unchanged nets: routing the whole design again after each round moved
 # setup by up to 1.8 ns and hold by 0.4 ns from one route to the next (runs/top-r17.rst). Where an incremental route
-# stops over capacity (GRT-0232 in runs/top-r16.rst), the whole design is routed again instead.
+# stops over capacity (GRT-0232 in runs/top-r16.rst), the whole design is routed again instead. Where the level asks
+# for it, the whole design is routed again after every incremental route, since the incremental routes detoured the
+# nets that a round changed and swung the top's setup by up to 15 ns between rounds (x15 in runs/top-r29.rst).
 proc incremental_repair {name repairs} {
   global_route -start_incremental
   if {[catch {uplevel #0 $repairs} message]} {
@@ -67,6 +74,9 @@ proc incremental_repair {name repairs} {
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $report} message]} {
     puts "global route: the incremental route after $name stopped ($message), so the whole design is routed again"
     global_route -allow_congestion -congestion_report_file $report -verbose
+  } elseif {$::env(GROUTE_FULL_REROUTE)} {
+    file delete $report
+    global_route -allow_congestion -congestion_report_file $report
   }
   estimate_parasitics -global_routing
   set ::final_report $report
@@ -85,19 +95,24 @@ set final_report $congestion_report
 # The platform's RC file gives Metal5 0.086 fF/um where top-r23's extraction gave 0.205, so the repairs on its
 # figures left the store's read and write buses up to 508.5 fF against 300 fF (top-r24, sign-off); on the fitted
 # figures x12 left 2 loads over (runs/top-r26.rst).
-proc repair_loads {} {
-  if {$::env(GROUTE_DESIGN_LAYER_RC) eq $::env(LAYER_RC)} {
-    repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
+proc with_layer_rc {layer_rc body} {
+  if {$layer_rc eq $::env(LAYER_RC)} {
+    uplevel 1 $body
     return
   }
   set saved $::env(LAYER_RC)
-  set ::env(LAYER_RC) $::env(GROUTE_DESIGN_LAYER_RC)
+  set ::env(LAYER_RC) $layer_rc
   set_corner_rc
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
+  uplevel 1 $body
   set ::env(LAYER_RC) $saved
   set_corner_rc
   estimate_parasitics -global_routing
+}
+proc repair_loads {} {
+  with_layer_rc $::env(GROUTE_DESIGN_LAYER_RC) {
+    repair_design -slew_margin 20 -cap_margin 20 {*}$::wire_length
+  }
 }
 if {$::env(GROUTE_REPAIR)} {
   for {set round 1} {$round <= $::env(GROUTE_REPAIR_ROUNDS)} {incr round} {
@@ -117,6 +132,22 @@ if {$::env(GROUTE_REPAIR)} {
   # to 708 fF of bus wire (runs/top-r18.rst).
   incremental_repair design_last {
     repair_loads
+  }
+
+  # Repair setup once more behind it by sizing alone, on the level's layer RC for that pass, where the level asks
+  # for it
+  # In top-r28 the last slew and load repair put 29 buffers on 52 nets and took setup from +0.171 to -0.566 ns on
+  # the store's bank address nets. Sizing adds no wire, so the slew and load repairs before it stand.
+  if {$::env(GROUTE_TIMING_LAST)} {
+    incremental_repair timing_last {
+      with_layer_rc $::env(GROUTE_TIMING_LAST_LAYER_RC) {
+        repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) \
+          -skip_buffering -skip_gate_cloning -skip_buffer_removal {*}[pin_swap]
+        puts [format "global route: sizing on the %s layer RC, setup WNS %.3f ns TNS %.2f ns (slow)" \
+          $::env(LAYER_RC) [expr {[sta::worst_slack_scene slow max] * 1e9}] \
+          [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
+      }
+    }
   }
 }
 

@@ -26,6 +26,12 @@ export GROUTE_REPAIR_ROUNDS = 2
 # sign-off read at a ratio of 286 against 200 (top-r22)
 export GROUTE_ANTENNA_REPAIR = 0
 export ROUTE_ANTENNA_ROUNDS = 4
+
+# Antenna cells beside the loads that an input port's net reaches from over 500 um, before global routing
+# In top-r28 the four antenna rounds after detailed routing each put a diode beside the first flop of a scan chain,
+# 1.1 mm from its port buffer, and the router joined each diode on Metal3, which left the net's last Metal2 run at an
+# area ratio of 499.99 against 200. On top-r29's tree the rule places 40 cells.
+export PORT_ANTENNA_LENGTH = 500
 include $(ROOT)/flow/common/config.mk
 
 # Synthesis
@@ -112,6 +118,19 @@ export GROUTE_DESIGN_LAYER_RC = platform
 # the clamps themselves stopped the placement's repair, which could not buffer their enable nets (RSZ-3006).
 export REPAIR_PIN_SWAP = 0
 
+# A last setup repair at global route by sizing alone, behind the last slew and load repair
+# In top-r28 that repair took setup from +0.171 ns to -0.566 ns with 29 buffers on the store's bank address nets. On
+# top-r28's tree with the whole design routed again after each round, the pass read +0.122 ns before and +0.093 ns
+# after its route (x16 in runs/top-r29.rst).
+export GROUTE_TIMING_LAST = 1
+
+# The whole design routed again after each incremental route of the repairs
+# On top-r28's tree the incremental routes alone swung setup between -15.6 ns and -2.4 ns from round to round, on
+# detours of the nets that each round changed, and ended at -0.648 ns and hold -0.902 ns (x15); with the whole design
+# routed again after each, the rounds read between -0.081 ns and +0.122 ns and ended at +0.093 ns and hold -0.255 ns,
+# with an overflow of 31 (x16 in runs/top-r29.rst).
+export GROUTE_FULL_REROUTE = 1
+
 # No long-wire rule at placement either
 # With it, placement put 6,132 buffers on 1,516 nets, and from top-r19 to top-r21 the first global route read hold
 # misses of 6.9 to 8.9 ns, where the store's read-data registers were clocked 7 ns after the mean at the fast corner
@@ -129,11 +148,16 @@ export ECO_WIRE_LENGTH_REPAIR = 0
 # minutes each, while the violations fell from 86 to 78. The router counts its iterations from 0.
 export ECO_ROUTE_ITERATIONS = 5
 
-# No repair on the routed database
-# The ECO route of top-r22 did not converge round the store's read bus. After six iterations 89 violations were
-# left, and after the 535 nets beside them were routed again, 300, most of them shorts on rd_data nets between the
-# banks. The routed database therefore goes to sign-off as routed.
-export ECO_REPAIR = 0
+# One round of repair on the routed database, by sizing alone, with its antenna rounds
+# With buffers the ECO route of top-r22 did not converge round the store's read bus (300 violations after the
+# neighbours of its markers were routed again). On top-r28's routed database a sizing round on the extracted wires
+# resized 37 cells and put 2 hold buffers in, its route ended clean after five iterations, one antenna round put 6
+# diodes in, and the extracted setup went from -1.859 ns to -0.112 ns with no antenna net left (x14 in
+# runs/top-r29.rst). The same round with 7 pin swaps as well left 5 shorts on Metal2 beside the write buffer's
+# registers through two routes of the markers' neighbours (x13).
+export ECO_REPAIR = 1
+export ECO_BUFFERING = 0
+export ECO_ROUNDS = 1
 
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
