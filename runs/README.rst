@@ -61,6 +61,7 @@ top-r25      4       sign-off run        -0.377    -3.36      +0.086    0       
 top-r26      4       sign-off run        +0.012    0.00       -0.278    0         0      \-          \-
 top-r27      4       sign-off run        +0.240    0.00       -0.438    0         0      \-          \-
 top-r28      4       sign-off run        -0.566    -1.46      +0.004    0         0      \-          \-
+top-r29      4       global route        \-        \-         \-        \-        \-     \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 From top-r22 on, WNS, TNS and hold are the last global route's, after its
@@ -88,7 +89,10 @@ extracted routes read setup -0.886 ns and -0.861 ns and hold +0.005 ns and
 did not appear. The experiments x11 and x12 beside them are in
 ``top-r26.rst``. top-r28 is the top of release 1.4 (``release-1.4.rst``,
 ``top-r28.rst``), on the repaired RTL; its extracted routes read setup
--1.859 ns and hold +0.010 ns at sign-off.
+-1.859 ns and hold +0.010 ns at sign-off. top-r29 is the top on the head's
+partition (cscan-r11) in the working build; no global route of it ended, and
+its attempts and the experiments x13 to x16 on top-r28's databases are in
+``top-r29.rst``.
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
@@ -132,6 +136,7 @@ cscan-r7   global route     \-        \-        \-        \-     \-          \- 
 cscan-r8   sign-off run     +0.685    0.00      +0.072    0      \-          \-      ``cscan-r8.rst``
 cscan-r9   sign-off run     +0.725    0.00      +0.055    0      \-          \-      ``cscan-r8.rst``
 cscan-r10  sign-off run     +0.367    0.00      +0.042    0      \-          \-      ``release-1.4.rst``
+cscan-r11  GDS, views       +0.772    0.00      +0.090    0      290,559     62%     ``cscan-r11.rst``
 ========== ================ ========= ========= ========= ====== =========== ======= =========================
 
 ``cscan_placed.png`` and ``cscan_routed.png`` are of ``cscan-r10``, the

@@ -39,8 +39,10 @@ asynchronous resets as trees, and repairs the partition's routed database in
 its ECO stage, so that the flow's extracted setup figure is sign-off's at
 the top and within 0.15 ns of it in the partition. At the top the 750 um
 repeater rule crowded the store's channels at placement (top-r19 to
-top-r21), and an ECO repair of the routed top did not converge round the
-store's read bus (top-r22), so the top goes to sign-off as routed.
+top-r21), and an ECO repair with buffers of the routed top did not converge
+round the store's read bus (top-r22), so release 1.4's top went to sign-off
+as routed. The head's flow repairs the routed top by sizing alone (see Since
+release 1.4).
 
 The top's open setup and electrical items share one cause: the platform's
 wire figures read Metal5 at 0.086 fF/um where the extraction reads 0.205
@@ -51,9 +53,46 @@ the extracted routes, but three nets into one SRAM's data pins kept antenna
 misses, so that repair is in the flow but off (`GROUTE_DESIGN_LAYER_RC`).
 In top-r28 the global route's last slew and load repair also moved a cell by
 219 um, which took its setup from +0.171 ns to -0.566 ns before the route
-(`runs/top-r28.rst`). After `39805c4` the RTL changes only by the
-assertion's guard (`a491d5d`), and the records and documents follow the
-release.
+(`runs/top-r28.rst`).
+
+## Since release 1.4
+
+The head has moved on from release 1.4, and no release has been made of it.
+The layouts that the hand-off delivers are still release 1.4's, of commit
+`39805c4` (`jojoba_dsc.unreleased_rtl` in `signoff/pending`).
+
+* RTL: commit `a491d5d` holds the law-end queue's assertion until the reset,
+  and commit `6ee1e6a` keeps a law's amplitudes and indexes in the law-end
+  unit's product registers until the table entry lands and hands the merged
+  amplitudes to the line memories' write register then, in place of 56 work
+  registers. The queue itself is unchanged. The bench run `short_laws` now
+  also sweeps an encoder step around two law ends 1 and 17 cycles apart
+  (commit `0b3be26`); it passed on the queue before the change and passes
+  after it, with the other eleven runs.
+* Partition: cscan-r11 (`runs/cscan-r11.rst`), built from the head in the
+  working build, starts at 52.75% of its core against 53.4% in release 1.4,
+  so the floorplan check's waiver is gone. Its tree step clones a leaf
+  buffer for the registers that it reaches from over 200 um once the buffers
+  stand on legal sites, and `signoff run --only clocks` passes on it: clock
+  slew 58.1 ps at most, port skew 0.177 ns. Its record runs read setup
+  +0.778 ns, hold +0.097 ns and 3.78 mW (estimate). No whole `signoff` run
+  of cscan-r11 was made.
+* Top flow: the ECO stage repairs the routed top in one round by sizing
+  alone, which on top-r28's routed database took the extracted setup from
+  -1.859 ns to -0.112 ns, with a clean route and no antenna net left, net47
+  included (x14 in `runs/top-r29.rst`). Before global routing an antenna
+  cell stands beside each load that an input port's net reaches from over
+  500 um, and global route ends with a setup repair by sizing alone and routes
+  the whole design again after each incremental route (x15 and x16).
+* Top on the head's partition: top-r29 (`runs/top-r29.rst`) reached global
+  route and was not routed. Its tree leaves clock nets of the store's
+  read-data clock gates on detours round the store's macros: on the global
+  route's estimate one level-4 net drives 0.463 pF and adds 1.467 ns of wire
+  delay at the fast corner, which puts hold at -0.85 ns on scan paths into
+  the store's read-data registers, and the pixel outputs read -0.905 ns.
+  The repairs at global route then ran for over 30 minutes without closing
+  hold, and three attempts were stopped. This is the next item to solve
+  before a release of the head.
 
 ## RTL freeze
 
@@ -123,7 +162,7 @@ Power figures rest on the SRAMs' typical view alone and are estimates.
 | Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | fails, 2 gates at 502.4 on the antenna net that signoff reports | top-r28, `make physical-antenna-strict` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r28, `make physical-tm2` |
 | Drawing grid outside the kit's macros | 5 nm | passes | top-r28, `make physical-grid` |
-| Utilization | 52% at the start | top 52.1% at the start and 56.7% routed; partition 53.4% at the start (fail, waived in CI) and 64.0% routed | top-r28 and cscan-r10, `make physical-utilization` |
+| Utilization | 52% at the start | top 52.1% at the start and 56.7% routed; partition 53.4% at the start (fail) and 64.0% routed | top-r28 and cscan-r10, `make physical-utilization` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, partition 26 of 30 and 19 of 20 | top-r28, cscan-r10, `signoff` |
 | Coverage, lines and branches | 90% | top 1,477 of 1,477 lines and 677 of 677 branches (one exclusion with its reason), partition 369 of 369 and 173 of 173 | top-r28, cscan-r10, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 on the workload grid, 64 laws in a 90 degree sector with the apex 224 px above the top centre and radii of 0 to 608 px | 49,361 x 4 / 8 = 24,680 | bench `workload` |
@@ -147,21 +186,19 @@ in the release folder and whose checks all pass.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-* The partition's clocks: one register, `u_law_end.take_a`, on a leaf
-  buffer 208 um away across the table macro's row, at 274 ps of slew, which
-  also puts the port registers' skew at 0.693 ns (cscan-r10). In cscan-r9
-  the same clock gate left one pin at 153 ps, after three changes to the
-  leaf clones that each left another pin over the limit
-  (`runs/cscan-r8.rst`).
-* The partition's starting utilization, 53.4% against 52%, since the
-  law-end queue adds 63 registers and the outline is at the die-area goal
-  of the partition's limits. The floorplan check of `make ci-flow` waives
-  it through its row in `signoff/pending`, and `make physical-utilization`
-  fails on it.
-* One scan net of the top, `net47` into `u_ingest.smp_data[11]`, over the
-  antenna ratio at 499.99 against 200, which the route's four antenna
-  rounds left and which the stricter antenna deck also reports. The top has
-  no ECO stage to repair it.
+* In release 1.4, the partition's clocks: one register, `u_law_end.take_a`,
+  on a leaf buffer 208 um away across the table macro's row, at 274 ps of
+  slew, which also puts the port registers' skew at 0.693 ns (cscan-r10).
+  The head's partition (cscan-r11) passes the clocks check.
+* In release 1.4, the partition's starting utilization, 53.4% against 52%.
+  The head's partition starts at 52.75% (cscan-r11).
+* In release 1.4, one scan net of the top, `net47`, over the antenna ratio
+  at 499.99 against 200, which the route's four antenna rounds left and
+  which the stricter antenna deck also reports. The head's ECO stage
+  repaired it on top-r28's routed database (x14), and no layout of the head
+  has been routed.
+* The top on the head's partition (top-r29), whose global route meets
+  clock nets detoured round the store's macros (see Since release 1.4).
 * The top's gate-level bench in the release run, which stopped on the
   law-end queue's assertion before the reset. It passes at `a491d5d` on the
   release's layouts, and the partition's netlist from that commit differs
@@ -173,13 +210,15 @@ Open, each with its figure and cause in `signoff/pending`:
   top-r28 from the global route's last slew and load repair, which moved a
   cell by 219 um (`runs/top-r28.rst`). A sizing pass on fitted figures
   detoured the write buffer's nets in x9 and x11 (`runs/top-r26.rst`), so
-  it is off.
+  it is off. The head's ECO round by sizing took top-r28's routed database
+  to -0.112 ns (x14).
 * The slew and load misses on the store's buses (86 and 99 pins), from the
   same reading of Metal5. Repaired on the fitted figures they fell to 0 and
   2 on x12's extracted routes, but three nets into one SRAM's data pins then
   kept antenna misses (`runs/top-r26.rst`). The ECO stage could not repair
-  them without an unconverged route (top-r22, and x5 in
-  `runs/top-r24.rst`).
+  them with buffers without an unconverged route (top-r22, and x5 in
+  `runs/top-r24.rst`), and its round by sizing left 81 and 97 on top-r28's
+  routed database (x14).
 * Flat timing across the levels (setup -1.956 ns, hold -0.039 ns), which
   follows the top's timing.
 * The surviving mutants, none of which the ports show under the documented
