@@ -326,7 +326,10 @@ run or test that checks it.
        99 pins over their load limit on the store's buses
        (``signoff/pending``). Repaired on the fitted wire figures, the
        loads fell to 2 pins over on x12's extracted routes, which left three
-       antenna misses at one SRAM's pins (``runs/top-r26.rst``).
+       antenna misses at one SRAM's pins (``runs/top-r26.rst``). The head's
+       ECO round by sizing alone took top-r28's routed database to setup
+       -0.112 ns with 81 slew and 97 load misses (x14 in
+       ``runs/top-r29.rst``).
    * - CR-03
      - The flow timed both corners on nominal wires, so sign-off read setup
        0.53 ns (partition, cscan-r6) to 0.82 ns (top, top-r18) below the
@@ -358,7 +361,9 @@ run or test that checks it.
        5.9 um apart into one obstruction and moved buffers to its edge. The
        partition's tree now runs without it, ungated clock buffers get a
        clone beyond a macro, and a leaf over 200 um gets a clone for its far
-       half. The top keeps the builder's legalization and no clones, since
+       half; once the buffers stand legal, a register that a leaf still
+       reaches from over 200 um gets a clone of its buffer beside it. The
+       top keeps the builder's legalization and no clones, since
        with either change its first global route read setup -13.7 to
        -29.1 ns and hold down to -8.5 ns (top-r19, top-r20). Instead each
        of its leaf buffers whose registers reach past 200 um moves to their
@@ -369,7 +374,9 @@ run or test that checks it.
      - ``make physical-clock-report`` and the ``clocks`` check of
        ``signoff``. In cscan-r9 the port skew was 0.497 ns, and one pin stayed
        open at 153 ps. In cscan-r10 (release 1.4) one register on a leaf
-       208 um away reads 274 ps and puts the port skew at 0.693 ns, open. In top-r23 the port skew was 0.298 ns, and 136 pins
+       208 um away reads 274 ps and puts the port skew at 0.693 ns, open.
+       In cscan-r11, the head's partition in the working build, no clock pin
+       reads over 58.1 ps and the port skew is 0.177 ns. In top-r23 the port skew was 0.298 ns, and 136 pins
        under the store's read-data clock gates read up to 468 ps. In top-r24
        (release 1.1) the port skew was 0.280 ns, those pins read 37 to
        44 ps, and 3 pins on a 1,031 um net of the register tree stayed open
