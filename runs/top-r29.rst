@@ -109,3 +109,18 @@ x16 is x15 with the whole design routed again after each incremental route
 
 Neither was routed in detail. The top now routes the whole design again after
 each round and keeps the last sizing pass.
+
+Clones by macro side on gated nets (x17)
+----------------------------------------
+
+x17 ran the tree step on top-r29's placement with the rule that gives a
+clock net's loads on the far side of a macro a clone of their buffer
+(``split_clock_sides``) applied to gated nets as well, in a scratch copy of
+the flow. It added 17 clones::
+
+    clock: 17 clones of clock buffers added for loads on the far side of a macro
+    clock tree: setup WNS -0.458 ns (slow), hold WNS 0.100 ns (fast), latency 3.431 ns
+
+A global route of that tree with no repair had not ended after 38 minutes,
+where top-r29's own tree took about 3, and it was stopped. The rule stays
+out of the flow.
