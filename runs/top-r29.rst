@@ -122,5 +122,5 @@ the flow. It added 17 clones::
     clock tree: setup WNS -0.458 ns (slow), hold WNS 0.100 ns (fast), latency 3.431 ns
 
 A global route of that tree with no repair had not ended after 38 minutes,
-where top-r29's own tree took about 3, and it was stopped. The rule stays
+where top-r29's own tree took under 4, and it was stopped. The rule stays
 out of the flow.

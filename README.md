@@ -90,9 +90,10 @@ The layouts that the hand-off delivers are still release 1.4's, of commit
   route's estimate one level-4 net drives 0.463 pF and adds 1.467 ns of wire
   delay at the fast corner, which puts hold at -0.85 ns on scan paths into
   the store's read-data registers, and the pixel outputs read -0.905 ns.
-  The repairs at global route then ran for over 30 minutes without closing
-  hold, and three attempts were stopped. This is the next item to solve
-  before a release of the head.
+  Four attempts at its global route were stopped: their repairs ran for
+  over 30 minutes without closing hold, or stopped inside the router
+  (GRT-0183, GRT-0232). This is the next item to solve before a release of
+  the head.
 
 ## RTL freeze
 
