@@ -271,6 +271,100 @@ proc ungated_clock_net {net} {
   return 0
 }
 
+# Row of macros that a point lies in: the number of macros wholly below it among those whose width covers it, or -1
+# for a point beside every macro
+proc macro_row {x y} {
+  set row -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      set row [expr {max($row, 0) + ($y >= [$box yMax] ? 1 : 0)}]
+    }
+  }
+  return $row
+}
+
+# Give a clock gate's registers in another row of macros a clone of the gate at their centre, before the tree
+# Each of the store's read-data gates clocks 64 registers in channel A and 64 in channel B, 460 um apart across two
+# banks. The tree builder parted the two rows only at the level above its leaves, since its legalization had set
+# the buffers above on channel A's edge, so that 12 nets of each such tree crossed the banks; routed round them, one
+# drove 0.463 pF with 1.467 ns of wire delay at the fast corner, and hold read -0.851 ns at global route (top-r29).
+# A clone shares the gate's inputs, so its registers keep their enable, and the register tree reaches it as it
+# reaches every gate. A buffer in its place made the tree builder balance the far row as a macro, with delay buffers
+# that took the registers' mean insertion delay from 3.38 to 3.88 ns (x18 in runs/top-r30.rst). Registers beside
+# every macro stay with the gate, a gate beside every macro keeps its largest row, and a gate that clocks a macro or
+# a partition is left as it is.
+proc split_gated_rows {} {
+  set block [ord::get_db_block]
+  set clones 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $::env(CLOCK_GATE)} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+    set gate_row [macro_row $gate_x $gate_y]
+    set rows [dict create]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set rows [dict create]
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set row [macro_row $x $y]
+      dict lappend rows [expr {$row < 0 ? $gate_row : $row}] [list $x $y $iterm]
+    }
+    if {[dict size $rows] < 2} {
+      continue
+    }
+    set kept $gate_row
+    if {![dict exists $rows $kept]} {
+      dict for {row group} $rows {
+        if {![dict exists $rows $kept] || [llength $group] > [llength [dict get $rows $kept]]} {
+          set kept $row
+        }
+      }
+    }
+    dict for {row group} $rows {
+      if {$row == $kept} {
+        continue
+      }
+      set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set clone [odb::dbInst_create $block $master "[$inst getName]_row$row"]
+      $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $clone setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$output getName]_row$row"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+      puts [format "clock: %d registers of %s in macro row %d get a clone of their gate" [llength $group] \
+        [$inst getName] $row]
+    }
+  }
+  puts "clock: $clones clones of clock gates added for registers in another row of macros"
+}
+
 # Give the loads on the far side of a macro their own clone of an ungated clock buffer
 # The macros block Metal1 to Metal4 and Metal5 runs east-west only, so a net with loads above and below a macro is
 # routed round its end. The tree builder groups the loads of a net under 200 sinks by position alone. Gated nets

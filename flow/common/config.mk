@@ -13,6 +13,8 @@ export CTS_MOVE_FAR_LEAVES ?= 0
 # Where a level asks for it, a register that an inner net of the tree clocks from farther than CTS_LEAF_LENGTH moves
 # to the nearest leaf of its tree
 export CTS_MOVE_FAR_REGISTERS ?= 0
+# Where a level asks for it, a clock gate's registers in another row of macros get a clone of the gate
+export CTS_SPLIT_GATED_ROWS ?= 0
 # The tree builder's own legalization round obstructions, where a level keeps it
 export CTS_OBSTRUCTION_AWARE ?= 0
 export CTS_BUFFER_DISTANCE = 100

@@ -28,6 +28,11 @@ foreach sink $early {
   puts "clock: $moved taken off the tree, to arrive $advance ns early at $measured"
 }
 
+# Give each clock gate's registers in another row of macros a clone of the gate, where the level asks for it
+if {$::env(CTS_SPLIT_GATED_ROWS)} {
+  split_gated_rows
+}
+
 # Build the register tree
 # IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most. Where the
 # level turns it off, the tree builder's own obstruction legalization is skipped: it joins macros and blockages that

@@ -164,6 +164,11 @@ export ECO_ROUNDS = 1
 # -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
 export CTS_SPLIT_LEAVES = 0
 
+# A clone of a clock gate for its registers in another row of macros
+# Each of the store's read-data gates clocks registers in both channels, and the tree builder crossed the banks with
+# 12 nets of each gate's tree; hold at top-r29's first global route read -0.851 ns on one of them.
+export CTS_SPLIT_GATED_ROWS = 1
+
 # Leaf buffers moved to their registers
 # The tree builder's obstruction legalization left 80 leaf nets over 200 um, the read-data clock gates' up to 796 um
 # long, with 468 ps of clock slew at typical (top-r23). Without that legalization they fell to 16, but on the same
