@@ -305,7 +305,7 @@ run or test that checks it.
        1.2%.
      - The ``power`` and ``ir`` checks of ``signoff``, and ``make
        physical-ir`` at 1.25 times that power (``doc/power.rst``). In
-       release 1.4 the top draws 100.9 mW over the window and drops 0.788%
+       release 1.5 the top draws 99.07 mW over the window and drops 0.769%
        on VDD at 1.25 times that power.
    * - CR-02
      - The top's worst setup paths in top-r18 were bare wires.
@@ -321,15 +321,15 @@ run or test that checks it.
        nets, so that the whole top was routed again (top-r22). Slew and load
        are repaired once more after the last hold repair, which had put its
        buffers at the driver.
-     - The ``slack`` and ``electrical`` checks of ``signoff`` at the top,
-       which stay open in top-r28 (release 1.4) with setup -1.859 ns and
-       99 pins over their load limit on the store's buses
-       (``signoff/pending``). Repaired on the fitted wire figures, the
-       loads fell to 2 pins over on x12's extracted routes, which left three
-       antenna misses at one SRAM's pins (``runs/top-r26.rst``). The head's
-       ECO round by sizing alone took top-r28's routed database to setup
-       -0.112 ns with 81 slew and 97 load misses (x14 in
-       ``runs/top-r29.rst``).
+     - The ``slack`` and ``electrical`` checks of ``signoff`` at the top.
+       In top-r30 (release 1.5) the ECO round by sizing alone took the
+       extracted setup from -0.433 ns to +0.025 ns, and ``slack`` passes;
+       ``electrical`` stays open with 80 pins over their slew limit and 78
+       over their load limit at the slow corner, on the store's read-data
+       registers and their selection (``signoff/pending``). Repaired on the
+       fitted wire figures, the loads fell to 2 pins over on x12's extracted
+       routes, which left three antenna misses at one SRAM's pins
+       (``runs/top-r26.rst``).
    * - CR-03
      - The flow timed both corners on nominal wires, so sign-off read setup
        0.53 ns (partition, cscan-r6) to 0.82 ns (top, top-r18) below the
@@ -370,19 +370,25 @@ run or test that checks it.
        centre, which took the leaves over 200 um from 80 to 8 (top-r24),
        and each register that the builder hung on an inner net of the tree
        farther than 200 um from its buffer moves to a leaf near it or to a
-       buffer of its own (top-r27).
+       buffer of its own (top-r27). Before the top's tree is built, a clock
+       gate's registers in another row of macros get a clone of the gate,
+       so that no tree below a gate crosses the store's banks (top-r30).
      - ``make physical-clock-report`` and the ``clocks`` check of
        ``signoff``. In cscan-r9 the port skew was 0.497 ns, and one pin stayed
        open at 153 ps. In cscan-r10 (release 1.4) one register on a leaf
        208 um away reads 274 ps and puts the port skew at 0.693 ns, open.
-       In cscan-r11, the head's partition in the working build, no clock pin
-       reads over 58.1 ps and the port skew is 0.177 ns. In top-r23 the port skew was 0.298 ns, and 136 pins
+       In cscan-r11 (release 1.5), whose tree step clones a leaf buffer for
+       a register that it reaches from over 200 um once the buffers stand on
+       legal sites, no clock pin reads over 58.1 ps and the port skew is
+       0.177 ns. In top-r23 the port skew was 0.298 ns, and 136 pins
        under the store's read-data clock gates read up to 468 ps. In top-r24
        (release 1.1) the port skew was 0.280 ns, those pins read 37 to
        44 ps, and 3 pins on a 1,031 um net of the register tree stayed open
        at up to 203 ps. In top-r27 (release 1.3) the port skew was 0.224 ns
-       and no clock pin read over 79.7 ps, and in top-r28 (release 1.4) the
-       port skew is 0.301 ns and no clock pin reads over 87.2 ps.
+       and no clock pin read over 79.7 ps, in top-r28 (release 1.4) the port
+       skew was 0.301 ns and no clock pin read over 87.2 ps, and in top-r30
+       (release 1.5) the port skew is 0.250 ns and no clock pin reads over
+       83.2 ps.
    * - CR-05
      - Recovery missed by 0.325 ns in the partition (cscan-r6) and 0.462 ns
        at the top (top-r18), because the resets reached their pins through
@@ -448,9 +454,11 @@ run or test that checks it.
        Since release 1.2 each clamp stands beside its pin (at most 21 um
        from it on x6's placement), and the deck passed release 1.3's GDS
        (top-r27, worst 200.9); on release 1.2's (top-r26) it found two gates
-       inside one SRAM at 239.3. On release 1.4's (top-r28) it finds two
-       gates at 502.4 on one scan net that the route's antenna rounds left,
-       which ``signoff/pending`` lists.
+       inside one SRAM at 239.3. On release 1.4's (top-r28) it found two
+       gates at 502.4 on one scan net that the route's antenna rounds left.
+       Release 1.5's top puts an antenna cell beside each load that an input
+       port's net reaches from over 500 um, and the deck passes its GDS
+       (top-r30, worst 209.1).
    * - CR-12
      - ``scan_out[23]`` missed its at-speed output budget in
        ``scan_capture`` by 0.124 ns (top-r18).
@@ -464,5 +472,6 @@ run or test that checks it.
      - Output setup in ``scan_capture`` in ``signoff``, +1.278 ns on
        ``scan_out[23]`` in top-r23, where every output meets its budget. In
        top-r24 the least output margin was +0.367 ns at ``scan_out[22]`` in
-       ``scan_capture``, in top-r27 +1.255 ns at ``scan_out[21]``, and in
-       top-r28 it is +0.778 ns at ``scan_out[23]``.
+       ``scan_capture``, in top-r27 +1.255 ns at ``scan_out[21]``, in top-r28
+       +0.778 ns at ``scan_out[23]``, and in top-r30 it is +0.519 ns at
+       ``scan_out[22]``.

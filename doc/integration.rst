@@ -43,7 +43,7 @@ Runs up to top-r18 sized the outline from their own netlist, so the layout of
 top-r18 is 3,042 x 2,028 um with the notch at x > 1,977 um and y > 1,217 um.
 The coordinates below are read from the layout of top-r21, whose floorplan,
 macros, pins and supply taps are fixed from placement on, and those inside the
-partition from the layout of cscan-r10. The LEF of the delivered run is the
+partition from the layout of cscan-r11. The LEF of the delivered run is the
 reference for every coordinate.
 
 Macros
@@ -65,9 +65,9 @@ store banks 4 and 5         512x64  MX           (100.26, 834.66) and (985.38, 8
 store banks 6 and 7         512x64  R0           (100.26, 1,176.00) and (985.38, 1,176.00)
 grid banks 0 and 1          512x64  R0           (100.26, 1,795.84) and (985.38, 1,795.84)
 ``u_cscan``                 cscan   R0           (1,925.28, 22.68)
-line 0 in ``u_cscan``       64x64   MX           (253.38, 3.78) in the partition (cscan-r10)
-line 1 in ``u_cscan``       64x64   R0           (253.38, 210.20) in the partition (cscan-r10)
-table in ``u_cscan``        64x64   MX           (253.38, 286.56) in the partition (cscan-r10)
+line 0 in ``u_cscan``       64x64   MX           (253.38, 3.78) in the partition (cscan-r11)
+line 1 in ``u_cscan``       64x64   R0           (253.38, 210.20) in the partition (cscan-r11)
+table in ``u_cscan``        64x64   MX           (253.38, 286.56) in the partition (cscan-r11)
 =========================== ======= ============ =============================================
 
 ``flow/jojoba_dsc/macros.tcl`` places the store in two columns at x 100 and
@@ -129,8 +129,8 @@ streams leave on the east edge below the notch. ``clk`` and ``rst_n`` enter
 on the edge that faces the DDR2 controller in the notch, where the clock
 trunk starts.
 
-The pin order document is read from the layout of top-r28, the top of
-release 1.4.
+The pin order document is read from the layout of top-r30, the top of
+release 1.5.
 
 Power
 -----
@@ -142,7 +142,7 @@ Every supply enters through TopMetal2 pins on the die edge. The block has no
 supply ring. Connect your chip grid to every tap.
 
 ======== ============ ======= ===================================================================
-Supply   Edge         Taps    Place, um (layout of top-r28)
+Supply   Edge         Taps    Place, um (layout of top-r30)
 ======== ============ ======= ===================================================================
 VDD      south        3       10 um wide, 20 um high pads centred at x 330, 990 and 1,590
 VDD      west         2       20 um high, centred at y 683 and 1,403
@@ -161,7 +161,7 @@ partition, and no supply enters from the east or the north.
 
 Each south VDD and VSS pad is as tall as the grid's TopMetal1 to TopMetal2
 via under it, whose lowest shape sits on the die edge, so no supply metal
-lies outside the outline (``make views-check-top`` on top-r28). Release 1.0
+lies outside the outline (``make views-check-top`` on top-r30). Release 1.0
 (top-r23) had 10 um pads whose vias reached 5 um below the die.
 
 Grid
@@ -433,15 +433,15 @@ sized one up, and the clock gates are
 flops of one clock and one power domain, 500 at most.
 
 =============== =========== ======== ========================================
-Chains          Clock       Domain   Flops each (top-r28 and cscan-r10)
+Chains          Clock       Domain   Flops each (top-r30 and cscan-r11)
 =============== =========== ======== ========================================
 0               ring_clk    VDD      227
 1 to 18         clk         VDD      366
 19              clk         VDD      350
-20 to 23        clk         VDD_CS   289 (the partition's chains 0 to 3)
+20 to 23        clk         VDD_CS   275 (the partition's chains 0 to 3)
 =============== =========== ======== ========================================
 
-The 24 chains hold 8,321 flops, 7,165 of the top and 1,156 of the partition.
+The 24 chains hold 8,265 flops, 7,165 of the top and 1,100 of the partition.
 Chains 20 to 23 are the partition's own chains, and their outputs pass the
 clamps.
 
@@ -504,8 +504,8 @@ The written SDC still rests on the following:
 
 * A port budget that counts from the mean clock arrival is written as a
   delay with ``-reference_pin`` on the register clock pin nearest that mean,
-  by its name inside the level (``u_samples.next_index[2]$_DFFE_PN0P_/CLK``
-  when written from the layout of cscan-r10). Read the SDC with the level's
+  by its name inside the level (``u_regs.addr[1]$_DFFE_PP_/CLK`` when
+  written from the layout of cscan-r11). Read the SDC with the level's
   own ``final.v``, or prefix the block's instance path in a chip-level
   netlist.
 * ``set_driving_cell`` names ``sg13g2_buf_4`` without its library, so your
@@ -522,9 +522,8 @@ Measured results
 
 .. note::
 
-   The figures are those of release 1.4 (``runs/release-1.4.rst``), whose
-   layouts are top-r28 and cscan-r10. The top's gate-level bench ran at
-   commit ``a491d5d`` on those layouts.
+   The figures are those of release 1.5 (``runs/release-1.5.rst``), whose
+   layouts are top-r30 and cscan-r11.
 
 Figures marked as estimates rest on power at the typical corner alone, the
 SRAMs' power included. Power and IR drop are taken over the sustained window
@@ -541,92 +540,92 @@ describes.
      - Run
    * - top setup, every mode, slow corner
      - slack >= 0
-     - -1.859 ns, 89 endpoints, open
-     - top-r28, ``signoff``
+     - +0.025 ns
+     - top-r30, ``signoff``
    * - top hold, every corner
      - slack >= 0
-     - +0.010 ns at the fast corner
-     - top-r28, ``signoff``
+     - +0.048 ns at the fast corner
+     - top-r30, ``signoff``
    * - top recovery and removal
      - slack >= 0
-     - pass, recovery +1.803 ns, removal +1.134 ns
-     - top-r28, ``signoff``
+     - pass, recovery +0.663 ns, removal +1.371 ns
+     - top-r30, ``signoff``
    * - top port budgets and port skew
      - budgets met, skew 0.5 ns at most
-     - pass, skew 0.301 ns
-     - top-r28, ``signoff``
+     - pass, skew 0.250 ns
+     - top-r30, ``signoff``
    * - top clock slew, typical corner
      - 150 ps at most
-     - pass, 87.2 ps at most over 7,165 clock pins
-     - top-r28, ``signoff``
+     - pass, 83.2 ps at most over 7,165 clock pins
+     - top-r30, ``signoff``
    * - top slew and load
      - Liberty limits
-     - 86 pins over in slew and 99 in load at the slow corner, open
-     - top-r28, ``signoff``
+     - 80 pins over in slew and 78 in load at the slow corner, open
+     - top-r30, ``signoff``
    * - partition setup (slow), hold (fast) and recovery
      - slack >= 0
-     - +0.330 ns, +0.042 ns and +0.330 ns
-     - cscan-r10, ``signoff``
+     - +0.778 ns, +0.097 ns and +1.609 ns
+     - cscan-r11, ``signoff``
    * - partition skew of port registers, slow corner
      - 0.5 ns at most
-     - 0.693 ns, 18 of 1,148 registers over, open
-     - cscan-r10, ``signoff``
+     - pass, 0.177 ns
+     - cscan-r11, ``signoff``
    * - partition clock slew, typical corner
      - 150 ps at most
-     - 274 ps at one of 1,156 clock pins, open
-     - cscan-r10, ``signoff``
+     - pass, 58.1 ps at most over 1,100 clock pins
+     - cscan-r11, ``signoff``
    * - flat timing across both levels
      - slack >= 0
-     - setup -1.956 ns, hold -0.039 ns, open
-     - top-r28 and cscan-r10
+     - setup -1.134 ns (scan modes, ``rst_n`` into the partition's reset
+       pins) and -0.130 ns (functional modes), hold -0.022 ns, open
+     - top-r30 and cscan-r11
    * - DRC, LVS, antenna, routing
      - clean
-     - pass at both levels but for one antenna net of the top (net47, ratio
-       499.99 against 200), open
-     - top-r28 and cscan-r10, ``signoff``
+     - pass at both levels
+     - top-r30 and cscan-r11, ``signoff``
    * - stricter antenna deck on the top's GDS
      - Ant.b ratio 220 at most
-     - fail, 2 gates at 502.4 on net47, open
-     - top-r28, ``make physical-antenna-strict``
+     - pass, worst ratio 209.1
+     - top-r30, ``make physical-antenna-strict``
    * - static IR drop across both levels at 1.25 times the sustained power
        (estimate)
      - 2%
-     - VDD 0.788%, VDD_CS 0.060%, VSS 0.782%
-     - top-r28 and cscan-r10, ``make physical-ir``
+     - VDD 0.769%, VDD_CS 0.049%, VSS 0.766%
+     - top-r30 and cscan-r11, ``make physical-ir``
    * - top static IR drop at the sustained power (estimate)
      - 1.2%
-     - VDD 0.630%, VSS 0.625%, VDD_CS 0.014%
-     - top-r28, ``signoff``
+     - VDD 0.615%, VSS 0.613%, VDD_CS 0.013%
+     - top-r30, ``signoff``
    * - partition static IR drop at the sustained power (estimate)
      - 0.4%
-     - VDD_CS 0.034%, VSS 0.049%
-     - cscan-r10, ``signoff``
+     - VDD_CS 0.026%, VSS 0.027%
+     - cscan-r11, ``signoff``
    * - power over the sustained window, typical corner (estimate)
      - none
-     - top 100.9 mW with the partition's 4.09 mW, of which macros 38.2 mW
-       and the clock network 32.5 mW
-     - top-r28 and cscan-r10, ``signoff``
+     - top 99.07 mW with the partition's 3.78 mW, of which macros 37.9 mW
+       and the clock network 31.2 mW
+     - top-r30 and cscan-r11, ``signoff``
    * - mean clock insertion delay at the registers, slow corner
      - none
-     - top 3.296 ns, partition 1.539 ns (1.324 ns in the partition's
-       timing view)
-     - top-r28, cscan-r10
+     - top 3.282 ns, partition 1.415 ns (1.207 ns in the
+       partition's timing view)
+     - top-r30, cscan-r11
    * - cells at synthesis
      - 54,000 at most
-     - 39,004, partition 4,310
-     - top-r28 and cscan-r10
+     - 39,004, partition 4,299
+     - top-r30 and cscan-r11
    * - scan shift
      - every chain shifts
-     - 8,321 flops on 24 chains
-     - top-r28 and cscan-r10
+     - 8,265 flops on 24 chains
+     - top-r30 and cscan-r11
    * - domain-off simulation
      - no unknown, resumes after reload
      - pass, lines again after power loss and reload
-     - top-r28 and cscan-r10
+     - top-r30 and cscan-r11
    * - power intent, clamps before any always-on load
      - every partition output
      - 152 of 152
-     - top-r28 and cscan-r10, ``make upf-check``
+     - top-r30 and cscan-r11, ``make upf-check``
    * - image throughput at the eight-lane rate, on the workload grid (64 laws
        in a 90 degree sector, apex 224 px above the top centre, radii of 0 to
        608 px)
@@ -642,25 +641,25 @@ The IR maps of the release run (``runs/ir_VDD.png``, ``runs/ir_VDD_CS.png``
 and ``runs/ir_VSS.png``) are static, at 1.25 times the sustained workload's
 power, against ideal supplies at the taps of each level (the top's TopMetal2
 taps, and the partition's TopMetal1 pins for its own share). At the sustained
-power itself sign-off reads the top's worst VDD drop, 7.56 mV, at
-(2,746.8, 987.1) um and its worst VSS drop, 7.51 mV, at (2,724.0, 990.5) um,
+power itself sign-off reads the top's worst VDD drop, 7.38 mV, at
+(2,544.7, 949.1) um and its worst VSS drop, 7.35 mV, at (2,466.5, 1,042.9) um,
 both in the east part below the notch, the farthest from the taps.
 
 ======== ======== ======= ========= ========= ===============================
 Level    Supply   Taps    Power     Worst     Share of the 2% budget
 ======== ======== ======= ========= ========= ===============================
-top      VDD      5       121.0 mW  9.45 mV   0.788%, of 1.50% for the top
-top      VSS      5       126.0 mW  9.38 mV   0.782%, of 1.50% for the top
-top      VDD_CS   4       5.12 mW   0.21 mV   0.018%, of 1.50% for the top
-cscan    VDD_CS   18      5.12 mW   0.51 mV   0.043%, of 0.50% for the partition
-cscan    VSS      19      5.12 mW   0.73 mV   0.061%, of 0.50% for the partition
+top      VDD      5       119.0 mW  9.23 mV   0.769%, of 1.50% for the top
+top      VSS      5       124.0 mW  9.19 mV   0.766%, of 1.50% for the top
+top      VDD_CS   4       4.72 mW   0.20 mV   0.016%, of 1.50% for the top
+cscan    VDD_CS   18      4.72 mW   0.39 mV   0.032%, of 0.50% for the partition
+cscan    VSS      19      4.72 mW   0.40 mV   0.034%, of 0.50% for the partition
 ======== ======== ======= ========= ========= ===============================
 
 The top's timing reads the partition through its Liberty view, and the flat
-timing reads both final netlists. No repair ran on the routed database of
-top-r28. The ECO stage repaired the extracted routes of cscan-r10. The
-partition's timing view puts its mean clock arrival 0.215 ns earlier than
-sign-off does, and the top clocks the partition's pin ahead of its own
-registers by the view's figure. The partition's abstract carries the antenna
-areas of its 109 inputs and 152 outputs (cscan-r10). ``signoff/pending``
+timing reads both final netlists. The ECO stage repaired the extracted
+routes of both levels, the top's by sizing alone. The partition's timing
+view puts its mean clock arrival 0.208 ns earlier than sign-off does, and
+the top clocks the partition's pin ahead of its own registers by the view's
+figure. The partition's abstract carries the antenna areas of its 109
+inputs and 152 outputs (cscan-r11). ``signoff/pending``
 lists every open item with its cause.

@@ -62,6 +62,7 @@ top-r26      4       sign-off run        +0.012    0.00       -0.278    0       
 top-r27      4       sign-off run        +0.240    0.00       -0.438    0         0      \-          \-
 top-r28      4       sign-off run        -0.566    -1.46      +0.004    0         0      \-          \-
 top-r29      4       global route        \-        \-         \-        \-        \-     \-          \-
+top-r30      4       sign-off run        +0.302    0.00       +0.060    0         0      \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 From top-r22 on, WNS, TNS and hold are the last global route's, after its
@@ -92,7 +93,12 @@ did not appear. The experiments x11 and x12 beside them are in
 -1.859 ns and hold +0.010 ns at sign-off. top-r29 is the top on the head's
 partition (cscan-r11) in the working build; no global route of it ended, and
 its attempts and the experiments x13 to x16 on top-r28's databases are in
-``top-r29.rst``.
+``top-r29.rst``. top-r30 is the top of release 1.5 (``release-1.5.rst``,
+``top-r30.rst``), with a clone of a clock gate for its registers in another
+row of macros; the experiments x18 and x19 on top-r29's placement chose it.
+Its extracted routes read setup +0.025 ns and hold +0.048 ns at sign-off,
+after the ECO round by sizing; the ECO's route left 3 markers of the
+router's own check, which signoff's routing, DRC and LVS do not find.
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
@@ -110,9 +116,9 @@ builds, which ``top-r15`` shortens.
 The pictures ``jojoba_dsc_placed.png`` (cell density in 20 um bins),
 ``jojoba_dsc_congestion.png`` (horizontal use from 50% of capacity, with the
 router's markers where a cell of the routing grid overflows) and
-``jojoba_dsc_routed.png`` are of ``top-r28``. The IR maps ``ir_VDD.png``,
-``ir_VDD_CS.png`` and ``ir_VSS.png`` are of release 1.4's layouts
-(``top-r28`` and ``cscan-r10``) at 1.25 times the sustained workload's power.
+``jojoba_dsc_routed.png`` are of ``top-r30``. The IR maps ``ir_VDD.png``,
+``ir_VDD_CS.png`` and ``ir_VSS.png`` are of release 1.5's layouts
+(``top-r30`` and ``cscan-r11``) at 1.25 times the sustained workload's power.
 
 Partition runs
 --------------
@@ -136,8 +142,11 @@ cscan-r7   global route     \-        \-        \-        \-     \-          \- 
 cscan-r8   sign-off run     +0.685    0.00      +0.072    0      \-          \-      ``cscan-r8.rst``
 cscan-r9   sign-off run     +0.725    0.00      +0.055    0      \-          \-      ``cscan-r8.rst``
 cscan-r10  sign-off run     +0.367    0.00      +0.042    0      \-          \-      ``release-1.4.rst``
-cscan-r11  GDS, views       +0.772    0.00      +0.090    0      290,559     62%     ``cscan-r11.rst``
+cscan-r11  sign-off run     +0.772    0.00      +0.090    0      290,559     62%     ``cscan-r11.rst``
 ========== ================ ========= ========= ========= ====== =========== ======= =========================
 
-``cscan_placed.png`` and ``cscan_routed.png`` are of ``cscan-r10``, the
-routed one with signal wires and without the power grid and fill.
+cscan-r11 went to sign-off in release 1.5, built again from the clean
+checkout with the same final netlist (``release-1.5.rst``), and its whole
+run passed. ``cscan_placed.png`` and ``cscan_routed.png`` are of
+``cscan-r11``, the routed one with signal wires and without the power grid
+and fill.

@@ -66,3 +66,16 @@ read setup +0.778 ns and hold +0.097 ns, and with the power, placement, size,
 routing and parasitics checks wrote this layout's figures to
 ``runs/signoff.csv``, so that the release, which builds the same partition
 from the same files at the same thread count, meets its record.
+
+Release 1.5
+-----------
+
+Release 1.5 built this partition again from a clean checkout of commit
+``dd00ba2`` (``release-1.5.rst``). Its final netlist is the same file as
+this run's, and its extracted parasitics differ only in their date line.
+Its whole ``signoff`` run passed::
+
+    SIGNOFF PASS cscan: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with the record check reading this run's figures, clock slew 58.1 ps at
+most and port skew 0.177 ns.

@@ -8,92 +8,67 @@ into one C-scan line per encoder step. It runs at 115 MHz in IHP SG13G2 with 13
 single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 `cscan` (a hardened partition on the switched VDD_CS).
 
-![Routed top, run top-r28](runs/jojoba_dsc_routed.png)
+![Routed top, run top-r30](runs/jojoba_dsc_routed.png)
 
-This is release 1.4, made by one `make signoff` from a clean checkout of
-commit `39805c4` (`runs/release-1.4.rst`). The design is not signed off.
-The release carries four RTL repairs (see RTL freeze below) on a new layout
-of both levels. The partition's run (cscan-r10) ends `SIGNOFF FAIL` on its
-record alone, whose figures the commits after the release rewrote, and is
-open on its clocks: one register hangs on a leaf 208 um away, at
-274 ps of slew against 150 ps, and puts the port registers' skew at
-0.693 ns against 0.5 ns. The top's run (top-r28) ends `SIGNOFF FAIL` on its
-record, on one scan net over the antenna ratio, and on the gate-level bench,
-whose runs stopped on an assertion of the partition's RTL before the reset.
-Commit `a491d5d` holds that assertion until the reset, and the gate-level
-bench then passes 24 of 24 on the release's layouts. The top is open on
-setup (-1.859 ns at 89 endpoints) and on slew and load misses on the store's
-buses. Every open item is listed with its figure and cause in
-`signoff/pending`. Hold, recovery, clocks, routing, DRC, LVS, IR drop,
-power, crossings, coverage and mutants pass at the top, and every hand-off
-check passes.
+This is release 1.5, made by one `make signoff` from a clean checkout of
+commit `dd00ba2` (`runs/release-1.5.rst`), whose RTL is the head's. The
+partition (cscan-r11) is signed off: its run ends `SIGNOFF PASS`. The top
+(top-r30) is not: once the rows that no longer failed were removed from
+`signoff/pending` and the record was rewritten, its whole run ends
+`SIGNOFF OPEN` on one item, slew and load over their limits at 80 and 78
+pins on the store's read-data registers and their selection. Setup
+(+0.025 ns), hold (+0.048 ns), recovery, clocks, routing, antenna, DRC,
+LVS, IR drop, power, crossings, the gate-level bench (24 of 24 runs),
+coverage and mutants pass at the top. Of the own checks, flat timing
+across the levels fails (worst setup -1.134 ns, on the scan modes' bound
+on `rst_n` into the partition's reset pins), and every other passes, the
+stricter antenna deck and utilization among them. Every open item is
+listed with its figure and cause in `signoff/pending`.
+
+Against release 1.4, release 1.5 takes one change of the RTL and three of
+the flow:
+
+* In the partition's tree step, a register that a leaf reaches from over
+  200 um gets a clone of its leaf buffer beside it once the buffers stand
+  on legal sites. The partition's clocks now pass: slew 58.1 ps at most and
+  port skew 0.177 ns, against 274 ps and 0.693 ns in release 1.4.
+* The law-end unit keeps a law's amplitudes and indexes in its product
+  registers until the table entry lands (commit `6ee1e6a`), so the
+  partition starts at 52.75% of its core against 53.4%, and the floorplan
+  check needs no waiver.
+* At the top, before the tree is built, a clock gate's registers in
+  another row of macros get a clone of the gate. Each of the store's
+  read-data gates clocks registers in both channels, and their trees had
+  crossed the banks with 12 nets each; one, routed round them, put hold at
+  -0.851 ns on the global route of the head's first top (top-r29), whose
+  repairs then never ended (`runs/top-r29.rst`, `runs/top-r30.rst`).
+* At the top, antenna cells at the far loads of input-port nets before
+  global routing, a whole route after each incremental route of the global
+  route's repairs, a last sizing pass there, and one ECO round by sizing on
+  the routed database, which took the extracted setup from -0.433 ns to
+  +0.025 ns.
 
 Release 1.2 (`runs/release-1.2.rst`, commit `6012c16`) put each partition
 output's clamp beside its pin. Release 1.3 (`runs/release-1.3.rst`, commit
 `9fa0427`) moved the registers that the tree builder hung far from their
 buffer to a leaf near them, which took the top's clock pins below 150 ps.
+Release 1.4 (`runs/release-1.4.rst`, commit `39805c4`) carried four RTL
+repairs (see RTL freeze below).
 
 The flow times both levels at sign-off's scaling of the wires (1.12 and
 0.88 times the capacitance) with the LEF's via resistance, builds the
-asynchronous resets as trees, and repairs the partition's routed database in
-its ECO stage, so that the flow's extracted setup figure is sign-off's at
-the top and within 0.15 ns of it in the partition. At the top the 750 um
-repeater rule crowded the store's channels at placement (top-r19 to
-top-r21), and an ECO repair with buffers of the routed top did not converge
-round the store's read bus (top-r22), so release 1.4's top went to sign-off
-as routed. The head's flow repairs the routed top by sizing alone (see Since
-release 1.4).
+asynchronous resets as trees, and repairs each level's routed database in
+its ECO stage, the top's by sizing alone, so that the flow's extracted
+setup figure is sign-off's at the top and within 0.15 ns of it in the
+partition.
 
-The top's open setup and electrical items share one cause: the platform's
-wire figures read Metal5 at 0.086 fF/um where the extraction reads 0.205
+The top's open electrical item has one cause: the platform's wire figures
+read Metal5 at 0.086 fF/um where the extraction reads 0.205
 (`make layer-rc`), so the repairs at global route size and buffer the long
 Metal5 nets for a fraction of their load. Repairing slew and load on the
 fitted figures (x12 in `runs/top-r26.rst`) left 0 slew and 2 load misses on
 the extracted routes, but three nets into one SRAM's data pins kept antenna
 misses, so that repair is in the flow but off (`GROUTE_DESIGN_LAYER_RC`).
-In top-r28 the global route's last slew and load repair also moved a cell by
-219 um, which took its setup from +0.171 ns to -0.566 ns before the route
-(`runs/top-r28.rst`).
-
-## Since release 1.4
-
-The head has moved on from release 1.4, and no release has been made of it.
-The layouts that the hand-off delivers are still release 1.4's, of commit
-`39805c4` (`jojoba_dsc.unreleased_rtl` in `signoff/pending`).
-
-* RTL: commit `a491d5d` holds the law-end queue's assertion until the reset,
-  and commit `6ee1e6a` keeps a law's amplitudes and indexes in the law-end
-  unit's product registers until the table entry lands and hands the merged
-  amplitudes to the line memories' write register then, in place of 56 work
-  registers. The queue itself is unchanged. The bench run `short_laws` now
-  also sweeps an encoder step around two law ends 1 and 17 cycles apart
-  (commit `0b3be26`); it passed on the queue before the change and passes
-  after it, with the other eleven runs.
-* Partition: cscan-r11 (`runs/cscan-r11.rst`), built from the head in the
-  working build, starts at 52.75% of its core against 53.4% in release 1.4,
-  so the floorplan check's waiver is gone. Its tree step clones a leaf
-  buffer for the registers that it reaches from over 200 um once the buffers
-  stand on legal sites, and `signoff run --only clocks` passes on it: clock
-  slew 58.1 ps at most, port skew 0.177 ns. Its record runs read setup
-  +0.778 ns, hold +0.097 ns and 3.78 mW (estimate). No whole `signoff` run
-  of cscan-r11 was made.
-* Top flow: the ECO stage repairs the routed top in one round by sizing
-  alone, which on top-r28's routed database took the extracted setup from
-  -1.859 ns to -0.112 ns, with a clean route and no antenna net left, net47
-  included (x14 in `runs/top-r29.rst`). Before global routing an antenna
-  cell stands beside each load that an input port's net reaches from over
-  500 um, and global route ends with a setup repair by sizing alone and routes
-  the whole design again after each incremental route (x15 and x16).
-* Top on the head's partition: top-r29 (`runs/top-r29.rst`) reached global
-  route and was not routed. Its tree leaves clock nets of the store's
-  read-data clock gates on detours round the store's macros: on the global
-  route's estimate one level-4 net drives 0.463 pF and adds 1.467 ns of wire
-  delay at the fast corner, which puts hold at -0.85 ns on scan paths into
-  the store's read-data registers, and the pixel outputs read -0.905 ns.
-  Four attempts at its global route were stopped: their repairs ran for
-  over 30 minutes without closing hold, or stopped inside the router
-  (GRT-0183, GRT-0232). This is the next item to solve before a release of
-  the head.
 
 ## RTL freeze
 
@@ -120,56 +95,63 @@ Release 1.4 carries four repairs, each with a check that failed before it:
 | `f613dc2` | The register port takes the partition's acknowledge and read data through one capture stage, and the C-scan slice drops a beat that the closing clamps can cut. | `crossings` with the waiver of the raw `cs_pwr_good` narrowed to the slice |
 | `7ddf1e5` | The registers at the grid and law table macros' pins take no asynchronous reset. | `make macro-inputs` |
 
-After the release, commit `a491d5d` holds the law-end queue's assertion until
+After release 1.4, commit `a491d5d` held the law-end queue's assertion until
 the reset, since the top's gate-level bench stopped on it before the reset
-(`runs/release-1.4.rst`).
+(`runs/release-1.4.rst`), and commit `6ee1e6a` took the law-end unit's 56
+work registers out, so that the partition meets its starting utilization:
+a law's amplitudes and indexes wait in the product registers until the table
+entry lands, and the merged amplitudes then go to the line memories' write
+register. The queue is unchanged. Before that change, commit `0b3be26` added
+to the bench run `short_laws` an encoder step at -2, 0, +1, k and k + 2
+cycles from the first of two law ends k = 1 and 17 cycles apart; it passed
+on the queue before the change, and a mutant that drops the waiting step
+failed it. Release 1.5 carries both commits.
 
 ## Targets and results
 
-Figures come from the release run (`runs/release-1.4.rst`): the partition's
-layout is cscan-r10 and the top's top-r28, each built from the clean checkout
-of `39805c4`, apart from the gate-level bench of the top, which ran at
-`a491d5d` on the same layouts. `runs/README.rst` lists every run. Timing
-figures rest on the SRAMs' Liberty views at each corner and the flow's one RC
-deck, which signoff scales by 1.12 and 0.88 for the slow and fast corners.
-Power figures rest on the SRAMs' typical view alone and are estimates.
+Figures come from the release run (`runs/release-1.5.rst`): the partition's
+layout is cscan-r11 and the top's top-r30, each built from the clean
+checkout of `dd00ba2`. `runs/README.rst` lists every run. Timing figures
+rest on the SRAMs' Liberty views at each corner and the flow's one RC deck,
+which signoff scales by 1.12 and 0.88 for the slow and fast corners. Power
+figures rest on the SRAMs' typical view alone and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup +0.330 ns, hold +0.042 ns, recovery +0.330 ns | cscan-r10, `signoff` |
-| Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r10, `signoff` |
-| Partition static IR drop, sustained window | 0.4% | VSS 0.049%, VDD_CS 0.034% | cscan-r10, `signoff` |
-| Partition power, sustained window, typical | none | 4.09 mW (estimate) | cscan-r10, `signoff` |
-| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.693 ns, 18 of 1,148 registers over (open); 274 ps at 1 of 1,156 pins (open) | cscan-r10, `signoff` |
-| Partition electrical | Liberty limits | none over | cscan-r10, `signoff` |
-| Top global route | no overflow | 0 | top-r28 |
-| Top detailed route, antenna, DRC, LVS | clean | 0 violations, DRC and LVS pass; 1 net over the antenna ratio (fail) | top-r28, `signoff` |
-| Top setup and hold, every mode and corner | slack >= 0 | setup -1.859 ns (89 of 15,312 endpoints) (open), hold +0.010 ns | top-r28, `signoff` |
-| Top recovery and removal | slack >= 0 | pass, recovery +1.803 ns, removal +1.134 ns | top-r28, `signoff` |
-| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.778 ns at `scan_out[23]` in `func_cs_on` and `scan_capture` | top-r28, `signoff` |
-| Top electrical | Liberty limits | slew over at 86 pins, load over at 99 pins, on the store's buses (open) | top-r28, `signoff` |
-| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.301 ns; 87.2 ps at most, none of 7,165 pins over | top-r28, `signoff` |
-| Top static IR drop, sustained window | 1.2% | VDD 0.630%, VSS 0.625%, VDD_CS 0.014% | top-r28, `signoff` |
-| Top power, sustained window, typical | none | 100.9 mW: macros 38.2, clock 32.5, sequential 19.6, combinational 10.5 (estimate) | top-r28, `signoff` |
-| Crossings | every crossing and asynchronous input with its scheme | pass; the raw `cs_pwr_good` is waived only into the C-scan slice, its own capture flop, the register port's capture stage and three flops that take either value | top-r28, `signoff` |
-| Gate-level bench, both levels | every run passes from random and all-ones starts | partition passes; top failed all 24 runs on an assertion before the reset, and passes 24 of 24 at `a491d5d` | cscan-r10, top-r28, `signoff` |
-| Flat timing across both levels | slack >= 0 | setup -1.956 ns, hold -0.039 ns, 11 misses (open) | top-r28 and cscan-r10, `make physical-flat-timing` |
-| Scan shift, both levels | every chain shifts | 8,321 flops on 24 chains and 1,156 on 4 shift | top-r28 and cscan-r10, `make scan` |
-| Four-state reset | no control output unknown | passes | top-r28 and cscan-r10, `make gatesim` |
-| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r28 and cscan-r10, `make gatesim` |
-| Registers at the retained macros' inputs | none reset asynchronously | none, at both levels | top-r28 and cscan-r10, `make macro-inputs` |
-| Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, none behind a buffer | top-r28 and cscan-r10, `make upf-check` |
-| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.788%, VSS 0.782%, VDD_CS 0.060% (estimate) | top-r28 and cscan-r10, `make physical-ir` |
-| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | fails, 2 gates at 502.4 on the antenna net that signoff reports | top-r28, `make physical-antenna-strict` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r28, `make physical-tm2` |
-| Drawing grid outside the kit's macros | 5 nm | passes | top-r28, `make physical-grid` |
-| Utilization | 52% at the start | top 52.1% at the start and 56.7% routed; partition 53.4% at the start (fail) and 64.0% routed | top-r28 and cscan-r10, `make physical-utilization` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, partition 26 of 30 and 19 of 20 | top-r28, cscan-r10, `signoff` |
-| Coverage, lines and branches | 90% | top 1,477 of 1,477 lines and 677 of 677 branches (one exclusion with its reason), partition 369 of 369 and 173 of 173 | top-r28, cscan-r10, `signoff` |
+| Partition setup, hold and recovery, every mode and corner | slack >= 0 | setup +0.778 ns, hold +0.097 ns, recovery +1.609 ns | cscan-r11, `signoff` |
+| Partition routing, antenna, DRC, LVS, gate-level bench | clean | all pass | cscan-r11, `signoff` |
+| Partition static IR drop, sustained window | 0.4% | VSS 0.027%, VDD_CS 0.026% | cscan-r11, `signoff` |
+| Partition power, sustained window, typical | none | 3.78 mW (estimate) | cscan-r11, `signoff` |
+| Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.177 ns; 58.1 ps at most, none of 1,100 pins over | cscan-r11, `signoff` |
+| Partition electrical | Liberty limits | none over | cscan-r11, `signoff` |
+| Top global route | no overflow | 0 | top-r30 |
+| Top detailed route, antenna, DRC, LVS | clean | all pass | top-r30, `signoff` |
+| Top setup and hold, every mode and corner | slack >= 0 | setup +0.025 ns, hold +0.048 ns | top-r30, `signoff` |
+| Top recovery and removal | slack >= 0 | pass, recovery +0.663 ns, removal +1.371 ns | top-r30, `signoff` |
+| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.519 ns at `scan_out[22]` in `func_cs_on` and `scan_capture` | top-r30, `signoff` |
+| Top electrical | Liberty limits | slew over at 80 pins and load over at 78 at the slow corner, on the store's read-data registers and their selection (open) | top-r30, `signoff` |
+| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.250 ns; 83.2 ps at most, none of 7,165 pins over | top-r30, `signoff` |
+| Top static IR drop, sustained window | 1.2% | VDD 0.615%, VSS 0.613%, VDD_CS 0.013% | top-r30, `signoff` |
+| Top power, sustained window, typical | none | 99.07 mW: macros 37.9, clock 31.2, sequential 19.6, combinational 10.4 (estimate) | top-r30, `signoff` |
+| Crossings | every crossing and asynchronous input with its scheme | pass; the raw `cs_pwr_good` is waived only into the C-scan slice, its own capture flop, the register port's capture stage and three flops that take either value | top-r30, `signoff` |
+| Gate-level bench, both levels | every run passes from random and all-ones starts | 24 of 24 at each level | cscan-r11, top-r30, `signoff` |
+| Flat timing across both levels | slack >= 0 | setup -1.134 ns (scan modes, `rst_n` into the partition's reset pins) and -0.130 ns (functional modes), hold -0.022 ns, 7 misses (open) | top-r30 and cscan-r11, `make physical-flat-timing` |
+| Scan shift, both levels | every chain shifts | 8,265 flops on 24 chains and 1,100 on 4 shift | top-r30 and cscan-r11, `make scan` |
+| Four-state reset | no control output unknown | passes | top-r30 and cscan-r11, `make gatesim` |
+| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r30 and cscan-r11, `make gatesim` |
+| Registers at the retained macros' inputs | none reset asynchronously | none, at both levels | top-r30 and cscan-r11, `make macro-inputs` |
+| Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, on the UPF's controls, none inside the partition | top-r30 and cscan-r11, `make upf-check` |
+| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.769%, VSS 0.766%, VDD_CS 0.049% (estimate) | top-r30 and cscan-r11, `make physical-ir` |
+| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | passes, worst ratio 209.1, 8 gates over 200 | top-r30, `make physical-antenna-strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r30, `make physical-tm2` |
+| Drawing grid outside the kit's macros | 5 nm | passes | top-r30, `make physical-grid` |
+| Utilization | 52% at the start | top 52.1% at the start and 56.8% routed; partition 52.8% at the start and 62.1% routed | top-r30 and cscan-r11, `make physical-utilization` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, partition 26 of 30 and 19 of 20 | top-r30, cscan-r11, `signoff` |
+| Coverage, lines and branches | 90% | top 1,476 of 1,476 lines and 678 of 678 branches (one exclusion with its reason), partition 368 of 368 and 174 of 174 | top-r30, cscan-r11, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 on the workload grid, 64 laws in a 90 degree sector with the apex 224 px above the top centre and radii of 0 to 608 px | 49,361 x 4 / 8 = 24,680 | bench `workload` |
 | Coordinates to pixel, groups without contention | <= 9 cycles | 8 cycles, 9 for the first group of a paired beat | `make latency` |
-| Top cells | 27,000 budgeted, 54,000 ceiling | 39,004 at synthesis | top-r28, `signoff` |
-| Partition cells | 4,000 budgeted, 8,000 ceiling | 4,310 at synthesis | cscan-r10, `signoff` |
+| Top cells | 27,000 budgeted, 54,000 ceiling | 39,004 at synthesis | top-r30, `signoff` |
+| Partition cells | 4,000 budgeted, 8,000 ceiling | 4,299 at synthesis | cscan-r11, `signoff` |
 
 ## What is closed and what is open
 
@@ -177,51 +159,36 @@ Closed: the specification (`doc/spec.rst`), the interface and register map
 (`doc/interface.rst`), the review record (`doc/design_review.rst`), the RTL,
 the reference model and the testbench (thirteen runs, every pixel and C-scan
 entry checked, `doc/verification.rst`), the constraints of every mode, the
-flow of both levels from RTL to GDS, the partition's timing, electrical,
-routing, antenna, DRC, LVS, IR and gate-level checks (cscan-r10), the top's
-hold, clocks, crossings, routing, DRC, LVS, IR, recovery, port budgets,
-coverage and mutants (top-r28), the power intent against the final
-netlists, the pin order (`doc/pin_order.rst`), the integration guide
-(`doc/integration.rst`) and the hand-off views, which `make handoff` built
-in the release folder and whose checks all pass.
+flow of both levels from RTL to GDS, the partition, whose whole run passes
+(cscan-r11), the top's setup, hold, clocks, crossings, routing, antenna,
+DRC, LVS, IR, recovery, port budgets, gate-level bench, coverage and
+mutants (top-r30), the power intent against the final netlists, the pin
+order (`doc/pin_order.rst`), the integration guide (`doc/integration.rst`)
+and the hand-off views, which `make handoff` built in the release folder
+and whose checks all pass.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-* In release 1.4, the partition's clocks: one register, `u_law_end.take_a`,
-  on a leaf buffer 208 um away across the table macro's row, at 274 ps of
-  slew, which also puts the port registers' skew at 0.693 ns (cscan-r10).
-  The head's partition (cscan-r11) passes the clocks check.
-* In release 1.4, the partition's starting utilization, 53.4% against 52%.
-  The head's partition starts at 52.75% (cscan-r11).
-* In release 1.4, one scan net of the top, `net47`, over the antenna ratio
-  at 499.99 against 200, which the route's four antenna rounds left and
-  which the stricter antenna deck also reports. The head's ECO stage
-  repaired it on top-r28's routed database (x14), and no layout of the head
-  has been routed.
-* The top on the head's partition (top-r29), whose global route meets
-  clock nets detoured round the store's macros (see Since release 1.4).
-* The top's gate-level bench in the release run, which stopped on the
-  law-end queue's assertion before the reset. It passes at `a491d5d` on the
-  release's layouts, and the partition's netlist from that commit differs
-  from the release's in 19 cells.
-* The top's setup (-1.859 ns at 89 endpoints), on the store's bank address
-  nets. It follows from the platform's wire figures, which read Metal5 at
-  40% of its extracted capacitance, so the repairs at global route size
-  the long nets' buffers for too small a load (`runs/top-r24.rst`), and in
-  top-r28 from the global route's last slew and load repair, which moved a
-  cell by 219 um (`runs/top-r28.rst`). A sizing pass on fitted figures
-  detoured the write buffer's nets in x9 and x11 (`runs/top-r26.rst`), so
-  it is off. The head's ECO round by sizing took top-r28's routed database
-  to -0.112 ns (x14).
-* The slew and load misses on the store's buses (86 and 99 pins), from the
-  same reading of Metal5. Repaired on the fitted figures they fell to 0 and
-  2 on x12's extracted routes, but three nets into one SRAM's data pins then
-  kept antenna misses (`runs/top-r26.rst`). The ECO stage could not repair
-  them with buffers without an unconverged route (top-r22, and x5 in
-  `runs/top-r24.rst`), and its round by sizing left 81 and 97 on top-r28's
-  routed database (x14).
-* Flat timing across the levels (setup -1.956 ns, hold -0.039 ns), which
-  follows the top's timing.
+* The top's slew and load misses (80 and 78 pins at the slow corner, 86 and
+  99 in release 1.4), on the store's read-data registers and their
+  selection. They follow from the platform's wire figures, which read
+  Metal5 at 40% of its extracted capacitance, so the repairs at global
+  route size the long nets' drivers for too small a load
+  (`runs/top-r24.rst`). Repaired on the fitted figures they fell to 0 and 2
+  on x12's extracted routes, but three nets into one SRAM's data pins then
+  kept antenna misses (`runs/top-r26.rst`), and the ECO round repairs by
+  sizing alone, since with buffers its route did not converge (top-r22).
+* Flat timing across the levels: worst setup -1.134 ns on the scan modes'
+  8 ns bound from `rst_n` through the reset bypass into the partition's
+  reset pins, which neither level's sign-off sees whole (release 1.3's
+  worst was -1.019 ns, on a functional path; release 1.4 read this path at
+  -1.651 ns), -0.130 ns in the functional modes, and hold -0.022 ns.
+* Three markers of the router's own check that the top's ECO stage leaves
+  in the write buffer's gap, which signoff's routing, DRC and LVS do not
+  find (`runs/top-r30.rst`). `scripts/eco/route_marker_nets.tcl`, outside
+  the flow and CI, routes the nets that the markers name with their
+  neighbours; run at the flow of commit `dd00ba2` on a copy of top-r30's
+  ECO database, it left no marker.
 * The surviving mutants, none of which the ports show under the documented
   inputs.
 
