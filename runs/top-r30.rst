@@ -125,3 +125,9 @@ no antenna net, clock slew 83.2 ps at most at typical and port skew
 0.250 ns at the slow corner. Slew is over its limit at 80 pins and load at
 78 at the slow corner, on the store's read-data registers and their
 selection (release 1.4: 86 and 99).
+
+``make physical-clock-report`` on the release's layouts read each of the
+eight trees below the store's read-data gates and their clones with 64
+registers, at most 0.022 ns of skew at the slow corner and no leaf net over
+108 um; in top-r29's tree, 12 level-4 nets of each gate's tree crossed the
+banks.
