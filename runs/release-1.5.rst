@@ -2,15 +2,16 @@ Release 1.5
 ===========
 
 Release 1.5 is one ``make signoff`` from a clean checkout of commit
-``dd00ba2`` with ``HOME`` set to an empty folder, in an empty build folder, at eight
-threads. It built both levels from RTL to GDS, ran ``signoff`` on the
-partition and then on the top, and ran every own check, in 3 hours 57 minutes, beside a CI run of the same
-commit and, at its start, experiments on a copy of the top's placement. It
-ended with exit status 2. The partition is cscan-r11 (``cscan-r11.rst``), built again from the same
+``dd00ba2`` with ``HOME`` set to an empty folder, in an empty build folder,
+at eight threads. It built both levels from RTL to GDS, ran ``signoff`` on
+the partition and then on the top, and ran every own check, in 3 hours 57
+minutes, beside a CI run of the same commit and, at its start, experiments
+on a copy of the top's placement. It ended with exit status 2. The
+partition is cscan-r11 (``cscan-r11.rst``), built again from the same
 files: its final netlist is the same file as the working build's, and its
 extracted parasitics differ only in their date line. The top is top-r30
-(``top-r30.rst``). The RTL is the head's: commit ``dd00ba2`` changed only
-the top's tree step after ``6ee1e6a``, the last RTL change.
+(``top-r30.rst``). The RTL is the head's: no commit after ``6ee1e6a``
+changed ``rtl/``.
 
 Against release 1.4 (top-r28 and cscan-r10) it takes:
 
@@ -42,8 +43,8 @@ excepted endpoints against 6,614. Once the three rows were removed, two
 runs of ``signoff run --record --only`` in the release folder, on the slack,
 constrained and exceptions checks and on the power, placement, size, routing
 and parasitics checks, wrote the top's figures to ``runs/signoff.csv``, and
-a second whole run of the top on the same layout, with the pending rows and
-record of the commit that records this release (``signoff run
+a second whole run of the top on the same layout, with the sign-off rows of
+``signoff/pending`` and the record of the commit that records this release (``signoff run
 signoff/jojoba_dsc.toml --out build/signoff/jojoba_dsc_rerun``), read::
 
     SIGNOFF OPEN jojoba_dsc (not signed off): 29 passed; open: electrical; not applicable: lock, frozen, rebuilt, faults

@@ -57,8 +57,7 @@ repair read, against top-r29's tree::
 
 The worst setup paths of both lie on the store's bank address nets, which
 the repairs at global route take up. The rule went into the flow with the
-clone (commit "Top tree: a clone of a clock gate for its registers in another
-row of macros").
+clone (commit ``dd00ba2``).
 
 Global route
 ------------
