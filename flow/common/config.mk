@@ -66,6 +66,10 @@ export ECO_ROUTE_ITERATIONS ?= 20
 # Rounds of repair and route, and whether the repair may add buffers (else setup is repaired by sizing alone)
 export ECO_ROUNDS ?= 3
 export ECO_BUFFERING ?= 1
+# Setup margin of that repair (ns), and whether a buffer beside the last delay cell at each reset tree's root drives
+# the tree in place of that cell
+export ECO_SETUP_MARGIN ?= 0.05
+export ECO_RESET_ROOT_BUFFER ?= 0
 
 # Estimated wire RC of the routing layers: the platform's, or fitted to a routed top's extraction (layer_rc.tcl)
 export LAYER_RC ?= platform

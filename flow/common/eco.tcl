@@ -142,6 +142,50 @@ proc route_changed {} {
   return $count
 }
 
+# Drive each reset tree from a buffer beside the last of the delay cells at its root
+# The delay cells that hold a reset tree back at its root (flow/common/reset_tree.tcl) are the kit's weakest drivers,
+# and the last of them drives the route to the tree's first buffers. In top-r30 that route was 0.273 pF, which the
+# delay cell drove at 1.717 ns of slew in 1.795 ns, and flat timing read the scan modes' 8 ns bound from rst_n into
+# the partition's reset pins at -1.134 ns. A buffer beside the delay cell drives the route in its place, and the tree
+# keeps its delay cells. The cells are found by the master that the level's RESET_TREE_DELAY names and by the name
+# that reset_tree.tcl gives them.
+proc buffer_reset_roots {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delays $::env(RESET_TREE_DELAY)
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $delays || ![string match reset_tree_*_delay_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set chained 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] in $delays} {
+        set chained 1
+      }
+      lappend loads [sta::find_pin [$iterm getName]]
+    }
+    if {$chained || ![llength $loads]} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name reset_root \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "eco: [$inst getName] drives [llength $loads] loads of [$net getName] through a $cell beside it"
+    incr buffered
+  }
+  return $buffered
+}
+
 # Time the routed wires, extracted
 extract $::env(RESULTS_DIR)/5_route.odb
 set before [timing_figures]
@@ -214,9 +258,12 @@ if {$::env(ECO_REPAIR)} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     puts "eco: round $round, [llength $buffered] pins buffered after repair_design"
+    if {$round == 1 && $::env(ECO_RESET_ROOT_BUFFER)} {
+      puts "eco: [buffer_reset_roots $::env(RESET_TREE_BUFFER)] reset trees driven from a buffer at their root"
+    }
     # Where the level asks for no new buffers, setup is repaired by sizing and pin swaps alone
     set sizing [expr {$::env(ECO_BUFFERING) ? {} : {-skip_buffering -skip_gate_cloning -skip_buffer_removal}}]
-    repair_timing -setup -verbose -repair_tns 100 -setup_margin 0.05 {*}$sizing {*}[pin_swap]
+    repair_timing -setup -verbose -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) {*}$sizing {*}[pin_swap]
     repair_timing -hold -verbose -hold_margin 0.05
 
     # Legalize the new and resized cells around the others, held in place

@@ -159,6 +159,14 @@ export ECO_REPAIR = 1
 export ECO_BUFFERING = 0
 export ECO_ROUNDS = 1
 
+# A buffer at the reset tree's root, and a setup margin that covers flat timing's reading of the lanes' select paths
+# In top-r30 the last delay cell at the root drove 0.273 pF at 1.717 ns of slew, and flat timing read the scan modes'
+# 8 ns bound from rst_n into the partition's reset pins at -1.134 ns, where the top's own timing, on the partition's
+# view, read +0.304 ns. Flat timing read u_imaging.u_lane[1].select_11[0] at -0.130 ns, where the ECO round, at a
+# margin of 0.05 ns, left it at +0.031 ns by sign-off's reading.
+export ECO_RESET_ROOT_BUFFER = 1
+export ECO_SETUP_MARGIN = 0.3
+
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
 # -29.1 ns and hold -8.5 ns before repair, against -8.7 and -2.1 ns for top-r18's tree without them.
