@@ -70,6 +70,10 @@ export ECO_BUFFERING ?= 1
 # the tree in place of that cell
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_RESET_ROOT_BUFFER ?= 0
+# A delay cell to put in front of each scan input pin of a partition (none where empty), and whether the drivers of
+# pins over their slew or capacitance limit are sized up within their cell's family
+export ECO_SCAN_INPUT_DELAY ?=
+export ECO_LIMIT_SIZING ?= 0
 
 # Estimated wire RC of the routing layers: the platform's, or fitted to a routed top's extraction (layer_rc.tcl)
 export LAYER_RC ?= platform

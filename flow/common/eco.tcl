@@ -186,6 +186,76 @@ proc buffer_reset_roots {cell} {
   return $buffered
 }
 
+# Put a delay cell in front of each scan input pin of a partition
+# Flat timing read hold at the partition's scan inputs about 0.1 ns below the top's reading on the partition's view
+# (scan_in[20] into u_cscan/u_samples.sample_data[12] at -0.022 ns, where the top read +0.072 ns at u_cscan/scan_in[0]),
+# and those paths have over 3 ns of setup slack.
+proc delay_partition_scan_inputs {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(PARTITION_MASTERS)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin [$iterm getName]]] -buffer_name scan_input_delay \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr delayed
+    }
+  }
+  return $delayed
+}
+
+# Size up the driver of each net with a pin over its slew or capacitance limit, to the next drive strength of its family
+# Where the level asks for no new buffers, nothing else repairs those limits on the routed database. In release 1.6
+# the top's routed wires left the store's read-data registers (sg13g2_sdfrbpq_1, 0.3 pF limit) driving up to 0.437 pF
+# across the core; their family's next strength takes 0.6 pF. A driver with no larger cell in its family is left as
+# it is.
+proc size_limit_drivers {} {
+  set sized {}
+  foreach violation [limit_violations] {
+    set pin [sta::find_pin [lindex $violation 1]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst getName] in $sized || ![regexp {^(.*)_(\d+)$} $master -> family strength]} {
+      continue
+    }
+    set larger {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[regexp {^(.*)_(\d+)$} [$candidate getName] -> other_family other] && $other_family eq $family
+          && $other > $strength && ($larger eq {} || $other < [lindex $larger 0])} {
+          set larger [list $other [$candidate getName]]
+        }
+      }
+    }
+    if {$larger eq {}} {
+      continue
+    }
+    set cell [sta::find_liberty_cell [lindex $larger 1]]
+    set sta_inst [[sta::find_pin [$driver getName]] instance]
+    if {$cell eq "NULL" || ![sta::equiv_cell_ports [$sta_inst liberty_cell] $cell]} {
+      continue
+    }
+    sta::replace_cell_cmd $sta_inst $cell
+    lappend sized [$inst getName]
+  }
+  return [llength $sized]
+}
+
 # Time the routed wires, extracted
 extract $::env(RESULTS_DIR)/5_route.odb
 set before [timing_figures]
@@ -260,6 +330,12 @@ if {$::env(ECO_REPAIR)} {
     puts "eco: round $round, [llength $buffered] pins buffered after repair_design"
     if {$round == 1 && $::env(ECO_RESET_ROOT_BUFFER)} {
       puts "eco: [buffer_reset_roots $::env(RESET_TREE_BUFFER)] reset trees driven from a buffer at their root"
+    }
+    if {$round == 1 && $::env(ECO_SCAN_INPUT_DELAY) ne ""} {
+      puts "eco: [delay_partition_scan_inputs $::env(ECO_SCAN_INPUT_DELAY)] partition scan inputs behind a delay cell"
+    }
+    if {$::env(ECO_LIMIT_SIZING)} {
+      puts "eco: round $round, [size_limit_drivers] drivers of pins over their slew or capacitance limit sized up"
     }
     # Where the level asks for no new buffers, setup is repaired by sizing and pin swaps alone
     set sizing [expr {$::env(ECO_BUFFERING) ? {} : {-skip_buffering -skip_gate_cloning -skip_buffer_removal}}]

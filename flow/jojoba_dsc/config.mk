@@ -148,16 +148,18 @@ export ECO_WIRE_LENGTH_REPAIR = 0
 # minutes each, while the violations fell from 86 to 78. The router counts its iterations from 0.
 export ECO_ROUTE_ITERATIONS = 5
 
-# One round of repair on the routed database, by sizing alone, with its antenna rounds
+# Up to two rounds of repair on the routed database, by sizing alone, each with its antenna rounds
 # With buffers the ECO route of top-r22 did not converge round the store's read bus (300 violations after the
 # neighbours of its markers were routed again). On top-r28's routed database a sizing round on the extracted wires
 # resized 37 cells and put 2 hold buffers in, its route ended clean after five iterations, one antenna round put 6
 # diodes in, and the extracted setup went from -1.859 ns to -0.112 ns with no antenna net left (x14 in
 # runs/top-r29.rst). The same round with 7 pin swaps as well left 5 shorts on Metal2 beside the write buffer's
-# registers through two routes of the markers' neighbours (x13).
+# registers through two routes of the markers' neighbours (x13). On release 1.6's routed database the first round
+# left setup at -0.030 ns on its extracted routes, and a second round, sizing again on them, at +0.186 ns (x21 in
+# runs/top-r31.rst).
 export ECO_REPAIR = 1
 export ECO_BUFFERING = 0
-export ECO_ROUNDS = 1
+export ECO_ROUNDS = 2
 
 # A buffer at the reset tree's root, and a setup margin that covers flat timing's reading of the lanes' select paths
 # In top-r30 the last delay cell at the root drove 0.273 pF at 1.717 ns of slew, and flat timing read the scan modes'
@@ -166,6 +168,18 @@ export ECO_ROUNDS = 1
 # margin of 0.05 ns, left it at +0.031 ns by sign-off's reading.
 export ECO_RESET_ROOT_BUFFER = 1
 export ECO_SETUP_MARGIN = 0.3
+
+# A delay cell in front of each of the partition's scan inputs
+# Flat timing of release 1.6 read hold at -0.028 ns from scan_in[20] into u_cscan/u_samples.sample_data[12]'s scan
+# input, where the top's timing on the partition's view read about +0.07 ns, and those paths have over 3 ns of setup
+# slack. With the cells, on a copy of release 1.6's routed database, flat timing read hold through the partition's
+# pins at +0.053 ns (x21 in runs/top-r31.rst).
+export ECO_SCAN_INPUT_DELAY = sg13g2_dlygate4sd3_1
+
+# Drivers of pins over their slew or capacitance limit sized up within their family
+# Release 1.6's top left load over its limit at 79 pins at the slow corner, at the store's read-data registers
+# (sg13g2_sdfrbpq_1, 0.3 pF limit), which drive up to 0.437 pF across the core on the routed wires.
+export ECO_LIMIT_SIZING = 1
 
 # No clones of clock buffers
 # With 21 clones beyond macros and 80 far-leaf clones on that tree, the first global route of top-r20 read setup
