@@ -285,7 +285,13 @@ if {$::env(ECO_REPAIR)} {
 
     # Time the changed nets on their Steiner trees and the others on their extracted wires
     # Global routes read back from a routed database can miss pins of a net (RSZ-0074), so they are not timed.
+    # The sizing of limit drivers changes cells outside the resizer, on the extracted wires of the round before, so it
+    # comes before the parasitics are estimated and read: after it, in the round that found 4 such drivers, the
+    # resizer stopped on an inconsistent parasitics state (EST-0104).
     global_route -start_incremental
+    if {$::env(ECO_LIMIT_SIZING)} {
+      puts "eco: round $round, [size_limit_drivers] drivers of pins over their slew or capacitance limit sized up"
+    }
     estimate_parasitics -placement
     read_extracted
     set wire_length [expr {$::env(ECO_WIRE_LENGTH_REPAIR) ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
@@ -333,9 +339,6 @@ if {$::env(ECO_REPAIR)} {
     }
     if {$round == 1 && $::env(ECO_SCAN_INPUT_DELAY) ne ""} {
       puts "eco: [delay_partition_scan_inputs $::env(ECO_SCAN_INPUT_DELAY)] partition scan inputs behind a delay cell"
-    }
-    if {$::env(ECO_LIMIT_SIZING)} {
-      puts "eco: round $round, [size_limit_drivers] drivers of pins over their slew or capacitance limit sized up"
     }
     # Where the level asks for no new buffers, setup is repaired by sizing and pin swaps alone
     set sizing [expr {$::env(ECO_BUFFERING) ? {} : {-skip_buffering -skip_gate_cloning -skip_buffer_removal}}]
