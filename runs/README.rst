@@ -105,7 +105,9 @@ top-r30's routed database with a buffer at each reset tree's root and a
 setup margin of 0.3 ns in its ECO stage. Its flow-constraint figures were
 not kept; sign-off read setup +0.015 ns and hold +0.047 ns, and the ECO's
 route left 1 marker. The experiments x20 and x21 on a copy of top-r30's
-routed database are in ``top-r31.rst``.
+routed database are in ``top-r31.rst``. top-r32 is the top of release 1.7
+(``top-r32.rst``): the same routed database, with a second ECO round,
+delayed scan inputs and sized limit drivers; x22 is beside it.
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its

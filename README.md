@@ -23,13 +23,15 @@ flat timing across the levels fails (worst setup -0.140 ns, hold
 utilization among them. Every open item is listed with its figure and
 cause in `signoff/pending`.
 
-The head's flow (commit `4c881d9`) adds three changes to the top's ECO
-stage that no finished layout has been made with yet: a second round of
-repair, a delay cell in front of each of the partition's scan inputs, and
-the drivers of pins over their slew or load limit sized up within their
-cell's family. On a copy of release 1.5's routed database the first two
-took flat timing to a pass (x21 in `runs/top-r31.rst`); the third was run
-on a small netlist only.
+The head's flow (commits `4c881d9` and `f760589`) adds three changes to the
+top's ECO stage that no finished layout has been made with yet: a second
+round of repair, a delay cell in front of each of the partition's scan
+inputs, and the drivers of pins over their slew or load limit sized up
+within their cell's family. On a copy of release 1.5's routed database the
+first two took flat timing to a pass (x21 in `runs/top-r31.rst`). With the
+third, the first round of a release run left 35 slew and 4 load misses on
+its extracted routes, and its second round stopped on an inconsistent
+parasitics state, which `f760589` mends (`runs/top-r32.rst`).
 
 Against release 1.5 (commit `dd00ba2`, top-r30), release 1.6 changes the
 top's ECO stage alone (commit `dcfa40e`):
