@@ -61,3 +61,41 @@ x22 ran the ECO stage of ``f3b966f`` with ``ECO_LIMIT_SIZING = 0`` on a copy of
 the release's routed database at seven threads, beside the release; its
 first round read as x21's (setup -0.030 ns, 80 slew and 79 load misses).
 It was stopped in its second round when the release stopped.
+
+The ECO stage of f760589
+------------------------
+
+The ECO stage was then run again in the release folder, on the checkout
+moved to ``f760589``, at twelve threads (``make
+build/jojoba_dsc/final.gds``; the partition's ECO stage, rebuilt at eight
+threads by ``make route-cscan``, gave the same netlist, abstract and clock
+latency as cscan-r11)::
+
+    eco: round 1, 1 routing violations, 0 antenna nets, setup WNS -0.030 ns (slow), hold WNS 0.158 ns (slow) 0.046 ns (fast), 35 slew and 4 capacitance misses
+    eco: round 2, 4 drivers of pins over their slew or capacitance limit sized up
+    eco: before setup WNS -0.433 ns (slow), hold WNS 0.023 ns (slow) -0.005 ns (fast), 79 slew and 79 capacitance misses; after 2 rounds setup WNS 0.284 ns (slow), hold WNS 0.172 ns (slow) 0.052 ns (fast), 35 slew and 0 capacitance misses; 1 routing violations, 0 antenna nets
+
+The first round sized 82 drivers and resized 18 cells for setup and put in
+22 hold buffers; the second round resized 11 cells and put in 2 hold
+buffers. Both rounds' routes ended with one marker of the router's own
+check.
+
+Flat timing of top-r32 with cscan-r11 (``make physical-flat-timing``)::
+
+    func_cs_on    slow        0.134       0.000      0.097       0.000
+    func_cs_on    fast        2.547       0.000      0.004       0.000
+    func_cs_off   slow        0.130       0.000      0.097       0.000
+    func_cs_off   fast        2.546       0.000      0.004       0.000
+    scan_shift    slow        0.084       0.000      0.097       0.000
+    scan_shift    fast        4.862       0.000      0.004       0.000
+    scan_capture  slow        0.084       0.000      0.097       0.000
+    scan_capture  fast        2.547       0.000      0.004       0.000
+    FLAT TIMING PASS: worst setup 0.084 ns (scan_shift, slow), worst hold 0.004 ns (func_cs_on, fast)
+
+The worst setup is the scan modes' bound from ``rst_n`` into
+``u_cscan/u_lines.captured[32]``'s reset pin, and the functional modes'
+worst is +0.130 ns (``m_cs_tready`` to ``u_csout.entry_data_clock_gate_2``).
+The worst hold, +0.004 ns, is inside the top
+(``u_imaging.u_skid.slot[2][47]`` to
+``u_imaging.u_issue.coord_sample_fraction[14]``); through the partition's
+pins hold reads +0.052 ns.

@@ -28,10 +28,13 @@ top's ECO stage that no finished layout has been made with yet: a second
 round of repair, a delay cell in front of each of the partition's scan
 inputs, and the drivers of pins over their slew or load limit sized up
 within their cell's family. On a copy of release 1.5's routed database the
-first two took flat timing to a pass (x21 in `runs/top-r31.rst`). With the
-third, the first round of a release run left 35 slew and 4 load misses on
-its extracted routes, and its second round stopped on an inconsistent
-parasitics state, which `f760589` mends (`runs/top-r32.rst`).
+first two took flat timing to a pass (x21 in `runs/top-r31.rst`). A layout
+of the head's flow, top-r32, has reached GDS in a release run: its ECO
+stage left setup at +0.284 ns, hold at +0.052 ns, 35 pins over their slew
+limit and none over their load limit on the flow's extraction, and
+`make physical-flat-timing` passes on it (+0.084 ns setup, +0.004 ns
+hold). Its `signoff` run has not ended, so top-r31 stays the delivered top
+(`runs/top-r32.rst`).
 
 Against release 1.5 (commit `dd00ba2`, top-r30), release 1.6 changes the
 top's ECO stage alone (commit `dcfa40e`):
