@@ -305,7 +305,7 @@ run or test that checks it.
        1.2%.
      - The ``power`` and ``ir`` checks of ``signoff``, and ``make
        physical-ir`` at 1.25 times that power (``doc/power.rst``). In
-       release 1.6 the top draws 99.07 mW over the window and drops 0.769%
+       release 1.7 the top draws 99.08 mW over the window and drops 0.769%
        on VDD at 1.25 times that power.
    * - CR-02
      - The top's worst setup paths in top-r18 were bare wires.
@@ -322,11 +322,11 @@ run or test that checks it.
        are repaired once more after the last hold repair, which had put its
        buffers at the driver.
      - The ``slack`` and ``electrical`` checks of ``signoff`` at the top.
-       In top-r31 (release 1.6) the ECO round by sizing alone took the
-       extracted setup from -0.433 ns to +0.015 ns, and ``slack`` passes;
-       ``electrical`` stays open with 79 pins over their slew limit and 79
-       over their load limit at the slow corner, on the store's read-data
-       registers and their selection (``signoff/pending``). Repaired on the
+       In top-r32 (release 1.7) two ECO rounds by sizing alone took the
+       extracted setup from -0.433 ns to +0.284 ns, and ``slack`` passes;
+       ``electrical`` stays open with 35 pins over their slew limit and 1
+       over its load limit at the slow corner, on the store's read-data
+       selection and one read-data register (``signoff/pending``). Repaired on the
        fitted wire figures, the loads fell to 2 pins over on x12's extracted
        routes, which left three antenna misses at one SRAM's pins
        (``runs/top-r26.rst``).
@@ -386,8 +386,8 @@ run or test that checks it.
        44 ps, and 3 pins on a 1,031 um net of the register tree stayed open
        at up to 203 ps. In top-r27 (release 1.3) the port skew was 0.224 ns
        and no clock pin read over 79.7 ps, in top-r28 (release 1.4) the port
-       skew was 0.301 ns and no clock pin read over 87.2 ps, and in top-r31
-       (release 1.6) the port skew is 0.245 ns and no clock pin reads over
+       skew was 0.301 ns and no clock pin read over 87.2 ps, and in top-r32
+       (release 1.7) the port skew is 0.251 ns and no clock pin reads over
        83.2 ps.
    * - CR-05
      - Recovery missed by 0.325 ns in the partition (cscan-r6) and 0.462 ns
@@ -399,13 +399,15 @@ run or test that checks it.
        net by its recovery and removal checks (specification, floorplan
        section). At the top the ECO stage puts a buffer beside the last
        delay cell to drive the route to the tree's first buffers, which the
-       delay cell had driven at 1.7 ns of slew (top-r31).
+       delay cell had driven at 1.7 ns of slew (from top-r31). In the
+       partition the global route's repairs leave no delay cell at the
+       root (top-r32).
      - Recovery and removal in ``signoff``. Recovery passes in cscan-r8 and
-       at the top from top-r22 on; in top-r31 recovery is +1.873 ns and
-       removal +1.111 ns. ``make physical-flat-timing`` times the scan
+       at the top from top-r22 on; in top-r32 recovery is +1.896 ns and
+       removal +1.113 ns. ``make physical-flat-timing`` times the scan
        modes' 8 ns bound from ``rst_n`` through both levels' trees, which
        neither level's sign-off times whole: -1.134 ns in release 1.5,
-       +0.083 ns in release 1.6.
+       +0.083 ns in release 1.6 and +0.084 ns in release 1.7.
    * - CR-06
      - 1,420 SRAM BIST pins hung on one tie net (top-r18), and
        ``u_stream.cso_tdata`` drove 418 fF at 3.38 ns of slew in the
@@ -464,7 +466,7 @@ run or test that checks it.
        gates at 502.4 on one scan net that the route's antenna rounds left.
        From release 1.5 the top puts an antenna cell beside each load that an
        input port's net reaches from over 500 um, and the deck passes its GDS
-       (top-r30 and top-r31, worst 209.1).
+       (top-r30 to top-r32, worst 209.1).
    * - CR-12
      - ``scan_out[23]`` missed its at-speed output budget in
        ``scan_capture`` by 0.124 ns (top-r18).
@@ -479,5 +481,5 @@ run or test that checks it.
        ``scan_out[23]`` in top-r23, where every output meets its budget. In
        top-r24 the least output margin was +0.367 ns at ``scan_out[22]`` in
        ``scan_capture``, in top-r27 +1.255 ns at ``scan_out[21]``, in top-r28
-       +0.778 ns at ``scan_out[23]``, and in top-r31 it is +0.518 ns at
+       +0.778 ns at ``scan_out[23]``, and in top-r32 it is +0.507 ns at
        ``scan_out[22]``.

@@ -129,8 +129,8 @@ streams leave on the east edge below the notch. ``clk`` and ``rst_n`` enter
 on the edge that faces the DDR2 controller in the notch, where the clock
 trunk starts.
 
-The pin order document is read from the layout of top-r31, the top of
-release 1.6.
+The pin order document is read from the layout of top-r32, the top of
+release 1.7.
 
 Power
 -----
@@ -142,7 +142,7 @@ Every supply enters through TopMetal2 pins on the die edge. The block has no
 supply ring. Connect your chip grid to every tap.
 
 ======== ============ ======= ===================================================================
-Supply   Edge         Taps    Place, um (layout of top-r31)
+Supply   Edge         Taps    Place, um (layout of top-r32)
 ======== ============ ======= ===================================================================
 VDD      south        3       10 um wide, 20 um high pads centred at x 330, 990 and 1,590
 VDD      west         2       20 um high, centred at y 683 and 1,403
@@ -161,7 +161,7 @@ partition, and no supply enters from the east or the north.
 
 Each south VDD and VSS pad is as tall as the grid's TopMetal1 to TopMetal2
 via under it, whose lowest shape sits on the die edge, so no supply metal
-lies outside the outline (``make views-check-top`` on top-r31). Release 1.0
+lies outside the outline (``make views-check-top`` on top-r32). Release 1.0
 (top-r23) had 10 um pads whose vias reached 5 um below the die.
 
 Grid
@@ -433,7 +433,7 @@ sized one up, and the clock gates are
 flops of one clock and one power domain, 500 at most.
 
 =============== =========== ======== ========================================
-Chains          Clock       Domain   Flops each (top-r31 and cscan-r11)
+Chains          Clock       Domain   Flops each (top-r32 and cscan-r11)
 =============== =========== ======== ========================================
 0               ring_clk    VDD      227
 1 to 18         clk         VDD      366
@@ -522,8 +522,8 @@ Measured results
 
 .. note::
 
-   The figures are those of release 1.6 (``runs/release-1.6.rst``), whose
-   layouts are top-r31 and cscan-r11.
+   The figures are those of release 1.7 (``runs/release-1.7.rst``), whose
+   layouts are top-r32 and cscan-r11, except where a row names top-r30.
 
 Figures marked as estimates rest on power at the typical corner alone, the
 SRAMs' power included. Power and IR drop are taken over the sustained window
@@ -540,28 +540,29 @@ describes.
      - Run
    * - top setup, every mode, slow corner
      - slack >= 0
-     - +0.015 ns
-     - top-r31, ``signoff``
+     - +0.284 ns
+     - top-r32, ``signoff``
    * - top hold, every corner
      - slack >= 0
-     - +0.047 ns at the fast corner
-     - top-r31, ``signoff``
+     - +0.052 ns at the fast corner
+     - top-r32, ``signoff``
    * - top recovery and removal
      - slack >= 0
-     - pass, recovery +1.873 ns, removal +1.111 ns
-     - top-r31, ``signoff``
+     - pass, recovery +1.896 ns, removal +1.113 ns
+     - top-r32, ``signoff``
    * - top port budgets and port skew
      - budgets met, skew 0.5 ns at most
-     - pass, skew 0.245 ns
-     - top-r31, ``signoff``
+     - pass, skew 0.251 ns
+     - top-r32, ``signoff``
    * - top clock slew, typical corner
      - 150 ps at most
      - pass, 83.2 ps at most over 7,165 clock pins
-     - top-r31, ``signoff``
+     - top-r32, ``signoff``
    * - top slew and load
      - Liberty limits
-     - 79 pins over in slew and 79 in load at the slow corner, open
-     - top-r31, ``signoff``
+     - 35 pins over in slew and 1 in load at the slow corner, none at
+       typical and fast, open
+     - top-r32, ``signoff``
    * - partition setup (slow), hold (fast) and recovery
      - slack >= 0
      - +0.778 ns, +0.097 ns and +1.609 ns
@@ -576,57 +577,56 @@ describes.
      - cscan-r11, ``signoff``
    * - flat timing across both levels
      - slack >= 0
-     - setup -0.140 ns (functional modes), +0.083 ns on the scan modes'
-       bound from ``rst_n`` into the partition's reset pins, hold -0.028 ns,
-       open
-     - top-r31 and cscan-r11
+     - pass, setup +0.084 ns (the scan modes' bound from ``rst_n`` into the
+       partition's reset pins) and +0.130 ns in the functional modes, hold
+       +0.004 ns
+     - top-r32 and cscan-r11, ``make physical-flat-timing``
    * - DRC, LVS, antenna, routing
      - clean
      - pass at both levels
-     - top-r31 and cscan-r11, ``signoff``
+     - top-r32 and cscan-r11, ``signoff``
    * - stricter antenna deck on the top's GDS
      - Ant.b ratio 220 at most
      - pass, worst ratio 209.1
-     - top-r31, ``make physical-antenna-strict``
+     - top-r32, ``make physical-antenna-strict``
    * - static IR drop across both levels at 1.25 times the sustained power
        (estimate)
      - 2%
      - VDD 0.769%, VDD_CS 0.049%, VSS 0.766%
-     - top-r31 and cscan-r11, ``make physical-ir``
+     - top-r32 and cscan-r11, ``make physical-ir``
    * - top static IR drop at the sustained power (estimate)
      - 1.2%
      - VDD 0.615%, VSS 0.613%, VDD_CS 0.013%
-     - top-r31, ``signoff``
+     - top-r32, ``signoff``
    * - partition static IR drop at the sustained power (estimate)
      - 0.4%
      - VDD_CS 0.026%, VSS 0.027%
      - cscan-r11, ``signoff``
    * - power over the sustained window, typical corner (estimate)
      - none
-     - top 99.07 mW with the partition's 3.78 mW, of which macros 37.9 mW
-       and the clock network 31.2 mW
-     - top-r31 and cscan-r11, ``signoff``
+     - top 99.08 mW with the partition's 3.78 mW
+     - top-r32 and cscan-r11, ``signoff``
    * - mean clock insertion delay at the registers, slow corner
      - none
      - top 3.282 ns, partition 1.415 ns (1.207 ns in the
        partition's timing view)
-     - top-r31, cscan-r11
+     - top-r30, cscan-r11
    * - cells at synthesis
      - 54,000 at most
      - 39,004, partition 4,299
-     - top-r31 and cscan-r11
+     - top-r32 and cscan-r11
    * - scan shift
      - every chain shifts
      - 8,265 flops on 24 chains
-     - top-r31 and cscan-r11
+     - top-r32 and cscan-r11
    * - domain-off simulation
      - no unknown, resumes after reload
      - pass, lines again after power loss and reload
-     - top-r31 and cscan-r11
+     - top-r32 and cscan-r11
    * - power intent, clamps before any always-on load
      - every partition output
      - 152 of 152
-     - top-r31 and cscan-r11, ``make upf-check``
+     - top-r32 and cscan-r11, ``make upf-check``
    * - image throughput at the eight-lane rate, on the workload grid (64 laws
        in a 90 degree sector, apex 224 px above the top centre, radii of 0 to
        608 px)

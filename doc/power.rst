@@ -3,10 +3,12 @@ jojoba-dsc power and IR drop
 
 The block draws its largest current in the sustained workload, with the C-scan
 domain on and every lane busy. Power and static IR drop are therefore measured
-over that part of the testbench's ``workload`` run alone. Release 1.6
-(top-r31 and cscan-r11) reads 99.07 mW over the window, with 37.9 mW in the
-macros and 31.2 mW in the clock network, and IR drops of 0.769% on VDD and
-0.766% on VSS at 1.25 times that power (``runs/release-1.6.rst``). Every
+over that part of the testbench's ``workload`` run alone. Release 1.7
+(top-r32 and cscan-r11) reads 99.08 mW over the window, and IR drops of
+0.769% on VDD and 0.766% on VSS at 1.25 times that power
+(``runs/release-1.7.rst``); release 1.6 (top-r31), on the same routed
+database, read 99.07 mW, with 37.9 mW in the macros and 31.2 mW in the
+clock network (``runs/release-1.6.rst``). Every
 other figure on this page was taken on the layouts of top-r18 and cscan-r6,
 at the typical corner
 (1.20 V, 25 C) in the mode ``func_cs_on``. The activity was simulated without

@@ -159,8 +159,8 @@ Runs
      -
 
 The signoff command takes twelve runs at most, so ``short_laws`` and
-``waiting_sector`` run in one simulation. The bench check of release 1.6's
-top run gives 18.1 s of simulation for all thirteen on the RTL (its figure
+``waiting_sector`` run in one simulation. The bench check of release 1.7's
+top run gives 16.1 s of simulation for all thirteen on the RTL (its figure
 ``rtl_simulation_s``).
 The ``coverage`` check of ``signoff`` measures line and branch coverage over
 them at both levels. One branch is excluded, with its reason, in

@@ -64,6 +64,7 @@ top-r28      4       sign-off run        -0.566    -1.46      +0.004    0       
 top-r29      4       global route        \-        \-         \-        \-        \-     \-          \-
 top-r30      4       sign-off run        +0.302    0.00       +0.060    0         0      \-          \-
 top-r31      4       sign-off run        \-        \-         \-        0         1      \-          \-
+top-r32      4       sign-off run        +0.284    0.00       +0.052    0         1      \-          \-
 ============ ======= =================== ========= ========== ========= ========= ====== =========== ======
 
 From top-r22 on, WNS, TNS and hold are the last global route's, after its
@@ -106,8 +107,10 @@ setup margin of 0.3 ns in its ECO stage. Its flow-constraint figures were
 not kept; sign-off read setup +0.015 ns and hold +0.047 ns, and the ECO's
 route left 1 marker. The experiments x20 and x21 on a copy of top-r30's
 routed database are in ``top-r31.rst``. top-r32 is the top of release 1.7
-(``top-r32.rst``): the same routed database, with a second ECO round,
-delayed scan inputs and sized limit drivers; x22 is beside it.
+(``release-1.7.rst``, ``top-r32.rst``): the same routed database, with a
+second ECO round, delayed scan inputs and sized limit drivers; sign-off read
+setup +0.284 ns and hold +0.052 ns, and the ECO's route left 1 marker. x22,
+the same stage without the sizing of limit drivers, is beside it.
 
 ``top-r16`` is the first full pass (``top-r16.rst``): its WNS, TNS and hold
 are the flow constraints on the extracted routes, not placed figures, and its
@@ -125,9 +128,9 @@ builds, which ``top-r15`` shortens.
 The pictures ``jojoba_dsc_placed.png`` (cell density in 20 um bins),
 ``jojoba_dsc_congestion.png`` (horizontal use from 50% of capacity, with the
 router's markers where a cell of the routing grid overflows) and
-``jojoba_dsc_routed.png`` are of ``top-r31``. The IR maps ``ir_VDD.png``,
-``ir_VDD_CS.png`` and ``ir_VSS.png`` are of release 1.6's layouts
-(``top-r31`` and ``cscan-r11``) at 1.25 times the sustained workload's power.
+``jojoba_dsc_routed.png`` are of ``top-r32``. The IR maps ``ir_VDD.png``,
+``ir_VDD_CS.png`` and ``ir_VSS.png`` are of release 1.7's layouts
+(``top-r32`` and ``cscan-r11``) at 1.25 times the sustained workload's power.
 
 Partition runs
 --------------
@@ -154,8 +157,9 @@ cscan-r10  sign-off run     +0.367    0.00      +0.042    0      \-          \- 
 cscan-r11  sign-off run     +0.772    0.00      +0.090    0      290,559     62%     ``cscan-r11.rst``
 ========== ================ ========= ========= ========= ====== =========== ======= =========================
 
-cscan-r11 went to sign-off in releases 1.5 and 1.6, each time built again
-from the clean checkout with the same final netlist (``release-1.5.rst``,
-``release-1.6.rst``), and its whole run passed. ``cscan_placed.png`` and ``cscan_routed.png`` are of
+cscan-r11 went to sign-off in releases 1.5, 1.6 and 1.7, each time built
+again from the clean checkout with the same final netlist
+(``release-1.5.rst``, ``release-1.6.rst``, ``release-1.7.rst``), and its
+whole run passed. ``cscan_placed.png`` and ``cscan_routed.png`` are of
 ``cscan-r11``, the routed one with signal wires and without the power grid
 and fill.

@@ -22,14 +22,14 @@ jojoba_dsc,bench_sustained_to_ns,3.94492e+06
 jojoba_dsc,cell_area_um2,920913
 jojoba_dsc,core_area_um2,5.96303e+06
 jojoba_dsc,die_area_um2,6.18135e+06
-jojoba_dsc,excepted_endpoints,6650
+jojoba_dsc,excepted_endpoints,6656
 jojoba_dsc,exceptions,16
-jojoba_dsc,hold_slack_ns,0.048257
+jojoba_dsc,hold_slack_ns,0.052336
 jojoba_dsc,image_cycles_at_8_lanes,24680.5
 jojoba_dsc,max_delays_ns,8
 jojoba_dsc,period_ns,8.695
 jojoba_dsc,power_mw,99.07
-jojoba_dsc,setup_slack_ns,0.02524
+jojoba_dsc,setup_slack_ns,0.284081
 jojoba_dsc,synth_cells,39004
-jojoba_dsc,timed_endpoints,66273
+jojoba_dsc,timed_endpoints,66276
 jojoba_dsc,wire_length_um,4.53457e+06

@@ -99,3 +99,22 @@ The worst hold, +0.004 ns, is inside the top
 (``u_imaging.u_skid.slot[2][47]`` to
 ``u_imaging.u_issue.coord_sample_fraction[14]``); through the partition's
 pins hold reads +0.052 ns.
+
+Sign-off
+--------
+
+The top's first whole run failed ``record`` alone beside the open
+``electrical``, on the setup slack (+0.284 ns against the recorded
++0.025 ns) and the excepted endpoints (6,656 against 6,650); after the
+record run, the second whole run read::
+
+    SIGNOFF OPEN jojoba_dsc (not signed off): 29 passed; open: electrical; not applicable: lock, frozen, rebuilt, faults
+
+Setup +0.284 ns at the slow corner (``u_imaging.u_window.window_tag[67]`` to
+``u_imaging.u_lane[0].select_11[1]``), hold +0.052 ns at the fast corner,
+recovery +1.896 ns, removal +1.113 ns, least output margin +0.507 ns at
+``scan_out[22]``, port skew 0.251 ns and clock slew 83.2 ps at most. Slew
+is over its limit at 35 pins and load at 1 at the slow corner, none at
+typical and fast (top-r31: 79 and 79 at the slow corner, 44 and 16 load
+pins at typical and fast). Power over the sustained window is 99.08 mW, and
+IR drop 0.615% on VDD.

@@ -8,46 +8,43 @@ into one C-scan line per encoder step. It runs at 115 MHz in IHP SG13G2 with 13
 single-port SRAM macros, in two levels: `jojoba_dsc` (top, always-on VDD) and
 `cscan` (a hardened partition on the switched VDD_CS).
 
-![Routed top, run top-r31](runs/jojoba_dsc_routed.png)
+![Routed top, run top-r32](runs/jojoba_dsc_routed.png)
 
-This is release 1.6, made by one `make signoff` from a clean checkout of
-commit `dcfa40e` (`runs/release-1.6.rst`), whose RTL is the head's. The
-partition (cscan-r11) is signed off: its run ends `SIGNOFF PASS`. The top
-(top-r31) is not: its whole run ends `SIGNOFF OPEN` on one item, slew and
-load over their limits at 79 and 79 pins on the store's read-data registers
-and their selection. Setup (+0.015 ns), hold (+0.047 ns), recovery, clocks,
-routing, antenna, DRC, LVS, IR drop, power, crossings, the gate-level bench
-(24 of 24 runs), coverage and mutants pass at the top. Of the own checks,
-flat timing across the levels fails (worst setup -0.140 ns, hold
--0.028 ns), and every other passes, the stricter antenna deck and
-utilization among them. Every open item is listed with its figure and
-cause in `signoff/pending`.
+This is release 1.7, the layout of the flow of commit `f760589`, built in
+one release folder from a clean checkout (`runs/release-1.7.rst`, which
+gives how the build was resumed after a stop in the top's ECO stage); its
+RTL is the head's. The partition (cscan-r11) is signed off: its run ends
+`SIGNOFF PASS`. The top (top-r32) is not: its whole run ends `SIGNOFF
+OPEN` on one item, slew and load over their limits at 35 and 1 pins at the
+slow corner, on the store's read-data selection and one read-data
+register. Setup (+0.284 ns), hold (+0.052 ns), recovery, clocks, routing,
+antenna, DRC, LVS, IR drop, power, crossings, the gate-level bench (24 of
+24 runs), coverage and mutants pass at the top. Flat timing across the
+levels passes (+0.084 ns setup, +0.004 ns hold), and so does every other
+own check, the stricter antenna deck and utilization among them. Every
+open item is listed with its figure and cause in `signoff/pending`.
 
-The head's flow (commits `4c881d9` and `f760589`) adds three changes to the
-top's ECO stage that no finished layout has been made with yet: a second
-round of repair, a delay cell in front of each of the partition's scan
-inputs, and the drivers of pins over their slew or load limit sized up
-within their cell's family. On a copy of release 1.5's routed database the
-first two took flat timing to a pass (x21 in `runs/top-r31.rst`). A layout
-of the head's flow, top-r32, has reached GDS in a release run: its ECO
-stage left setup at +0.284 ns, hold at +0.052 ns, 35 pins over their slew
-limit and none over their load limit on the flow's extraction, and
-`make physical-flat-timing` passes on it (+0.084 ns setup, +0.004 ns
-hold). Its `signoff` run has not ended, so top-r31 stays the delivered top
-(`runs/top-r32.rst`).
+Against release 1.6 (commit `dcfa40e`, top-r31), release 1.7 changes the
+top's ECO stage alone (commits `4c881d9` and `f760589`):
 
-Against release 1.5 (commit `dd00ba2`, top-r30), release 1.6 changes the
-top's ECO stage alone (commit `dcfa40e`):
+* A second round of repair sizes again on the extracted routes of the
+  first. The top's setup went from +0.015 ns to +0.284 ns at sign-off, and
+  flat timing's functional modes from -0.140 ns to +0.130 ns.
+* A `sg13g2_dlygate4sd3_1` stands in front of each of the partition's four
+  scan inputs, whose paths have over 3 ns of setup slack. Flat timing's
+  hold went from -0.028 ns at `scan_in[20]` to +0.052 ns through the
+  partition's pins.
+* Each round first sizes the driver of every pin over its slew or load
+  limit to the next drive strength of its family, before the round's
+  parasitics are read. The store's read-data registers go to
+  `sg13g2_sdfrbpq_2`, whose load limit is 0.6 pF, and the pins over their
+  limits at the slow corner went from 79 slew and 79 load to 35 and 1.
 
-* A `sg13g2_buf_8` beside the last delay cell at the root of each reset
-  tree drives the route to the tree's first buffers in that cell's place.
-  In top-r30 the delay cell drove 0.273 pF at 1.717 ns of slew, and flat
-  timing read the scan modes' 8 ns bound from `rst_n` through the reset
-  bypass into the partition's reset pins at -1.134 ns; it now reads
-  +0.083 ns, and the top's recovery went from +0.663 ns to +1.873 ns.
-* The repair by sizing aims at a setup margin of 0.3 ns in place of
-  0.05 ns.
-
+Release 1.6 (`runs/release-1.6.rst`, commit `dcfa40e`) put a buffer beside
+the last delay cell at each of the top's reset tree roots, which took flat
+timing's scan-mode reset bound from -1.134 ns to +0.083 ns. In the
+partition the global route's repairs leave no delay cell at the reset
+tree's root: the port drives a `sg13g2_buf_2` (`runs/top-r32.rst`).
 Release 1.5 (`runs/release-1.5.rst`, commit `dd00ba2`) cloned a clock gate
 for its registers in another row of macros, cloned the partition's leaf
 buffers for far registers, took the law-end unit's work registers out and
@@ -113,12 +110,11 @@ failed it. Release 1.5 carries both commits.
 
 ## Targets and results
 
-Figures come from the release run (`runs/release-1.6.rst`): the partition's
-layout is cscan-r11 and the top's top-r31, each built from the clean
-checkout of `dcfa40e`. Where a row names top-r30, the figure is release
+Figures come from the release run (`runs/release-1.7.rst`): the partition's
+layout is cscan-r11 and the top's top-r32, built in the release folder at
+the flow of `f760589`. Where a row names top-r30, the figure is release
 1.5's (`runs/release-1.5.rst`), on the same RTL, synthesis netlist and
-routed database, and release 1.6's run of that check passed without the
-figure being kept. `runs/README.rst` lists every run. Timing figures
+routed database. `runs/README.rst` lists every run. Timing figures
 rest on the SRAMs' Liberty views at each corner and the flow's one RC deck,
 which signoff scales by 1.12 and 0.88 for the slow and fast corners. Power
 figures rest on the SRAMs' typical view alone and are estimates.
@@ -131,28 +127,28 @@ figures rest on the SRAMs' typical view alone and are estimates.
 | Partition power, sustained window, typical | none | 3.78 mW (estimate) | cscan-r11, `signoff` |
 | Partition clocks | skew of port registers <= 0.5 ns, slew <= 150 ps | 0.177 ns; 58.1 ps at most, none of 1,100 pins over | cscan-r11, `signoff` |
 | Partition electrical | Liberty limits | none over | cscan-r11, `signoff` |
-| Top global route | no overflow | 0 | top-r30 and top-r31 (one routed database) |
-| Top detailed route, antenna, DRC, LVS | clean | all pass | top-r31, `signoff` |
-| Top setup and hold, every mode and corner | slack >= 0 | setup +0.015 ns, hold +0.047 ns | top-r31, `signoff` |
-| Top recovery and removal | slack >= 0 | pass, recovery +1.873 ns, removal +1.111 ns | top-r31, `signoff` |
-| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.518 ns at `scan_out[22]` | top-r31, `signoff` |
-| Top electrical | Liberty limits | slew over at 79 pins and load over at 79 at the slow corner, on the store's read-data registers and their selection (open) | top-r31, `signoff` |
-| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.245 ns; 83.2 ps at most, none of 7,165 pins over | top-r31, `signoff` |
-| Top static IR drop, sustained window | 1.2% | VDD 0.615%, VSS 0.613%, VDD_CS 0.013% | top-r31, `signoff` |
-| Top power, sustained window, typical | none | 99.07 mW: macros 37.9, clock 31.2, sequential 19.6, combinational 10.4 (estimate) | top-r31, `signoff` |
-| Crossings | every crossing and asynchronous input with its scheme | pass; the raw `cs_pwr_good` is waived only into the C-scan slice, its own capture flop, the register port's capture stage and three flops that take either value | top-r31, `signoff` |
-| Gate-level bench, both levels | every run passes from random and all-ones starts | 24 of 24 at each level | cscan-r11, top-r31, `signoff` |
-| Flat timing across both levels | slack >= 0 | setup -0.140 ns (functional modes), +0.083 ns on the scan modes' bound from `rst_n` into the partition's reset pins, hold -0.028 ns, 7 misses (open) | top-r31 and cscan-r11, `make physical-flat-timing` |
-| Scan shift, both levels | every chain shifts | 8,265 flops on 24 chains and 1,100 on 4 shift | top-r31 and cscan-r11, `make scan` |
-| Four-state reset | no control output unknown | passes | top-r31 and cscan-r11, `make gatesim` |
-| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r31 and cscan-r11, `make gatesim` |
-| Registers at the retained macros' inputs | none reset asynchronously | none, at both levels | top-r31 and cscan-r11, `make macro-inputs` |
-| Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, on the UPF's controls, none inside the partition | top-r31 and cscan-r11, `make upf-check` |
-| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.769%, VSS 0.766%, VDD_CS 0.049% (estimate) | top-r31 and cscan-r11, `make physical-ir` |
-| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | passes, worst ratio 209.1 | top-r31, `make physical-antenna-strict` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer | top-r31, `make physical-tm2` |
-| Drawing grid outside the kit's macros | 5 nm | passes | top-r31, `make physical-grid` |
-| Utilization | 52% at the start | top 52.1% and partition 52.8% at the start | top-r31 and cscan-r11, `make physical-utilization` |
+| Top global route | no overflow | 0 | top-r30, top-r31 and top-r32 (one routed database) |
+| Top detailed route, antenna, DRC, LVS | clean | all pass | top-r32, `signoff` |
+| Top setup and hold, every mode and corner | slack >= 0 | setup +0.284 ns, hold +0.052 ns | top-r32, `signoff` |
+| Top recovery and removal | slack >= 0 | pass, recovery +1.896 ns, removal +1.113 ns | top-r32, `signoff` |
+| Top output budgets | the specification's budgets, 40% for scan ports outside shift | pass, least +0.507 ns at `scan_out[22]` | top-r32, `signoff` |
+| Top electrical | Liberty limits | slew over at 35 pins and load over at 1 at the slow corner, on the store's read-data registers and their selection, none at typical and fast (open) | top-r32, `signoff` |
+| Top clocks | port skew <= 0.5 ns, slew <= 150 ps at typical | 0.251 ns; 83.2 ps at most, none of 7,165 pins over | top-r32, `signoff` |
+| Top static IR drop, sustained window | 1.2% | VDD 0.615%, VSS 0.613%, VDD_CS 0.013% | top-r32, `signoff` |
+| Top power, sustained window, typical | none | 99.08 mW (estimate) | top-r32, `signoff` |
+| Crossings | every crossing and asynchronous input with its scheme | pass; the raw `cs_pwr_good` is waived only into the C-scan slice, its own capture flop, the register port's capture stage and three flops that take either value | top-r32, `signoff` |
+| Gate-level bench, both levels | every run passes from random and all-ones starts | 24 of 24 at each level | cscan-r11, top-r32, `signoff` |
+| Flat timing across both levels | slack >= 0 | pass, setup +0.084 ns (the scan modes' bound from `rst_n` into the partition's reset pins) and +0.130 ns in the functional modes, hold +0.004 ns | top-r32 and cscan-r11, `make physical-flat-timing` |
+| Scan shift, both levels | every chain shifts | 8,265 flops on 24 chains and 1,100 on 4 shift | top-r32 and cscan-r11, `make scan` |
+| Four-state reset | no control output unknown | passes | top-r32 and cscan-r11, `make gatesim` |
+| Domain-off simulation, supply and power-good falling apart and together, power lost mid-line | no unknown, resumes after reload | passes | top-r32 and cscan-r11, `make gatesim` |
+| Registers at the retained macros' inputs | none reset asynchronously | none, at both levels | top-r32 and cscan-r11, `make macro-inputs` |
+| Power intent against the final netlists | every partition output clamped before any VDD load | 152 clamps on 152 outputs, on the UPF's controls, none inside the partition | top-r32 and cscan-r11, `make upf-check` |
+| Static IR drop across both levels, at 1.25 times the sustained workload's power | 2% | VDD 0.769%, VSS 0.766%, VDD_CS 0.049% (estimate) | top-r32 and cscan-r11, `make physical-ir` |
+| Stricter antenna deck on the top's GDS | Ant.b ratio 220 at most | passes, worst ratio 209.1, 8 gates over 200 | top-r32, `make physical-antenna-strict` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um | no pair closer, 43 polygons | top-r32, `make physical-tm2` |
+| Drawing grid outside the kit's macros | 5 nm | passes | top-r32, `make physical-grid` |
+| Utilization | 52% at the start | top 52.1% at the start and 56.8% routed; partition 52.8% at the start and 62.1% routed | top-r32 and cscan-r11, `make physical-utilization` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, partition 26 of 30 and 19 of 20 | top-r30, cscan-r11, `signoff` |
 | Coverage, lines and branches | 90% | top 1,476 of 1,476 lines and 678 of 678 branches (one exclusion with its reason), partition 368 of 368 and 174 of 174 | top-r30, cscan-r11, `signoff` |
 | Image throughput | image_cycles x lanes / 8 <= 25,300 on the workload grid, 64 laws in a 90 degree sector with the apex 224 px above the top centre and radii of 0 to 608 px | 49,361 x 4 / 8 = 24,680 | bench `workload` |
@@ -169,31 +165,29 @@ entry checked, `doc/verification.rst`), the constraints of every mode, the
 flow of both levels from RTL to GDS, the partition, whose whole run passes
 (cscan-r11), the top's setup, hold, clocks, crossings, routing, antenna,
 DRC, LVS, IR, recovery, port budgets, gate-level bench, coverage and
-mutants (top-r31), the power intent against the final netlists, the pin
+mutants (top-r32), flat timing across the levels, the power intent against the final netlists, the pin
 order (`doc/pin_order.rst`), the integration guide (`doc/integration.rst`)
 and the hand-off views, which `make handoff` built in the release folder
 and whose checks all pass.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-* The top's slew and load misses (79 and 79 pins at the slow corner, 80
-  and 78 in release 1.5, so one load pin more), on the store's read-data registers and their
-  selection. They follow from the platform's wire figures, which read
-  Metal5 at 40% of its extracted capacitance, so the repairs at global
+* The top's slew and load misses (35 and 1 pins at the slow corner, 80
+  and 78 in release 1.5), on the store's read-data selection and one
+  read-data register. They follow from the platform's wire figures, which
+  read Metal5 at 40% of its extracted capacitance, so the repairs at global
   route size the long nets' drivers for too small a load
   (`runs/top-r24.rst`). Repaired on the fitted figures they fell to 0 and 2
   on x12's extracted routes, but three nets into one SRAM's data pins then
-  kept antenna misses (`runs/top-r26.rst`), and the ECO round repairs by
+  kept antenna misses (`runs/top-r26.rst`), and the ECO stage repairs by
   sizing alone, since with buffers its route did not converge (top-r22).
-* Flat timing across the levels, which times the paths that neither
-  level's sign-off sees whole: worst setup -0.140 ns in the functional
-  modes, and hold -0.028 ns at `scan_in[20]` into the partition, 0.005 ns
-  worse than release 1.3's -0.023 ns. The scan modes' 8 ns bound from
-  `rst_n` through the reset bypass into the partition's reset pins reads
-  +0.083 ns (-1.134 ns in release 1.5).
+  The ECO stage sizes each such driver to the next strength of its family;
+  the slew misses left are driven by `sg13g2_o21ai_1`, whose family has no
+  larger cell, and the one load miss (300.7 fF against 300 fF) read under
+  the limit on the flow's extraction.
 * One marker of the router's own check that the top's ECO stage leaves in
   the write buffer's gap (three in top-r30), which signoff's routing, DRC
-  and LVS do not find (`runs/top-r31.rst`). `scripts/eco/route_marker_nets.tcl`, outside
+  and LVS do not find (`runs/top-r32.rst`). `scripts/eco/route_marker_nets.tcl`, outside
   the flow and CI, routes the nets that the markers name with their
   neighbours; run at the flow of commit `dd00ba2` on a copy of top-r30's
   ECO database, it left no marker.
